@@ -2,7 +2,9 @@
 // mss_sram_512x32.sv : 512x32 two-port SRAM with gated port clocks
 // ============================================================================
 
-module mss_sram_512x32 (
+module mss_sram_512x32 #(
+  parameter bit PORT0_READ = 1'b1
+) (
   input  logic        clk,
   input  logic        scan_en,
 
@@ -21,9 +23,11 @@ module mss_sram_512x32 (
 
   logic        p0_clk;
   logic        p1_clk;
+  // verilator lint_off UNUSEDSIGNAL
+  // Port-0 read data is left open when the port only writes
   logic [31:0] p0_dout;
+  // verilator lint_on UNUSEDSIGNAL
   logic [31:0] p1_dout;
-  logic        p0_read_pending;
   logic        p1_read_pending;
 
   // ---------------------------------------------------------------------------
@@ -66,20 +70,29 @@ module mss_sram_512x32 (
   // Read data settles about half a cycle after the access edge, so it is
   // registered on the next edge and never used directly.
   always_ff @(posedge clk) begin
-    p0_read_pending <= p0_select && !p0_write;
     p1_read_pending <= p1_select;
-  end
-
-  always_ff @(posedge clk) begin
-    if (p0_read_pending) begin
-      p0_rdata <= p0_dout;
-    end
   end
 
   always_ff @(posedge clk) begin
     if (p1_read_pending) begin
       p1_rdata <= p1_dout;
     end
+  end
+
+  if (PORT0_READ) begin : g_port0_read
+    logic p0_read_pending;
+
+    always_ff @(posedge clk) begin
+      p0_read_pending <= p0_select && !p0_write;
+    end
+
+    always_ff @(posedge clk) begin
+      if (p0_read_pending) begin
+        p0_rdata <= p0_dout;
+      end
+    end
+  end else begin : g_port0_write_only
+    assign p0_rdata = '0;
   end
 
   // ---------------------------------------------------------------------------

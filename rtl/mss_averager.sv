@@ -1,0 +1,217 @@
+// ============================================================================
+// mss_averager.sv : capture buffer read-modify-write and bus access
+// ============================================================================
+
+module mss_averager (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Record words, one per cycle
+  input  logic        cap_write,
+  input  logic [8:0]  cap_addr,
+  input  logic        cap_first_pass,
+  input  logic [15:0] corrected,
+
+  // Bus access
+  input  logic        bus_req,
+  input  logic        bus_write,
+  input  logic [8:0]  bus_addr,
+  input  logic [31:0] bus_wdata,
+  output logic        bus_ack,
+  output logic [31:0] bus_rdata,
+
+  // Capture buffer ports
+  output logic        p0_select,
+  output logic [8:0]  p0_addr,
+  output logic [31:0] p0_wdata,
+  output logic        p1_select,
+  output logic [8:0]  p1_addr,
+  input  logic [31:0] p1_rdata
+);
+
+  // Read stage
+  logic        bus_open;
+  logic        bus_served;
+  logic        bus_read_grant;
+  logic        bus_write_grant;
+  logic        access_read;
+  logic [8:0]  access_addr;
+  logic        hit_writeback;
+  logic        hit_written;
+  logic        hit_writing;
+  logic [3:0]  access_source;
+
+  // Wait stage, SRAM access in progress
+  logic        wait_update;
+  logic        wait_bus_read;
+  logic [8:0]  wait_addr;
+  logic [3:0]  wait_source;
+
+  // Add stage
+  logic        add_update;
+  logic        add_bus_read;
+  logic [8:0]  add_addr;
+  logic [3:0]  add_source;
+  logic [31:0] base;
+  logic [31:0] total;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        total_carry;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Write stage
+  logic        write_valid;
+  logic        write_bus_read;
+  logic        write_ack;
+  logic [8:0]  write_addr;
+  logic [31:0] write_sum;
+  logic [31:0] written_once;
+  logic [31:0] written_twice;
+
+  // ---------------------------------------------------------------------------
+  // Bus grant
+  // ---------------------------------------------------------------------------
+  // A bus read takes port 1 in a cycle without a record word. A bus write
+  // takes port 0 when no sum is written back, and waits while an update of
+  // the same word sits between its read and its write-back.
+  assign bus_open        = bus_req && !bus_served;
+  assign bus_read_grant  = bus_open && !bus_write && !cap_write;
+  assign bus_write_grant = bus_open && bus_write && !write_valid
+                        && !(wait_update && (wait_addr == bus_addr))
+                        && !(add_update && (add_addr == bus_addr));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_served <= 1'b0;
+    end else if (!bus_req) begin
+      bus_served <= 1'b0;
+    end else if (bus_read_grant || bus_write_grant) begin
+      bus_served <= 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read stage and forwarding sources
+  // ---------------------------------------------------------------------------
+  // A sum written back in the next two cycles or written in this one is
+  // newer than the buffer word, so it is forwarded and the word is not read.
+  // The skipped read also keeps the two ports off one word in one cycle.
+  assign access_addr   = cap_write ? cap_addr : bus_addr;
+  assign access_read   = (cap_write && !cap_first_pass) || bus_read_grant;
+  assign hit_writeback = wait_update && (wait_addr == access_addr);
+  assign hit_written   = add_update && (add_addr == access_addr);
+  assign hit_writing   = (write_valid && (write_addr == access_addr))
+                      || (bus_write_grant && (bus_addr == access_addr));
+
+  // one-hot, all clear for a first pass
+  assign access_source[0] = access_read && hit_writeback;
+  assign access_source[1] = access_read && !hit_writeback && hit_written;
+  assign access_source[2] = access_read && !hit_writeback && !hit_written && hit_writing;
+  assign access_source[3] = access_read && !hit_writeback && !hit_written && !hit_writing;
+
+  assign p1_select = access_source[3];
+  assign p1_addr   = access_addr;
+
+  // ---------------------------------------------------------------------------
+  // Pipeline control
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_update    <= 1'b0;
+      wait_bus_read  <= 1'b0;
+      add_update     <= 1'b0;
+      add_bus_read   <= 1'b0;
+      write_valid    <= 1'b0;
+      write_bus_read <= 1'b0;
+      write_ack      <= 1'b0;
+    end else begin
+      wait_update    <= cap_write;
+      wait_bus_read  <= bus_read_grant;
+      add_update     <= wait_update;
+      add_bus_read   <= wait_bus_read;
+      write_valid    <= add_update;
+      write_bus_read <= add_bus_read;
+      write_ack      <= bus_write_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wait_addr     <= access_addr;
+    wait_source   <= access_source;
+    add_addr      <= wait_addr;
+    add_source    <= wait_source;
+    write_addr    <= add_addr;
+    write_sum     <= total;
+    written_once  <= p0_wdata;
+    written_twice <= written_once;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Add stage
+  // ---------------------------------------------------------------------------
+  // A bus read passes with a zero contribution, so its word lands in write_sum
+  assign base = ({32{add_source[0]}} & write_sum)
+             | ({32{add_source[1]}} & written_once)
+             | ({32{add_source[2]}} & written_twice)
+             | ({32{add_source[3]}} & p1_rdata);
+
+  mss_prefix_adder #(.WIDTH(32)) u_adder (
+    .a         (base),
+    .b         ({{16{corrected[15]}}, corrected}),
+    .carry_in  (1'b0),
+    .sum       (total),
+    .carry_out (total_carry)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Write stage
+  // ---------------------------------------------------------------------------
+  assign p0_select = write_valid || bus_write_grant;
+  assign p0_addr   = write_valid ? write_addr : bus_addr;
+  assign p0_wdata  = write_valid ? write_sum : bus_wdata;
+
+  assign bus_ack   = (write_bus_read || write_ack) && bus_req;
+  assign bus_rdata = write_sum;
+
+  // ---------------------------------------------------------------------------
+  // Forwarding and hold checks
+  // ---------------------------------------------------------------------------
+  // The reset disables the checks, which lint counts as a synchronous use
+  /* verilator lint_off SYNCASYNCNET */
+
+  // The two ports never meet on one word, and no write lands on a word
+  // between its read and the use of the read data.
+  read_not_overtaken : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    p0_select |-> !(p1_select && (p1_addr == p0_addr))
+              && !($past(p1_select) && ($past(p1_addr) == p0_addr))
+              && !($past(p1_select, 2) && ($past(p1_addr, 2) == p0_addr))
+  );
+
+  // A bus write never lands between an update's read and its write-back
+  bus_write_held : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    bus_write_grant |-> !($past(cap_write) && ($past(cap_addr) == bus_addr))
+                    && !($past(cap_write, 2) && ($past(cap_addr, 2) == bus_addr))
+                    && !($past(cap_write, 3) && ($past(cap_addr, 3) == bus_addr))
+  );
+
+  // An adding update or bus read starts from the newest value of its word:
+  // the sum about to be written back, then the port 0 writes of the last two
+  // cycles (a bus write met in the read cycle included), then the buffer.
+  forward_newest : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (add_bus_read || (add_update && !$past(cap_first_pass, 2))) |->
+      ((write_valid && (write_addr == add_addr)) ? (base == write_sum)
+     : ($past(p0_select) && ($past(p0_addr) == add_addr)) ? (base == written_once)
+     : ($past(p0_select, 2) && ($past(p0_addr, 2) == add_addr)) ? (base == written_twice)
+     : ($past(p1_select, 2) && ($past(p1_addr, 2) == add_addr) && (base == p1_rdata)))
+  );
+
+  first_pass_overwrites : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (add_update && $past(cap_first_pass, 2)) |-> (base == '0)
+  );
+
+  /* verilator lint_on SYNCASYNCNET */
+
+endmodule

@@ -1,0 +1,446 @@
+// ============================================================================
+// mss_coincidence.sv : trigger queue, capture arming and source take
+// ============================================================================
+
+// Adders whose sum wraps leave the carry output open
+// verilator lint_off PINCONNECTEMPTY
+
+module mss_coincidence
+  import mss_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        smp_reset_active,
+
+  // Configuration
+  input  logic        cfg_loaded,
+  input  logic [8:0]  cfg_cap_len,
+  input  logic [15:0] cfg_src_len,
+
+  // Sample stream
+  input  logic        smp_word_valid,
+  input  logic [15:0] smp_word_index,
+
+  // Decoder and position pipeline
+  input  logic        align_request,
+  input  logic        trig_valid,
+  input  logic        compress_valid,
+  input  logic        entry_valid,
+  input  logic        entry_admitted,
+  input  logic [1:0]  entry_kind,
+  input  logic [15:0] entry_target,
+  input  logic [31:0] entry_residual,
+
+  // Phase load
+  output logic        align_load,
+  output logic [15:0] align_next_index,
+
+  // Capture control
+  output logic        cap_write,
+  output logic [8:0]  cap_addr,
+  output logic        cap_first_pass,
+  output logic        cap_active,
+  output logic        cap_fire,
+  output logic        cap_record_done,
+
+  // Source control
+  output logic        src_start,
+  output logic [15:0] src_start_index,
+  input  logic        src_idle,
+
+  // Status
+  output logic [3:0]  trig_pending,
+  output logic        aligned,
+  output logic        align_valid,
+  output logic [15:0] align_index,
+  output logic [3:0]  queue_count,
+  output logic        fire,
+  output logic [1:0]  fire_kind,
+  output logic [15:0] fire_index,
+  output logic [31:0] fire_residual,
+  output logic        fire_late,
+  output logic [3:0]  drop_count_inc,
+  output logic        drop_queue_full,
+  output logic        drop_unaligned,
+  output logic        align_reject,
+  output logic        smp_reset_seen
+);
+
+  localparam int ENTRY_WIDTH = 50;
+
+  // Newest sample index
+  logic                   index_known;
+  logic [15:0]            index_next;
+  logic [15:0]            index_floor;
+  logic [15:0]            source_floor;
+
+  // Queue
+  logic [ENTRY_WIDTH-1:0] queue_entry [QUEUE_DEPTH];
+  logic [ENTRY_WIDTH-1:0] incoming_entry;
+  logic                   incoming_ok;
+  logic                   queue_empty;
+  logic                   queue_room;
+  logic [15:0]            head_target;
+  logic [31:0]            head_residual;
+  logic [1:0]             head_kind;
+  logic                   head_valid;
+  logic                   take_capture;
+  logic                   take_source;
+  logic                   pop;
+  logic                   push;
+  logic                   bypass;
+  logic                   unaligned_drop;
+  logic                   full_drop;
+  logic [3:0]             flushed;
+
+  // Source start index
+  logic [15:0]            prev_next;
+  logic                   prev_valid;
+  // verilator lint_off UNUSEDSIGNAL
+  // Only the sign of each difference is used
+  logic [15:0]            prev_after_target;
+  logic [15:0]            floor_after_target;
+  logic [15:0]            prev_after_floor;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [15:0]            prev_next_sum;
+  logic                   prev_later;
+  logic                   floor_later;
+  logic                   choose_prev;
+  logic                   choose_floor;
+  logic [15:0]            start_index;
+  logic [31:0]            src_residual;
+  logic                   src_late;
+  logic                   src_log;
+  logic                   src_log_deferred;
+
+  // Capture
+  logic                   cap_armed;
+  logic                   cap_recording;
+  logic [15:0]            cap_target;
+  logic [31:0]            cap_residual;
+  logic [15:0]            cap_start_index;
+  logic                   cap_late;
+  // verilator lint_off UNUSEDSIGNAL
+  // Only the sign of the difference is used
+  logic [15:0]            word_after_target;
+  // verilator lint_on UNUSEDSIGNAL
+  logic                   cap_match;
+  logic                   cap_step;
+  logic                   cap_word;
+  logic                   cap_last;
+  logic                   step_is_last;
+  logic [8:0]             cap_addr_next;
+  logic                   smp_reset_active_q;
+
+  // ===========================================================================
+  // Newest sample index
+  // ===========================================================================
+  mss_prefix_adder #(.WIDTH (16)) u_index_next (
+    .a         (smp_word_index),
+    .b         (16'd0),
+    .carry_in  (1'b1),
+    .sum       (index_next),
+    .carry_out ()
+  );
+
+  mss_prefix_adder #(.WIDTH (16)) u_index_floor (
+    .a         (smp_word_index),
+    .b         (16'(SRC_MIN_LEAD)),
+    .carry_in  (1'b0),
+    .sum       (index_floor),
+    .carry_out ()
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      index_known <= 1'b0;
+    end else if (smp_reset_active) begin
+      index_known <= 1'b0;
+    end else if (smp_word_valid) begin
+      index_known <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (smp_word_valid) begin
+      align_next_index <= index_next;
+      source_floor     <= index_floor;
+    end
+  end
+
+  // ===========================================================================
+  // ALIGN
+  // ===========================================================================
+  assign align_load = align_request && cfg_loaded && index_known && !smp_reset_active;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aligned      <= 1'b0;
+      align_valid  <= 1'b0;
+      align_index  <= '0;
+      align_reject <= 1'b0;
+    end else begin
+      align_reject <= align_request && !align_load;
+      if (smp_reset_active) begin
+        aligned <= 1'b0;
+      end else if (align_load) begin
+        aligned <= 1'b1;
+      end
+      if (align_load) begin
+        align_valid <= 1'b1;
+        align_index <= align_next_index;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Queue head and take
+  // ===========================================================================
+  // An empty queue passes the incoming entry straight to the take, which
+  // keeps the source latency fixed.
+  assign incoming_ok    = entry_valid && entry_admitted && !smp_reset_active;
+  assign incoming_entry = {entry_kind, entry_residual, entry_target};
+  assign queue_empty    = (queue_count == 4'd0);
+
+  assign head_valid    = !queue_empty || incoming_ok;
+  assign head_target   = queue_empty ? entry_target   : queue_entry[0][15:0];
+  assign head_residual = queue_empty ? entry_residual : queue_entry[0][47:16];
+  assign head_kind     = queue_empty ? entry_kind     : queue_entry[0][49:48];
+
+  // src_idle still reads high in the cycle of src_start, so that cycle is
+  // excluded to avoid a second take of one burst.
+  assign take_capture = head_valid && !head_kind[1] && !cap_armed && !cap_recording && !smp_reset_active;
+  assign take_source  = head_valid && (head_kind == KIND_SOURCE) && src_idle && !src_start && !smp_reset_active;
+
+  assign pop            = (take_capture || take_source) && !queue_empty;
+  assign bypass         = (take_capture || take_source) && queue_empty;
+  assign queue_room     = !queue_count[3] || pop;
+  assign push           = incoming_ok && !bypass && queue_room;
+  assign full_drop      = incoming_ok && !bypass && !queue_room;
+  assign unaligned_drop = entry_valid && !incoming_ok;
+  assign flushed        = smp_reset_active ? queue_count : 4'd0;
+
+  // ===========================================================================
+  // Queue storage, head at entry 0
+  // ===========================================================================
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (push && (queue_count == 4'(i + (pop ? 1 : 0)))) begin
+        queue_entry[i] <= incoming_entry;
+      end else if (pop && (i < QUEUE_DEPTH - 1)) begin
+        queue_entry[i] <= queue_entry[(i + 1) % QUEUE_DEPTH];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+    end else if (smp_reset_active) begin
+      queue_count <= '0;
+    end else begin
+      queue_count <= queue_count - {3'd0, pop} + {3'd0, push};
+    end
+  end
+
+  // ===========================================================================
+  // Drops
+  // ===========================================================================
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_unaligned     <= 1'b0;
+      drop_queue_full    <= 1'b0;
+      drop_count_inc     <= '0;
+      smp_reset_active_q <= 1'b0;
+      smp_reset_seen     <= 1'b0;
+    end else begin
+      drop_unaligned     <= unaligned_drop;
+      drop_queue_full    <= full_drop;
+      drop_count_inc     <= flushed + {3'd0, unaligned_drop || full_drop};
+      smp_reset_active_q <= smp_reset_active;
+      smp_reset_seen     <= smp_reset_active && !smp_reset_active_q;
+    end
+  end
+
+  // ===========================================================================
+  // Source start index B
+  // ===========================================================================
+  // Each candidate is compared with S by the sign of its modulo difference.
+  // Two candidates that both lie after S differ by less than 2^15, so the
+  // sign of their own difference orders them.
+  mss_prefix_adder #(.WIDTH (16)) u_prev_after_target (
+    .a         (prev_next),
+    .b         (~head_target),
+    .carry_in  (1'b1),
+    .sum       (prev_after_target),
+    .carry_out ()
+  );
+
+  mss_prefix_adder #(.WIDTH (16)) u_floor_after_target (
+    .a         (source_floor),
+    .b         (~head_target),
+    .carry_in  (1'b1),
+    .sum       (floor_after_target),
+    .carry_out ()
+  );
+
+  mss_prefix_adder #(.WIDTH (16)) u_prev_after_floor (
+    .a         (prev_next),
+    .b         (~source_floor),
+    .carry_in  (1'b1),
+    .sum       (prev_after_floor),
+    .carry_out ()
+  );
+
+  assign prev_later   = prev_valid && !prev_after_target[15] && (prev_next != head_target);
+  assign floor_later  = index_known && !floor_after_target[15] && (source_floor != head_target);
+  assign choose_prev  = prev_later && (!floor_later || !prev_after_floor[15]);
+  assign choose_floor = floor_later && !choose_prev;
+
+  always_comb begin
+    if (choose_prev) begin
+      start_index = prev_next;
+    end else if (choose_floor) begin
+      start_index = source_floor;
+    end else begin
+      start_index = head_target;
+    end
+  end
+
+  // ===========================================================================
+  // Source take
+  // ===========================================================================
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      src_start <= 1'b0;
+    end else begin
+      src_start <= take_source;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_source) begin
+      src_start_index <= start_index;
+      src_residual    <= head_residual;
+      src_late        <= prev_later || floor_later;
+    end
+  end
+
+  // Index after the burst, B + SRC_LEN + 1
+  mss_prefix_adder #(.WIDTH (16)) u_prev_next (
+    .a         (src_start_index),
+    .b         (cfg_src_len),
+    .carry_in  (1'b1),
+    .sum       (prev_next_sum),
+    .carry_out ()
+  );
+
+  always_ff @(posedge clk) begin
+    if (src_start) begin
+      prev_next <= prev_next_sum;
+    end
+  end
+
+  // An ALIGN in the cycle of src_start also forgets that burst
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prev_valid <= 1'b0;
+    end else if (smp_reset_active || align_load) begin
+      prev_valid <= 1'b0;
+    end else if (src_start) begin
+      prev_valid <= 1'b1;
+    end
+  end
+
+  // ===========================================================================
+  // Capture arming and record addresses
+  // ===========================================================================
+  mss_prefix_adder #(.WIDTH (16)) u_word_after_target (
+    .a         (smp_word_index),
+    .b         (~cap_target),
+    .carry_in  (1'b1),
+    .sum       (word_after_target),
+    .carry_out ()
+  );
+
+  // The last-word test is taken from registers so the index compare stays
+  // the only logic behind the FIFO read data
+  assign cap_match     = smp_word_valid && cap_armed && !word_after_target[15] && !smp_reset_active;
+  assign cap_step      = smp_word_valid && cap_recording && !smp_reset_active;
+  assign cap_word     = cap_match || cap_step;
+  assign cap_addr_next = cap_addr + 9'd1;
+  assign step_is_last  = (cap_addr_next == cfg_cap_len);
+  assign cap_last      = (cap_match && (cfg_cap_len == 9'd0)) || (cap_step && step_is_last);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cap_armed       <= 1'b0;
+      cap_recording   <= 1'b0;
+      cap_write       <= 1'b0;
+      cap_fire        <= 1'b0;
+      cap_record_done <= 1'b0;
+    end else begin
+      cap_write       <= cap_word;
+      cap_fire        <= cap_match;
+      cap_record_done <= cap_last;
+      if (smp_reset_active) begin
+        cap_armed <= 1'b0;
+      end else if (take_capture) begin
+        cap_armed <= 1'b1;
+      end else if (cap_match) begin
+        cap_armed <= 1'b0;
+      end
+      if (smp_reset_active) begin
+        cap_recording <= 1'b0;
+      end else if (cap_word) begin
+        cap_recording <= !cap_last;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_capture) begin
+      cap_target     <= head_target;
+      cap_residual   <= head_residual;
+      cap_first_pass <= (head_kind == KIND_CAPTURE_NEW);
+    end
+    if (cap_match) begin
+      cap_addr        <= '0;
+      cap_start_index <= smp_word_index;
+      cap_late        <= (smp_word_index != cap_target);
+    end else if (cap_step) begin
+      cap_addr <= cap_addr_next;
+    end
+  end
+
+  assign cap_active = cap_armed || cap_recording;
+
+  // ===========================================================================
+  // Fire log
+  // ===========================================================================
+  // The capture has priority on the log outputs. A source take in the cycle
+  // of a capture start is logged once more a cycle later, because the source
+  // trigger fires later at the FIFO write.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      src_log          <= 1'b0;
+      src_log_deferred <= 1'b0;
+    end else begin
+      src_log          <= take_source || src_log_deferred;
+      src_log_deferred <= take_source && cap_match;
+    end
+  end
+
+  assign fire          = cap_fire || src_log;
+  assign fire_kind     = cap_fire ? (cap_first_pass ? KIND_CAPTURE_NEW : KIND_CAPTURE_ADD) : KIND_SOURCE;
+  assign fire_index    = cap_fire ? cap_start_index : src_start_index;
+  assign fire_residual = cap_fire ? cap_residual : src_residual;
+  assign fire_late     = cap_fire ? cap_late : src_late;
+
+  // ===========================================================================
+  // Pending triggers
+  // ===========================================================================
+  // At most eight queued and three in flight, so the sum stays below 15
+  assign trig_pending = queue_count + {3'd0, trig_valid} + {3'd0, compress_valid} + {3'd0, entry_valid};
+
+endmodule

@@ -1,0 +1,343 @@
+// ============================================================================
+// mss_source_address.sv : waveform addressing, buffer reads and burst control
+// ============================================================================
+
+module mss_source_address (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        rst_bus_n,
+
+  // Burst
+  input  logic        src_start,
+  input  logic [15:0] src_start_index,
+  input  logic [25:0] cfg_src_start,
+  input  logic [16:0] cfg_src_step,
+  input  logic [15:0] cfg_src_len,
+  output logic        src_idle,
+  output logic        src_first_write,
+  output logic        src_burst_done,
+
+  // Bus access on port 0
+  input  logic        bus_req,
+  input  logic        bus_write,
+  input  logic [8:0]  bus_addr,
+  output logic        bus_ack,
+
+  // Waveform buffer
+  output logic        p0_select,
+  output logic        p0_write,
+  output logic [8:0]  p0_addr,
+  input  logic [15:0] p0_rdata_upper,
+  output logic        p1_select,
+  output logic [8:0]  p1_addr,
+  input  logic [31:0] p1_rdata,
+
+  // Interpolator
+  output logic        advance,
+  output logic [15:0] fraction,
+  output logic [15:0] left_point,
+  output logic [15:0] right_point,
+
+  // Source FIFO
+  output logic        fifo_write,
+  output logic [15:0] fifo_index,
+  input  logic        fifo_full
+);
+
+  // Front stage
+  logic        front_valid;
+  logic        front_first;
+  logic        front_new_word;
+  logic [25:0] front_address;
+  logic [15:0] words_left;
+  logic [16:0] step;
+  logic [8:0]  start_word;
+  logic        front_move;
+  logic        front_odd;
+  logic        front_last;
+  logic [9:0]  start_point_next;
+  logic [25:0] next_address;
+  logic [15:0] words_left_next;
+
+  // Access, data, reduce and result stages
+  logic        access_valid;
+  logic        access_first;
+  logic        access_last;
+  logic        access_odd;
+  logic [15:0] access_fraction;
+  logic        data_valid;
+  logic        data_first;
+  logic        data_last;
+  logic        data_odd;
+  logic        reduce_valid;
+  logic        reduce_first;
+  logic        reduce_last;
+  logic        result_valid;
+  logic        result_first;
+  logic        result_last;
+  logic        push;
+  logic [15:0] fifo_index_next;
+
+  // Words held for the data stage
+  logic        read_landing;
+  logic [15:0] previous_upper;
+  logic        hold_valid;
+  logic [15:0] hold_left;
+  logic [15:0] hold_right;
+  logic [15:0] odd_left;
+
+  // Bus port
+  logic        start_read;
+  logic        bus_read_pending;
+  logic        bus_busy;
+  logic        bus_same_word;
+  logic        bus_go;
+
+  // ---------------------------------------------------------------------------
+  // Pipeline flow
+  // ---------------------------------------------------------------------------
+  // Every stage moves together, and only while the result stage can write.
+  assign advance    = !(result_valid && fifo_full);
+  assign front_move = front_valid && advance;
+  assign push       = result_valid && !fifo_full;
+
+  // ---------------------------------------------------------------------------
+  // Point address
+  // ---------------------------------------------------------------------------
+  // The address is kept one point ahead (A + 2^16), so bits 25:17 name the
+  // word that holds point i + 1 and bit 16 is clear for an odd point i.
+  assign front_odd  = !front_address[16];
+  assign front_last = (words_left == 16'd0);
+
+  mss_prefix_adder #(
+    .WIDTH (10)
+  ) u_start_point (
+    .a         (cfg_src_start[25:16]),
+    .b         (10'd0),
+    .carry_in  (1'b1),
+    .sum       (start_point_next),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .carry_out ()
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
+
+  mss_prefix_adder #(
+    .WIDTH (26)
+  ) u_address (
+    .a         (front_address),
+    .b         ({9'd0, step}),
+    .carry_in  (1'b0),
+    .sum       (next_address),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .carry_out ()
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
+
+  mss_prefix_adder #(
+    .WIDTH (16)
+  ) u_words_left (
+    .a         (words_left),
+    .b         (16'hffff),
+    .carry_in  (1'b0),
+    .sum       (words_left_next),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .carry_out ()
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      front_valid <= 1'b0;
+      front_first <= 1'b0;
+    end else if (src_start) begin
+      front_valid <= 1'b1;
+      front_first <= 1'b1;
+    end else if (front_move) begin
+      front_valid <= !front_last;
+      front_first <= 1'b0;
+    end
+  end
+
+  // The step is below 2.0, so the next point needs at most one new word. It
+  // does exactly when the add carries into bit 17.
+  always_ff @(posedge clk) begin
+    if (src_start) begin
+      front_address  <= {start_point_next, cfg_src_start[15:0]};
+      front_new_word <= 1'b1;
+      words_left     <= cfg_src_len;
+      step           <= cfg_src_step;
+      start_word     <= cfg_src_start[25:17];
+    end else if (front_move) begin
+      front_address  <= next_address;
+      front_new_word <= next_address[17] ^ front_address[17];
+      words_left     <= words_left_next;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Buffer reads
+  // ---------------------------------------------------------------------------
+  // Port 1 reads the word of point i + 1 whenever it changes. An odd first
+  // point also needs the word below it, which port 0 reads in the same cycle.
+  assign p1_select  = front_move && front_new_word;
+  assign p1_addr    = front_address[25:17];
+  assign start_read = front_move && front_first && front_odd;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_landing <= 1'b0;
+    end else begin
+      read_landing <= p1_select;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Bus access on port 0
+  // ---------------------------------------------------------------------------
+  // A bus write to the word that port 1 reads in this cycle waits one cycle,
+  // so the burst reads the old word and the ports never meet on one word.
+  assign bus_busy      = bus_read_pending || bus_ack;
+  assign bus_same_word = p1_select && (bus_addr == p1_addr);
+  assign bus_go        = bus_req && !bus_busy && !start_read && !(bus_write && bus_same_word);
+
+  assign p0_select = start_read || bus_go;
+  assign p0_write  = bus_go && bus_write;
+  assign p0_addr   = start_read ? start_word : bus_addr;
+
+  always_ff @(posedge clk or negedge rst_bus_n) begin
+    if (!rst_bus_n) begin
+      bus_read_pending <= 1'b0;
+      bus_ack          <= 1'b0;
+    end else begin
+      bus_read_pending <= bus_go && !bus_write;
+      bus_ack          <= (bus_go && bus_write) || bus_read_pending;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage valid flags
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_valid <= 1'b0;
+      data_valid   <= 1'b0;
+      reduce_valid <= 1'b0;
+      result_valid <= 1'b0;
+    end else if (advance) begin
+      access_valid <= front_valid;
+      data_valid   <= access_valid;
+      reduce_valid <= data_valid;
+      result_valid <= reduce_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      access_first    <= front_first;
+      access_last     <= front_last;
+      access_odd      <= front_odd;
+      access_fraction <= front_address[15:0];
+      data_first      <= access_first;
+      data_last       <= access_last;
+      data_odd        <= access_odd;
+      fraction        <= access_fraction;
+      reduce_first    <= data_first;
+      reduce_last     <= data_last;
+      result_first    <= reduce_first;
+      result_last     <= reduce_last;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Point selection
+  // ---------------------------------------------------------------------------
+  // The newest word sits in the port 1 data register. The upper half of the
+  // word before it is kept, or taken from port 0 for the first point.
+  always_ff @(posedge clk) begin
+    if (read_landing) begin
+      previous_upper <= p1_rdata[31:16];
+    end else if (advance && data_valid && data_first && data_odd) begin
+      previous_upper <= p0_rdata_upper;
+    end
+  end
+
+  assign odd_left = data_first ? p0_rdata_upper : previous_upper;
+
+  // A read started in the last moving cycle still lands while the pipeline
+  // stalls, so the points of the waiting data stage are kept aside until it
+  // moves.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+    end else if (advance) begin
+      hold_valid <= 1'b0;
+    end else if (read_landing && data_valid) begin
+      hold_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!advance && read_landing) begin
+      hold_left  <= left_point;
+      hold_right <= right_point;
+    end
+  end
+
+  assign left_point  = hold_valid ? hold_left  : (data_odd ? odd_left        : p1_rdata[15:0]);
+  assign right_point = hold_valid ? hold_right : (data_odd ? p1_rdata[15:0]  : p1_rdata[31:16]);
+
+  // ---------------------------------------------------------------------------
+  // Source FIFO write
+  // ---------------------------------------------------------------------------
+  mss_prefix_adder #(
+    .WIDTH (16)
+  ) u_fifo_index (
+    .a         (fifo_index),
+    .b         (16'd0),
+    .carry_in  (1'b1),
+    .sum       (fifo_index_next),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .carry_out ()
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
+
+  always_ff @(posedge clk) begin
+    if (src_start) begin
+      fifo_index <= src_start_index;
+    end else if (push) begin
+      fifo_index <= fifo_index_next;
+    end
+  end
+
+  assign fifo_write      = result_valid;
+  assign src_first_write = push && result_first;
+  assign src_burst_done  = push && result_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      src_idle <= 1'b1;
+    end else if (src_start) begin
+      src_idle <= 1'b0;
+    end else if (src_burst_done) begin
+      src_idle <= 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+  start_when_idle : assert property (
+    @(posedge clk) src_start |-> src_idle
+  );
+
+  // The burst starts on an empty pipeline, so the first point never waits in
+  // the data stage, where port 0 data could be replaced by a bus read.
+  first_point_moves : assert property (
+    @(posedge clk) (data_valid && data_first) |-> advance
+  );
+
+  single_landing_in_stall : assert property (
+    @(posedge clk) hold_valid |-> !read_landing
+  );
+
+endmodule
