@@ -104,8 +104,16 @@ module mss_capture_path (
     .rd_valid (smp_word_valid)
   );
 
-  assign smp_word_index   = fifo_word[31:16];
-  assign smp_reset_active = !rst_smp_vec_n;
+  assign smp_word_index = fifo_word[31:16];
+
+  // The sample reset asserts asynchronously, so its level is synchronized
+  // before the trigger path uses it as data.
+  mss_sync_bit u_smp_reset_sync (
+    .clk   (clk_vec),
+    .rst_n (rst_vec_n),
+    .d     (!rst_smp_vec_n),
+    .q     (smp_reset_active)
+  );
 
   // ---------------------------------------------------------------------------
   // Word held for the record cycle
