@@ -1,0 +1,217 @@
+# ============================================================================
+# Makefile : Tonale-MSS build from netlist to placed layout
+# ============================================================================
+
+SHELL := /bin/bash
+BUILD := build
+
+.DEFAULT_GOAL := place
+
+include tools/tools.mk
+include tools/pnr.mk
+
+# ----------------------------------------------------------------------------
+# Layout inputs
+# ----------------------------------------------------------------------------
+NETLIST   ?= $(BUILD)/synth/tonale_mss.v
+SDC_FUNC  ?= constraints/tonale_mss_func.sdc
+SDC_SHIFT ?= constraints/tonale_mss_shift.sdc
+SDC_PORTS ?= constraints/tonale_mss_ports.sdc
+SRAM_LIB  ?= $(BUILD)/lib/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lib
+SRAM_LEF  ?= $(BUILD)/lib/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+DONT_USE  ?= $(BUILD)/lib/dont_use.txt
+ALLOWED   ?= $(BUILD)/lib/allowed_cells.txt
+PNR_DIR   ?= $(BUILD)/pnr
+VIEWS_DIR ?= $(BUILD)/views
+
+export PNR_RESULTS   = $(PNR_DIR)
+export PNR_NETLIST   = $(NETLIST)
+export PNR_SDC       = $(SDC_FUNC)
+export PNR_SDC_SHIFT = $(SDC_SHIFT)
+export PNR_SRAM_LIB  = $(SRAM_LIB)
+export PNR_SRAM_LEF  = $(SRAM_LEF)
+export PNR_DONT_USE  = $(DONT_USE)
+export PNR_ALLOWED   = $(ALLOWED)
+export PNR_VIEWS     = $(VIEWS_DIR)
+
+# ----------------------------------------------------------------------------
+# SRAM abstract with antenna gate area
+# ----------------------------------------------------------------------------
+# The kit's LEF gives the macro inputs no gate area, so antenna repair cannot
+# see the nets into them. Each input pin gets the area of a small gate.
+KIT_SRAM_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
+$(SRAM_LEF): $(KIT_SRAM_LEF)
+	mkdir -p $(@D)
+	sed '/^ *DIRECTION INPUT *;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@.tmp
+	test $$(grep -c 'ANTENNAGATEAREA 0.06 ;' $@.tmp) -eq $$(grep -c 'DIRECTION INPUT *;' $<)
+	test $$(grep -c 'DIRECTION INPUT *;' $<) -gt 50
+	mv $@.tmp $@
+
+STAGES := floorplan macros pins taps grid scan_swap place_initial scan_stitch place_timing repair \
+          cts route final
+
+previous_macros        := floorplan
+previous_pins          := macros
+previous_taps          := pins
+previous_grid          := taps
+previous_scan_swap     := grid
+previous_place_initial := scan_swap
+previous_scan_stitch   := place_initial
+previous_place_timing  := scan_stitch
+previous_repair        := place_timing
+previous_cts           := repair
+previous_route         := cts
+previous_final         := route
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# Each stage keeps the sum of its inputs beside its database in NAME.inputs,
+# which is rewritten only when that sum changes. NAME.done holds the sum that
+# the database was built from, and the next stage sums it in turn, so a change
+# anywhere reruns its own stage and every one after it, and nothing else.
+STAGE_INPUTS := flow/settings.tcl flow/common.tcl tools/pnr.mk $(SDC_FUNC) $(SDC_SHIFT) $(SDC_PORTS) \
+                $(SRAM_LIB) $(SRAM_LEF) $(DONT_USE)
+
+define stage_rules
+$(PNR_DIR)/$(1).inputs: FORCE $(2) $(STAGE_INPUTS) | $(PNR_DIR)
+	@{ cat $(STAGE_INPUTS) flow/$(1).tcl $(2); echo "$(PNR_VERSION)"; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@ && [ -f $(PNR_DIR)/$(1).odb ] && [ -f $(PNR_DIR)/$(1).done ]; \
+	  then rm $$@.new; else mv $$@.new $$@; fi
+
+$(PNR_DIR)/$(1).done: $(PNR_DIR)/$(1).inputs
+	$$(call pnr_stage,$(1))
+	@cp $$< $$@
+endef
+
+$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage),$(if $(previous_$(stage)),$(PNR_DIR)/$(previous_$(stage)).done,$(NETLIST)))))
+
+$(PNR_DIR):
+	mkdir -p $@
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Layout targets
+# ----------------------------------------------------------------------------
+.PHONY: floorplan place cts route final gds views check-route check-route-selftest \
+        picture check-floorplan check-floorplan-selftest
+
+floorplan: $(PNR_DIR)/grid.done
+
+place: $(PNR_DIR)/repair.done
+
+cts: $(PNR_DIR)/cts.done
+
+route: $(PNR_DIR)/route.done
+
+final: $(PNR_DIR)/final.done
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The cell and SRAM layouts are read from the PDK in place.
+KIT_REF   := $(PDK_ROOT)/sky130A/libs.ref
+TECH_LEF  := $(KIT_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+CELL_LEF  := $(KIT_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+CELL_GDS  := $(KIT_REF)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS  := $(KIT_REF)/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+
+gds: $(PNR_DIR)/final.gds
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.done flow/gds.py
+	klayout -b -r flow/gds.py -rd def_file=$(PNR_DIR)/final.def \
+	  -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd gds_files="$(CELL_GDS) $(SRAM_GDS)" \
+	  -rd map_file=$(LAYER_MAP) -rd top=tonale_mss -rd out=$(PNR_DIR)/final_new.gds \
+	  > $(PNR_DIR)/gds.log 2>&1 || { tail -20 $(PNR_DIR)/gds.log; exit 1; }
+	@tail -2 $(PNR_DIR)/gds.log
+	mv $(PNR_DIR)/final_new.gds $@
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The timing models are written from a copy of the constraints without
+# driving cells, one corner a session.
+VIEW_SDC := $(VIEWS_DIR)/sdc
+
+views: $(VIEWS_DIR)/views.done
+
+$(VIEWS_DIR)/views.done: $(PNR_DIR)/final.done $(PNR_DIR)/final.gds flow/views.tcl $(SDC_FUNC) $(SDC_PORTS)
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEW_SDC)
+	cp $(SDC_FUNC) $(VIEW_SDC)/
+	sed '/^ *set_driving_cell /d' $(SDC_PORTS) > $(VIEW_SDC)/$(notdir $(SDC_PORTS))
+	! grep -q set_driving_cell $(VIEW_SDC)/*.sdc
+	$(call pnr_script,flow/views.tcl,$(VIEWS_DIR)/abstract.log,PNR_VIEW=abstract PNR_VIEW_SDC=$(VIEW_SDC))
+	$(call pnr_script,flow/views.tcl,$(VIEWS_DIR)/slow.log,PNR_VIEW=slow PNR_VIEW_SDC=$(VIEW_SDC))
+	$(call pnr_script,flow/views.tcl,$(VIEWS_DIR)/fast.log,PNR_VIEW=fast PNR_VIEW_SDC=$(VIEW_SDC))
+	cp $(PNR_DIR)/final.v $(VIEWS_DIR)/tonale_mss.v
+	cp $(PNR_DIR)/final_power.v $(VIEWS_DIR)/tonale_mss_power.v
+	cp $(PNR_DIR)/final_max.spef $(VIEWS_DIR)/tonale_mss_ss_100C_1v60.spef
+	cp $(PNR_DIR)/final_min.spef $(VIEWS_DIR)/tonale_mss_ff_n40C_1v95.spef
+	cp $(PNR_DIR)/final.gds $(VIEWS_DIR)/tonale_mss.gds
+	ls $(VIEWS_DIR)
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Layout check against the pending list
+# ----------------------------------------------------------------------------
+PENDING ?= signoff/pending
+
+check-route: $(PNR_DIR)/final.done
+	tclsh flow/check_route.tcl $(PNR_DIR)/final_checks.rpt $(PENDING)
+
+# The check must pass a clean report, and fail on a negative slack, a router
+# violation, a missing row, an unread row and a missing report. The same slack
+# passes once the pending list names it.
+SELFTEST_DIR = $(BUILD)/check_route_selftest
+CLEAN_ROWS   = sdc:unmatched/func sdc:unmatched/shift macros:illegal grid:unconnected_supply \
+               routing:unrouted routing:wiring_faults routing:router_violations antenna:violations \
+               constrained:check_setup/func constrained:check_setup/shift
+SLACK_ROWS   = setup/func/ss_100C_1v60 hold/func/ff_n40C_1v95 setup/shift/ss_100C_1v60 \
+               hold/shift/ff_n40C_1v95
+
+check-route-selftest:
+	rm -rf $(SELFTEST_DIR)
+	mkdir -p $(SELFTEST_DIR)
+	for row in $(CLEAN_ROWS); do echo "tonale_mss:$$row 0"; done > $(SELFTEST_DIR)/clean.rpt
+	for row in $(SLACK_ROWS); do echo "tonale_mss:slack:$$row 0.050"; done >> $(SELFTEST_DIR)/clean.rpt
+	sed 's|^\(tonale_mss:slack:setup/func/ss_100C_1v60\) .*|\1 -0.125|' $(SELFTEST_DIR)/clean.rpt > $(SELFTEST_DIR)/slack.rpt
+	sed 's|^\(tonale_mss:routing:router_violations\) .*|\1 3|' $(SELFTEST_DIR)/clean.rpt > $(SELFTEST_DIR)/drc.rpt
+	grep -v 'routing:unrouted' $(SELFTEST_DIR)/clean.rpt > $(SELFTEST_DIR)/missing.rpt
+	sed 's|^\(tonale_mss:routing:unrouted\) .*|\1 some|' $(SELFTEST_DIR)/clean.rpt > $(SELFTEST_DIR)/unread.rpt
+	echo 'tonale_mss:slack:setup/func/ss_100C_1v60  listed for the check of the check' > $(SELFTEST_DIR)/pending
+	: > $(SELFTEST_DIR)/empty
+	tclsh flow/check_route.tcl $(SELFTEST_DIR)/clean.rpt $(SELFTEST_DIR)/empty
+	! tclsh flow/check_route.tcl $(SELFTEST_DIR)/slack.rpt $(SELFTEST_DIR)/empty
+	! tclsh flow/check_route.tcl $(SELFTEST_DIR)/drc.rpt $(SELFTEST_DIR)/pending
+	! tclsh flow/check_route.tcl $(SELFTEST_DIR)/missing.rpt $(SELFTEST_DIR)/empty
+	! tclsh flow/check_route.tcl $(SELFTEST_DIR)/unread.rpt $(SELFTEST_DIR)/empty
+	! tclsh flow/check_route.tcl $(SELFTEST_DIR)/no_such.rpt $(SELFTEST_DIR)/empty
+	tclsh flow/check_route.tcl $(SELFTEST_DIR)/slack.rpt $(SELFTEST_DIR)/pending
+	@echo "check-route-selftest: the check failed on every bad input and passed the listed one"
+
+PICTURE_DEF ?= $(PNR_DIR)/repair.def
+
+picture: $(PNR_DIR)/repair.done
+	PICTURE_DEF=$(PICTURE_DEF) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl \
+	  > $(PNR_DIR)/picture.log 2>&1 || { tail -20 $(PNR_DIR)/picture.log; exit 1; }
+	@ls -l runs/layout.png
+
+check-floorplan: $(PNR_DIR)/repair.done
+	CHECK_DEF=$(PNR_DIR)/repair.def CHECK_CHAINS=$(PNR_DIR)/scan_chains.txt \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# The check must fail on a small layout that breaks every rule it holds.
+check-floorplan-selftest:
+	@if CHECK_DEF=tests/cases/floorplan_broken/broken.def \
+	    CHECK_CHAINS=tests/cases/floorplan_broken/scan_chains.txt \
+	    openroad -exit -no_splash scripts/check_floorplan.tcl; then \
+	  echo "check-floorplan-selftest: the broken case passed"; exit 1; \
+	else \
+	  echo "check-floorplan-selftest: the broken case failed, as it must"; \
+	fi
+include scripts/checks.mk

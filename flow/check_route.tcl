@@ -1,0 +1,120 @@
+# ============================================================================
+# check_route.tcl : layout results held against the pending list
+# ============================================================================
+
+# Usage: tclsh flow/check_route.tcl CHECKS_REPORT PENDING_FILE
+#
+# Every row of the report is a key and a figure. Slack rows fail below zero,
+# every other row fails above zero. A failing key passes only where the
+# pending list names it (or a pattern that matches it), and a row that cannot
+# be read fails like any other.
+
+lassign $argv checks_path pending_path
+
+# ----------------------------------------------------------------------------
+# Pending list
+# ----------------------------------------------------------------------------
+set pending [dict create]
+if {$pending_path ne "" && [file exists $pending_path]} {
+  set file [open $pending_path]
+  foreach line [split [read $file] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string match "#*" $line]} {
+      continue
+    }
+    regexp {^(\S+)\s*(.*)$} $line -> key reason
+    dict set pending $key $reason
+  }
+  close $file
+}
+
+proc pending_reason {key} {
+  dict for {pattern reason} $::pending {
+    if {[string match $pattern $key]} {
+      return [list $pattern $reason]
+    }
+  }
+  return ""
+}
+
+# ----------------------------------------------------------------------------
+# Required rows
+# ----------------------------------------------------------------------------
+set required {
+  tonale_mss:sdc:unmatched/func
+  tonale_mss:sdc:unmatched/shift
+  tonale_mss:macros:illegal
+  tonale_mss:grid:unconnected_supply
+  tonale_mss:routing:unrouted
+  tonale_mss:routing:wiring_faults
+  tonale_mss:routing:router_violations
+  tonale_mss:antenna:violations
+  tonale_mss:constrained:check_setup/func
+  tonale_mss:constrained:check_setup/shift
+  tonale_mss:slack:setup/func/ss_100C_1v60
+  tonale_mss:slack:hold/func/ff_n40C_1v95
+  tonale_mss:slack:setup/shift/ss_100C_1v60
+  tonale_mss:slack:hold/shift/ff_n40C_1v95
+}
+
+# ----------------------------------------------------------------------------
+# Rows of the report
+# ----------------------------------------------------------------------------
+set failures 0
+set figures [dict create]
+if {[catch {open $checks_path} file]} {
+  puts "check_route: FAIL cannot read $checks_path"
+  exit 1
+}
+set number 0
+foreach line [split [read $file] "\n"] {
+  incr number
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {![regexp {^(tonale_mss:\S+)\s+(-?[0-9]+(?:\.[0-9]+)?)\s*$} $line -> key value]} {
+    puts "check_route: FAIL line $number unread: $line"
+    incr failures
+    continue
+  }
+  dict set figures $key $value
+}
+close $file
+
+foreach key $required {
+  if {![dict exists $figures $key]} {
+    puts "check_route: FAIL $key missing from $checks_path"
+    incr failures
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Verdict by row
+# ----------------------------------------------------------------------------
+set listed 0
+dict for {key value} $figures {
+  if {[string match tonale_mss:slack:* $key]} {
+    set bad [expr {$value < 0.0}]
+  } else {
+    set bad [expr {$value > 0}]
+  }
+  if {!$bad} {
+    puts [format "check_route: pass    %-48s %s" $key $value]
+    continue
+  }
+  set entry [pending_reason $key]
+  if {$entry ne ""} {
+    puts [format "check_route: pending %-48s %s (%s)" $key $value [lindex $entry 1]]
+    incr listed
+  } else {
+    puts [format "check_route: FAIL    %-48s %s" $key $value]
+    incr failures
+  }
+}
+
+if {$failures > 0} {
+  puts "check_route: $failures failure(s), $listed pending"
+  exit 1
+}
+puts "check_route: clean, $listed pending"
+exit 0

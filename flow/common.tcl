@@ -1,0 +1,178 @@
+# ============================================================================
+# common.tcl : settings, checkpoints and timing set-up for every stage
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+set results $::env(PNR_RESULTS)
+
+# ----------------------------------------------------------------------------
+# Checkpoints
+# ----------------------------------------------------------------------------
+proc save_stage {name} {
+  write_db  $::results/$name.odb
+  write_def $::results/$name.def
+}
+
+# ----------------------------------------------------------------------------
+# Scan twin of a plain flop master, or an empty string
+# ----------------------------------------------------------------------------
+proc scan_twin {master_name} {
+  if {![regexp {^sky130_fd_sc_hd__(e?df[a-z]+)_(\d+)$} $master_name -> kind drive]} {
+    return ""
+  }
+  set db [ord::get_db]
+  foreach size [list $drive 1 2 4] {
+    set name sky130_fd_sc_hd__s${kind}_$size
+    if {[$db findMaster $name] ne "NULL" && ![dict exists $::dont_use $name]} {
+      return $name
+    }
+  }
+  return ""
+}
+
+# ----------------------------------------------------------------------------
+# Restricted cell list
+# ----------------------------------------------------------------------------
+set dont_use [dict create]
+set list_file [open $::env(PNR_DONT_USE)]
+foreach cell [split [read $list_file] "\n"] {
+  set cell [string trim $cell]
+  if {$cell ne "" && ![string match "#*" $cell]} {
+    dict set dont_use $cell 1
+  }
+}
+close $list_file
+
+# ----------------------------------------------------------------------------
+# Corners, constraints and wire model
+# ----------------------------------------------------------------------------
+# Derates for OCV and for the typical-only SRAM view come with the SDC.
+proc load_timing {} {
+  define_corners slow fast
+  read_liberty -corner slow $::slow_lib
+  read_liberty -corner slow $::env(PNR_SRAM_LIB)
+  read_liberty -corner fast $::fast_lib
+  read_liberty -corner fast $::env(PNR_SRAM_LIB)
+  read_sdc $::env(PNR_SDC)
+
+  set_wire_rc -signal -layer $::signal_wire
+  set_wire_rc -clock  -layer $::clock_wire
+  set_dont_use [dict keys $::dont_use]
+}
+
+# ----------------------------------------------------------------------------
+# Both modes at both corners, for the stages behind the clock tree
+# ----------------------------------------------------------------------------
+# Each mode is timed at the slow corner for setup and at the fast corner for
+# hold, as the sign-off reads them. The SRAM has one typical view for both.
+proc load_modes {} {
+  read_liberty $::slow_lib
+  read_liberty $::fast_lib
+  read_liberty $::env(PNR_SRAM_LIB)
+  read_sdc -mode func  $::env(PNR_SDC)
+  read_sdc -mode shift $::env(PNR_SDC_SHIFT)
+  foreach mode {func shift} {
+    define_scene ${mode}_slow -mode $mode -liberty [list $::slow_lib $::env(PNR_SRAM_LIB)]
+    define_scene ${mode}_fast -mode $mode -liberty [list $::fast_lib $::env(PNR_SRAM_LIB)]
+  }
+
+  set_wire_rc -signal -layer $::signal_wire
+  set_wire_rc -clock  -layer $::clock_wire
+  set_dont_use [dict keys $::dont_use]
+}
+
+# Constraints read again once the tree stands, so that port budgets count from
+# the mean clock arrival at the registers
+proc reload_modes {} {
+  set ::clock_tree_built 1
+  read_sdc -mode func  $::env(PNR_SDC)
+  read_sdc -mode shift $::env(PNR_SDC_SHIFT)
+}
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics, max rules at the slow corner and min at the fast
+# ----------------------------------------------------------------------------
+proc load_extracted {stage} {
+  foreach {side rules} [list max $::rc_max_rules min $::rc_min_rules] {
+    extract_parasitics -ext_model_file $rules
+    write_spef $::results/${stage}_$side.spef
+  }
+  foreach mode {func shift} {
+    read_spef -corner ${mode}_slow $::results/${stage}_max.spef
+    read_spef -corner ${mode}_fast $::results/${stage}_min.spef
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Insertion delay and skew of each tree at its registers
+# ----------------------------------------------------------------------------
+# Rising-edge register clock pins alone count, with late arrivals at both
+# corners of the functional mode. SRAM clock pins and clock gates are left out, since
+# the gates are clocked early on purpose.
+proc report_clock_figures {stage} {
+  set report [open $::results/${stage}_clock_figures.rpt w]
+  set_mode func
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set times [dict create]
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+      set master [get_name [get_lib_cells -of_objects [$pin instance]]]
+      if {[string match $::clock_gate_pattern $master] || [get_property [$pin instance] is_macro]} {
+        continue
+      }
+      set vertex [lindex [$pin vertices] 0]
+      set paths [$vertex path_iterator rise max]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ (func_\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> scene path_clock]
+            && $path_clock eq $name} {
+          dict lappend times $scene [sta::time_sta_ui [$path arrival]]
+        }
+      }
+      $paths finish
+    }
+    dict for {scene values} $times {
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set line [format "%-8s %-8s %-11s registers %6d insertion %6.3f to %6.3f mean %6.3f skew %6.3f ns" \
+        $stage $name $scene [llength $values] $low $high $mean [expr {$high - $low}]]
+      puts $report $line
+      puts $line
+    }
+  }
+  close $report
+}
+
+# ----------------------------------------------------------------------------
+# Timing summary by scene
+# ----------------------------------------------------------------------------
+proc find_scene {name} {
+  foreach scene [sta::scenes] {
+    if {[$scene name] eq $name} {
+      return $scene
+    }
+  }
+  error "no timing scene $name"
+}
+
+proc scene_slack {name side} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [find_scene $name] $side]]
+}
+
+proc scene_tns {name side} {
+  return [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [find_scene $name] $side]]
+}
+
+proc report_scenes {stage} {
+  set report [open $::results/${stage}_slack.rpt w]
+  foreach scene {func_slow func_fast shift_slow shift_fast} {
+    foreach side {max min} {
+      set line [format "%-14s %-11s %-4s wns %8.3f tns %10.3f" $stage $scene $side \
+        [scene_slack $scene $side] [scene_tns $scene $side]]
+      puts $report $line
+      puts $line
+    }
+  }
+  close $report
+}

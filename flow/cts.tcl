@@ -1,0 +1,113 @@
+# ============================================================================
+# cts.tcl : clock trees, timing and hold repair in both modes
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+read_db $results/repair.odb
+load_modes
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+# A tie cell beside some cells breaks the kit's npc.2 rule, so it keeps a
+# site free on both sides.
+set_placement_padding -masters $tie_master -left $place_padding -right $place_padding
+
+# ----------------------------------------------------------------------------
+# Vector clock trunk from the west port to the die centre
+# ----------------------------------------------------------------------------
+# The port net keeps only the first trunk buffer. The last one, at the centre,
+# drives every former load, and the tree is balanced from there.
+set port [$block findBTerm $trunk_clock]
+set port_net [$port getNet]
+set loads [$port_net getITerms]
+set port_box [[lindex [$port getBPins] 0] getBBox]
+set start_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set start_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set length [expr {hypot($centre_x - $start_x, $centre_y - $start_y) / $dbu}]
+set stages [expr {max(1, int(ceil($length / $trunk_spacing)))}]
+
+set trunk_master [$db findMaster $trunk_buffer]
+set driven $port_net
+set trunk_nets [list]
+for {set i 1} {$i <= $stages} {incr i} {
+  set x [expr {$start_x + ($centre_x - $start_x) * $i / $stages - [$trunk_master getWidth] / 2}]
+  set y [expr {$start_y + ($centre_y - $start_y) * $i / $stages}]
+  set buffer [odb::dbInst_create $block $trunk_master ${trunk_clock}_trunk_$i]
+  [$buffer findITerm A] connect $driven
+  set driven [odb::dbNet_create $block ${trunk_clock}_trunk_net_$i]
+  $driven setSigType CLOCK
+  [$buffer findITerm X] connect $driven
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  lappend trunk_nets $driven
+}
+foreach iterm $loads {
+  $iterm disconnect
+  $iterm connect $driven
+}
+global_connect
+detailed_placement
+foreach net [lrange $trunk_nets 0 end-1] {
+  set_cts_config -skip_nets [$net getName]
+}
+puts [format "cts trunk %s: %d buffers over %.0f um" $trunk_clock $stages $length]
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+# Clock buffers come from the restricted list, and the skew bound covers the
+# routing reserve as well as the tree.
+clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew
+
+for {set i 1} {$i <= $stages} {incr i} {
+  set buffer [$block findInst ${trunk_clock}_trunk_$i]
+  if {$buffer eq "NULL" || [[$buffer findITerm X] getNet] eq "NULL"} {
+    error "cts: the tree builder took out trunk buffer $i of $trunk_clock"
+  }
+}
+set centre_net [[[$block findInst ${trunk_clock}_trunk_$stages] findITerm X] getNet]
+puts "cts trunk $trunk_clock kept, centre net with [expr {[llength [$centre_net getITerms]] - 1}] loads"
+
+# ----------------------------------------------------------------------------
+# Timing and hold repair behind the tree
+# ----------------------------------------------------------------------------
+reload_modes
+foreach mode {func shift} {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set_mode func
+estimate_parasitics -placement
+report_scenes cts_tree
+
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $tree_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+report_scenes cts
+report_clock_figures cts
+set report_file $results/cts_clock.rpt
+report_clock_skew -digits 3 > $report_file
+report_clock_skew -hold -digits 3 >> $report_file
+report_clock_latency -digits 3 >> $report_file
+exec cat $report_file >@ stdout
+
+set report_file $results/cts_timing.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $report_file
+report_checks -path_delay min -group_path_count 10 -digits 3 >> $report_file
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+save_stage cts

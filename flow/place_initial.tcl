@@ -1,0 +1,10 @@
+# ============================================================================
+# place_initial.tcl : first global placement, for scan stitching
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+read_db $results/scan_swap.odb
+
+global_placement -density $place_density
+
+save_stage place_initial

@@ -1,0 +1,149 @@
+# ============================================================================
+# settings.tcl : layout settings of Tonale-MSS, by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Kit and libraries
+# ----------------------------------------------------------------------------
+set kit_dir          $::env(PDK_ROOT)/sky130A/libs.ref
+set tech_lef         $kit_dir/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lef         $kit_dir/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+set sram_lef         $::env(PNR_SRAM_LEF)
+set slow_lib         $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib         $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set sram_master      sky130_sram_2kbyte_1rw1r_32x512_8
+set site_name        unithd
+set top_module       tonale_mss
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+set signal_wire      met2
+set clock_wire       met3
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set utilization      0.56
+set die_aspect       1.5
+set core_margin      10.0
+set die_area_limit   7000000.0
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# Rows of four, unrotated
+set pair_gap         20.0
+set centre_gap       60.0
+set outer_gap        20.0
+
+# Rows of six, turned R90
+set rotated_gap      45.0
+
+# A macro top edge 0.8 um above a multiple of 6.9 um routes cleanly here.
+set macro_top_pitch  6.9
+set macro_top_offset 0.8
+
+set macro_halo       5.0
+set flush_limit      14.0
+set narrow_channel   80.0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set pin_layer_ns     met2
+set pin_layer_we     met3
+set pin_spacing      2
+set pin_corner_keep  30.0
+set pin_macro_reach  30.0
+set pin_edges [list \
+  left   {vec_* clk_vec rst_vec_n} \
+  right  {cnv_* clk_smp rst_smp_n} \
+  top    {ahb_* clk_ahb rst_ahb_n} \
+  bottom {scan_*}]
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+set tap_master       sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance     14.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set power_net        VPWR
+set ground_net       VGND
+set rail_width       0.48
+set met4_width       1.6
+set met4_pitch       40.0
+set met4_offset      20.0
+set met5_width       5.0
+set met5_pitch       100.0
+set met5_offset      25.0
+set supply_pin_size  5.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chains      16
+set scan_balance     0.10
+set lockup_master    sky130_fd_sc_hd__dfrtn_1
+set scan_launch_clock clk_vec
+set tie_master       sky130_fd_sc_hd__conb_1
+set scan_leaf_buffer sky130_fd_sc_hd__buf_4
+set scan_root_buffer sky130_fd_sc_hd__buf_8
+set scan_leaf_loads  24
+set scan_root_loads  16
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density    0.66
+set place_padding    1
+set placed_util_max  0.68
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set clock_buffers    {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root       sky130_fd_sc_hd__clkbuf_16
+set trunk_buffer     sky130_fd_sc_hd__clkbuf_16
+set trunk_spacing    450.0
+set trunk_clock      clk_vec
+set clock_max_skew   0.15
+set clock_max_slew   0.25
+set clock_gate_pattern {*dlclkp*}
+set hold_margin      0.10
+set tree_setup_margin 0.05
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set signal_layers    {met1 met2 met3 met4}
+set supply_layer     met5
+set route_adjustment {met1 0.45 met2 0.35 met3 0.15 met4 0.10}
+set diode_master     sky130_fd_sc_hd__diode_2
+set antenna_margin   30
+set route_setup_floor -0.10
+set route_hold_floor  -0.05
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+set rules_dir        $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set rc_max_rules     $rules_dir/rules.openrcx.sky130A.max.calibre
+set rc_min_rules     $rules_dir/rules.openrcx.sky130A.min.calibre
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+set fill_masters     {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+                      sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2
+                      sky130_fd_sc_hd__fill_1}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+set slew_margin      20
+set cap_margin       20
+set setup_margin     0.0

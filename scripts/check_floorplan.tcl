@@ -1,0 +1,345 @@
+# ============================================================================
+# check_floorplan.tcl : placed layout held to the floorplan and scan plan
+# ============================================================================
+
+set failures 0
+proc item {ok name detail} {
+  puts [format "%-4s %-26s %s" [expr {$ok ? "ok" : "MISS"}] $name $detail]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+proc finish {} {
+  puts "check_floorplan: $::failures miss(es)"
+  exit [expr {$::failures > 0}]
+}
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+set flow_dir [file join [file dirname [info script]] .. flow]
+if {[catch {source [file join $flow_dir settings.tcl]} message]} {
+  item 0 settings $message
+  finish
+}
+foreach file [list $::env(CHECK_DEF) $::env(CHECK_CHAINS)] {
+  if {![file readable $file]} {
+    item 0 inputs "cannot read $file"
+    finish
+  }
+}
+if {[catch {
+  read_lef $tech_lef
+  read_lef $cell_lef
+  read_lef $sram_lef
+  read_def $::env(CHECK_DEF)
+} message]} {
+  item 0 inputs $message
+  finish
+}
+item 1 inputs "$::env(CHECK_DEF)"
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+# ----------------------------------------------------------------------------
+# Outline and utilization
+# ----------------------------------------------------------------------------
+set aspect [expr {double([$die dx]) / [$die dy]}]
+item [expr {abs($aspect - $die_aspect) <= 0.01}] die_aspect [format "%.4f (%.2f to %.2f)" $aspect [expr {$die_aspect - 0.01}] [expr {$die_aspect + 0.01}]]
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+item [expr {$die_area <= $die_area_limit}] die_area [format "%.0f um2 (at most %.0f)" $die_area $die_area_limit]
+
+set cell_area 0.0
+set macro_area 0.0
+set macros [list]
+set cells [list]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    set cell_area [expr {$cell_area + $area}]
+    lappend cells $inst
+  }
+}
+set free_area [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
+set placed_util [expr {$free_area > 0 ? $cell_area / $free_area : 1.0}]
+item [expr {$placed_util >= $utilization - 0.005 && $placed_util <= $placed_util_max}] utilization \
+  [format "%.3f of the core less the macros (%.3f to %.3f)" $placed_util [expr {$utilization - 0.005}] $placed_util_max]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+set srams [lmap inst $macros {expr {[[$inst getMaster] getName] eq $sram_master ? $inst : [continue]}}]
+item [expr {[llength $srams] >= 8 && [llength $srams] % 2 == 0}] macro_count "[llength $srams] $sram_master"
+
+set sram [[ord::get_db] findMaster $sram_master]
+set four_row_width [expr {4 * [um [$sram getWidth]] + 2 * $outer_gap + 2 * $pair_gap + $centre_gap}]
+if {[um [$core dx]] >= $four_row_width} {
+  set allowed {R0 MY}
+} else {
+  set allowed {R90 MXR90 MYR90 R270}
+}
+set halo [expr {round($macro_halo * $dbu)}]
+set flush [expr {round($flush_limit * $dbu)}]
+set grid_step [expr {round($macro_top_pitch * $dbu)}]
+set grid_offset [expr {round($macro_top_offset * $dbu)}]
+set hard [list]
+set soft [list]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set entry [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[$blockage isSoft]} {
+    lappend soft $entry
+  } else {
+    lappend hard $entry
+  }
+}
+proc covers {boxes x0 y0 x1 y1} {
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$bx0 <= $x0 && $by0 <= $y0 && $bx1 >= $x1 && $by1 >= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set outlines [list]
+foreach inst $srams {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  lappend outlines [list $x0 $y0 $x1 $y1 $name]
+  set legal [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER PLACED}
+                   && $x0 >= [$core xMin] && $y0 >= [$core yMin] && $x1 <= [$core xMax] && $y1 <= [$core yMax]
+                   && $x0 % 5 == 0 && $y0 % 5 == 0}]
+  item $legal macro_legal "$name at [um $x0] [um $y0], [$inst getPlacementStatus]"
+  item [expr {$orient in $allowed}] macro_orientation "$name $orient (allowed $allowed)"
+  set top_error [expr {($y1 - $grid_offset) % $grid_step}]
+  set top_error [expr {min($top_error, $grid_step - $top_error)}]
+  item [expr {$top_error <= 10}] macro_top_grid "$name top [um $y1] um, [um $top_error] um off the grid"
+
+  set kx0 [expr {max($x0 - $halo, [$core xMin])}]
+  set ky0 [expr {max($y0 - $halo, [$core yMin])}]
+  set kx1 [expr {min($x1 + $halo, [$core xMax])}]
+  set ky1 [expr {min($y1 + $halo, [$core yMax])}]
+  item [covers $hard $kx0 $ky0 $kx1 $ky1] macro_keepout "$name halo of $macro_halo um"
+}
+
+# Pairwise: no overlap, and a soft blockage in each channel between neighbours
+foreach first $outlines {
+  lassign $first ax0 ay0 ax1 ay1 aname
+  foreach second $outlines {
+    lassign $second bx0 by0 bx1 by1 bname
+    if {$aname eq $bname} {
+      continue
+    }
+    if {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1} {
+      item 0 macro_overlap "$aname and $bname"
+    }
+    set y0 [expr {max($ay0, $by0)}]
+    set y1 [expr {min($ay1, $by1)}]
+    if {$bx0 > $ax1 && $y1 > $y0 && $bx0 - $ax1 > 2 * $halo} {
+      set nearer 0
+      foreach third $outlines {
+        lassign $third cx0 cy0 cx1 cy1
+        if {$cx0 > $ax1 && $cx0 < $bx0 && $cy0 < $y1 && $cy1 > $y0} {
+          set nearer 1
+        }
+      }
+      if {!$nearer} {
+        set inner_x0 [expr {$ax1 + $halo}]
+        set inner_x1 [expr {$bx0 - $halo}]
+        item [covers [concat $soft $hard] $inner_x0 $y0 $inner_x1 $y1] macro_channel "between $aname and $bname"
+      }
+    }
+  }
+}
+
+set intruders 0
+foreach inst $cells {
+  set box [$inst getBBox]
+  foreach outline $outlines {
+    lassign $outline x0 y0 x1 y1
+    if {[$box xMin] < $x1 + $halo && [$box xMax] > $x0 - $halo && [$box yMin] < $y1 + $halo && [$box yMax] > $y0 - $halo} {
+      incr intruders
+      break
+    }
+  }
+}
+item [expr {$intruders == 0}] keepout_cells "$intruders cells inside a macro halo"
+
+# ----------------------------------------------------------------------------
+# Pins and layers
+# ----------------------------------------------------------------------------
+set wrong_side [list]
+set wrong_layer [list]
+set supply_pins 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      set sides [list]
+      if {[$box xMin] <= [$die xMin]} { lappend sides left }
+      if {[$box xMax] >= [$die xMax]} { lappend sides right }
+      if {[$box yMin] <= [$die yMin]} { lappend sides bottom }
+      if {[$box yMax] >= [$die yMax]} { lappend sides top }
+      if {$supply} {
+        incr supply_pins
+        if {$layer ne $supply_layer || ([lsearch $sides left] < 0 && [lsearch $sides right] < 0)} {
+          lappend wrong_side $name
+        }
+        continue
+      }
+      if {$layer ni $signal_layers} {
+        lappend wrong_layer "$name ($layer)"
+      }
+      set wanted ""
+      foreach {edge patterns} $pin_edges {
+        foreach pattern $patterns {
+          if {$wanted eq "" && [string match $pattern $name]} {
+            set wanted $edge
+          }
+        }
+      }
+      if {$wanted eq "" || [lsearch $sides $wanted] < 0} {
+        lappend wrong_side "$name ($sides, wants $wanted)"
+      }
+    }
+  }
+}
+item [expr {[llength $wrong_side] == 0}] pin_sides "[llength $wrong_side] off their edge [lrange $wrong_side 0 4]"
+item [expr {[llength $wrong_layer] == 0}] pin_layers "[llength $wrong_layer] off $signal_layers [lrange $wrong_layer 0 4]"
+item [expr {$supply_pins > 0}] supply_pins "$supply_pins on $supply_layer at the west and east edges"
+
+set high_wires 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      if {[[$shape getTechLayer] getName] ni $signal_layers} {
+        incr high_wires
+      }
+    }
+  }
+}
+item [expr {$signal_layers eq {met1 met2 met3 met4} && $high_wires == 0}] routing_layers \
+  "signals on $signal_layers, $high_wires wire shapes above"
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+set chain_members [dict create]
+set chain_file [open $::env(CHECK_CHAINS)]
+set unparsed 0
+foreach line [split [read $chain_file] "\n"] {
+  if {[string trim $line] eq "" || [string match "#*" $line]} {
+    continue
+  }
+  if {[llength $line] != 5 || ![string is integer [lindex $line 0]]} {
+    incr unparsed
+    continue
+  }
+  lassign $line chain position name kind domain
+  dict lappend chain_members $chain [list $position $name $kind $domain]
+}
+close $chain_file
+item [expr {$unparsed == 0}] chain_file "$unparsed lines not understood"
+item [expr {[dict size $chain_members] == $scan_chains}] chain_count "[dict size $chain_members] of $scan_chains"
+
+# Repair may put buffers or inverter pairs into a link, so a link is followed
+# through them and must arrive without inversion.
+proc follow {net target} {
+  set front [list [list $net 0]]
+  for {set depth 0} {$depth < 12 && [llength $front] > 0} {incr depth} {
+    set next [list]
+    foreach entry $front {
+      lassign $entry current inverted
+      if {$current eq "NULL"} {
+        continue
+      }
+      if {$current eq $target && !$inverted} {
+        return 1
+      }
+      foreach load [$current getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set master [[[$load getInst] getMaster] getName]
+        if {[regexp {__(buf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_} $master]} {
+          lappend next [list [[[$load getInst] findITerm X] getNet] $inverted]
+        } elseif {[regexp {__(inv|clkinv)_} $master]} {
+          lappend next [list [[[$load getInst] findITerm Y] getNet] [expr {!$inverted}]]
+        }
+      }
+    }
+    set front $next
+  }
+  return 0
+}
+
+set seen [dict create]
+set lengths [list]
+dict for {chain members} $chain_members {
+  set members [lsort -integer -index 0 $members]
+  lappend lengths [llength $members]
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+  set broken ""
+  foreach member $members {
+    lassign $member position name kind
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      set broken "$name missing"
+      break
+    }
+    dict set seen $name 1
+    set input [$inst findITerm [expr {$kind eq "lockup" ? "D" : "SCD"}]]
+    if {$net eq "NULL" || $input eq "NULL" || ![follow $net [$input getNet]]} {
+      set broken "$name not fed by the previous link"
+      break
+    }
+    set net [[$inst findITerm Q] getNet]
+  }
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  if {$broken eq "" && ($port eq "NULL" || $net eq "NULL" || ![follow $net [$port getNet]])} {
+    set broken "scan_out\[$chain\] not driven by the last flop"
+  }
+  item [expr {$broken eq ""}] chain_links "chain $chain, [llength $members] flops $broken"
+  set last [lindex [lindex $members end] 1]
+  item [expr {![string match *sync_first* $last]}] chain_end "chain $chain ends on $last"
+}
+if {[llength $lengths] > 0} {
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  item [expr {$longest <= (1.0 + $scan_balance) * $shortest}] chain_balance "$shortest to $longest flops"
+}
+
+set outside 0
+foreach inst $cells {
+  if {[$inst findITerm SCD] ne "NULL" && ![dict exists $seen [string map {\\ {}} [$inst getName]]]} {
+    incr outside
+  }
+}
+item [expr {$outside == 0}] chain_coverage "$outside scan flops in no chain"
+
+finish

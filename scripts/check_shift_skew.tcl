@@ -1,0 +1,197 @@
+# ============================================================================
+# check_shift_skew.tcl : shift hold across clock domains under port skew
+# ============================================================================
+
+proc finish {verdict detail} {
+  puts "check-shift-skew: $verdict $detail"
+  exit [expr {$verdict ne "PASS"}]
+}
+
+proc input {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  if {$default eq ""} {
+    finish FAIL "$name is not set"
+  }
+  return $default
+}
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+set flow_dir [file join [file dirname [info script]] .. flow]
+if {[catch {source [file join $flow_dir settings.tcl]} message]} {
+  finish FAIL "settings: $message"
+}
+set layout    [input CHECK_DEF]
+set sdc_file  [input CHECK_SDC]
+set sram_lib  [input CHECK_SRAM_LIB]
+set spef_file [input CHECK_SPEF none]
+set skew      [input CHECK_SKEW 0.5]
+
+set files [list $tech_lef $cell_lef $sram_lef $layout $sdc_file $sram_lib $slow_lib $fast_lib]
+if {$spef_file ne "none"} {
+  lappend files $spef_file
+}
+foreach file $files {
+  if {![file readable $file]} {
+    finish FAIL "cannot read $file"
+  }
+}
+
+# A netlist without placement stands in for a layout in the small test cases.
+if {[catch {
+  read_lef $tech_lef
+  read_lef $cell_lef
+  read_lef $sram_lef
+  define_corners slow fast
+  read_liberty -corner slow $slow_lib
+  read_liberty -corner slow $sram_lib
+  read_liberty -corner fast $fast_lib
+  read_liberty -corner fast $sram_lib
+  if {[file extension $layout] eq ".v"} {
+    read_verilog $layout
+    link_design $top_module
+  } else {
+    read_def $layout
+  }
+  read_sdc $sdc_file
+} message]} {
+  finish FAIL "inputs: $message"
+}
+puts "inputs $layout, $sdc_file"
+
+# ----------------------------------------------------------------------------
+# Parasitics and clock mode
+# ----------------------------------------------------------------------------
+if {$spef_file ne "none"} {
+  if {[catch {
+    read_spef -corner slow $spef_file
+    read_spef -corner fast $spef_file
+  } message]} {
+    finish FAIL "parasitics: $message"
+  }
+  puts "parasitics $spef_file"
+} elseif {[file extension $layout] eq ".v"} {
+  puts "parasitics none"
+} else {
+  set_wire_rc -signal -layer $signal_wire
+  set_wire_rc -clock  -layer $clock_wire
+  estimate_parasitics -placement
+  puts "parasitics estimated from placement"
+}
+
+# A clock port that still drives its registers directly has no tree yet, so
+# its clock stays ideal and the port skew alone is analysed.
+set block [ord::get_db_block]
+set clock_ports [list clk_vec clk_smp clk_ahb]
+set largest_fanout 0
+foreach port $clock_ports {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    finish FAIL "no clock port $port"
+  }
+  set largest_fanout [expr {max($largest_fanout, [llength [[$bterm getNet] getITerms]])}]
+}
+if {$largest_fanout > 64} {
+  puts "clocks ideal (a clock port drives $largest_fanout pins)"
+} else {
+  set_propagated_clock [all_clocks]
+  puts "clocks propagated"
+}
+
+# ----------------------------------------------------------------------------
+# Scan data pins
+# ----------------------------------------------------------------------------
+set scan_pins [get_pins -hierarchical */SCD]
+if {[llength $scan_pins] == 0} {
+  finish FAIL "no scan data pins"
+}
+puts "scan data pins [llength $scan_pins]"
+
+# ----------------------------------------------------------------------------
+# Hold of crossing scan paths, one clock port late at a time
+# ----------------------------------------------------------------------------
+# The capture port lagging the launch port is the hold case, so lagging each
+# port in turn covers every ordered pair of domains.
+set crossings [dict create]
+set worst ""
+foreach late_clock $clock_ports {
+  foreach clock $clock_ports {
+    set_clock_latency -source [expr {$clock eq $late_clock ? $skew : 0.0}] [get_clocks $clock]
+  }
+  foreach corner {slow fast} {
+    set paths [find_timing_paths -path_delay min -scenes $corner -to $scan_pins \
+                 -group_path_count [llength $scan_pins] -endpoint_path_count 1]
+    foreach path $paths {
+      set launch [get_property [get_property $path startpoint_clock] name]
+      set capture [get_property [get_property $path endpoint_clock] name]
+      if {$launch eq $capture || $capture ne $late_clock} {
+        continue
+      }
+      set start [get_full_name [get_property $path startpoint]]
+      set end [get_full_name [get_property $path endpoint]]
+      set slack [get_property $path slack]
+      set key "$start $end"
+      if {![dict exists $crossings $key] || $slack < [lindex [dict get $crossings $key] 0]} {
+        dict set crossings $key [list $slack $launch $capture $corner]
+      }
+    }
+  }
+}
+
+if {[dict size $crossings] == 0} {
+  puts "no scan path crosses between clock domains"
+}
+set negative 0
+dict for {key entry} $crossings {
+  lassign $entry slack launch capture corner
+  lassign $key start end
+  puts [format "crossing %-8s -> %-8s hold slack %8.3f ns (%s)  %s -> %s" $launch $capture $slack $corner $start $end]
+  if {$slack < 0.0} {
+    incr negative
+  }
+  if {$worst eq "" || $slack < $worst} {
+    set worst $slack
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Crossings listed by the stitcher
+# ----------------------------------------------------------------------------
+# Every chain step between domains must have been found above.
+set chain_file [input CHECK_CHAINS none]
+if {$chain_file ne "none"} {
+  if {![file readable $chain_file]} {
+    finish FAIL "cannot read $chain_file"
+  }
+  set listed 0
+  set previous_chain ""
+  set file [open $chain_file]
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^(\d+) \d+ \S+ \S+ (\S+)} $line -> chain domain]} {
+      continue
+    }
+    if {$chain eq $previous_chain && $domain ne $previous_domain} {
+      incr listed
+    }
+    set previous_chain $chain
+    set previous_domain $domain
+  }
+  close $file
+  puts "crossings listed in $chain_file: $listed, found in timing: [dict size $crossings]"
+  if {[dict size $crossings] < $listed} {
+    finish FAIL "timing found fewer crossings than the chains list"
+  }
+}
+
+if {$negative > 0} {
+  finish FAIL [format "%d of %d crossing scan paths with negative hold slack, worst %.3f ns, port skew %.2f ns" \
+                 $negative [dict size $crossings] $worst $skew]
+}
+if {$worst eq ""} {
+  finish PASS [format "no crossing scan paths, port skew %.2f ns" $skew]
+}
+finish PASS [format "%d crossing scan paths, worst hold slack %.3f ns, port skew %.2f ns" \
+               [dict size $crossings] $worst $skew]

@@ -1,0 +1,89 @@
+# ============================================================================
+# checks.mk : scan, four-state, shift skew and clock checks
+# ============================================================================
+
+include tools/sim.mk
+
+CHECK_LAYOUT  ?= $(PNR_DIR)/repair.def
+CHECK_SPEF    ?=
+CHECK_SRAM    ?= $(or $(SRAM_LIB),$(BUILD)/lib/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lib)
+SHIFT_SDC     ?= constraints/tonale_mss_shift.sdc
+FUNC_SDC      ?= constraints/tonale_mss_func.sdc
+STA_THREADS   ?= 4
+CHECK_TIMEOUT ?= 900
+
+.PHONY: scan-sim scan-sim-selftest xprop-sim xprop-sim-selftest
+.PHONY: check-shift-skew check-shift-skew-selftest check-clocks check-clocks-selftest
+
+# ----------------------------------------------------------------------------
+# Simulations
+# ----------------------------------------------------------------------------
+scan-sim: sim-scan
+
+scan-sim-selftest: sim-scan-selftest
+
+xprop-sim: sim-xprop
+
+xprop-sim-selftest: sim-xprop-selftest
+
+# ----------------------------------------------------------------------------
+# Shift hold between clock domains
+# ----------------------------------------------------------------------------
+define shift_skew
+	CHECK_DEF=$(1) CHECK_SDC=$(2) CHECK_CHAINS=$(3) CHECK_SPEF=$(4) CHECK_SRAM_LIB=$(CHECK_SRAM) \
+	  timeout $(CHECK_TIMEOUT) openroad -exit -no_splash -threads $(STA_THREADS) scripts/check_shift_skew.tcl
+endef
+
+check-shift-skew:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call shift_skew,$(CHECK_LAYOUT),$(SHIFT_SDC),$(PNR_DIR)/scan_chains.txt,$(CHECK_SPEF)) \
+	  > $(CHECKS_DIR)/shift_skew.log 2>&1; status=$$?; \
+	  grep -E '^(inputs|parasitics|clocks|scan data|crossing)' $(CHECKS_DIR)/shift_skew.log; \
+	  grep '^check-shift-skew: ' $(CHECKS_DIR)/shift_skew.log || \
+	    { tail -20 $(CHECKS_DIR)/shift_skew.log; echo "check-shift-skew: FAIL (exit $$status)"; }; \
+	  exit $$status
+
+# The chain with its lockup flops must pass and the same chain without them
+# must fail.
+check-shift-skew-selftest:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call shift_skew,tests/cases/shift_skew/lockup.v,tests/cases/shift_skew/shift.sdc,tests/cases/shift_skew/lockup_chains.txt,) \
+	  > $(CHECKS_DIR)/shift_skew_lockup.log 2>&1 || \
+	  { tail -12 $(CHECKS_DIR)/shift_skew_lockup.log; echo "check-shift-skew-selftest: FAIL the chain with lockups failed"; exit 1; }
+	@if $(call shift_skew,tests/cases/shift_skew/no_lockup.v,tests/cases/shift_skew/shift.sdc,tests/cases/shift_skew/no_lockup_chains.txt,) \
+	  > $(CHECKS_DIR)/shift_skew_no_lockup.log 2>&1; then \
+	  echo "check-shift-skew-selftest: FAIL the chain without lockups passed"; exit 1; \
+	elif grep -q '^check-shift-skew: FAIL 2 of 2 crossing' $(CHECKS_DIR)/shift_skew_no_lockup.log; then \
+	  echo "check-shift-skew-selftest: PASS both crossings failed without lockups and passed with them"; \
+	else \
+	  tail -12 $(CHECKS_DIR)/shift_skew_no_lockup.log; echo "check-shift-skew-selftest: FAIL unexpected result"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Clock tree and utilization figures
+# ----------------------------------------------------------------------------
+define clock_figures
+	CHECK_DEF=$(1) CHECK_SDC=$(2) CHECK_SPEF=$(3) CHECK_SRAM_LIB=$(CHECK_SRAM) \
+	  timeout $(CHECK_TIMEOUT) openroad -exit -no_splash -threads $(STA_THREADS) scripts/check_clocks.tcl
+endef
+
+check-clocks:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call clock_figures,$(CHECK_LAYOUT),$(FUNC_SDC),$(CHECK_SPEF)) > $(CHECKS_DIR)/clocks.log 2>&1; status=$$?; \
+	  grep -E '^(inputs|parasitics|clocks|figure)' $(CHECKS_DIR)/clocks.log; \
+	  grep '^check-clocks: ' $(CHECKS_DIR)/clocks.log || \
+	    { tail -20 $(CHECKS_DIR)/clocks.log; echo "check-clocks: FAIL (exit $$status)"; }; \
+	  exit $$status
+
+# A netlist without a core leaves the utilization unread, which must fail.
+check-clocks-selftest:
+	@mkdir -p $(CHECKS_DIR)
+	@if $(call clock_figures,tests/cases/shift_skew/lockup.v,tests/cases/shift_skew/shift.sdc,) \
+	  > $(CHECKS_DIR)/clocks_selftest.log 2>&1; then \
+	  echo "check-clocks-selftest: FAIL a layout without a core passed"; exit 1; \
+	elif grep -q '^figure utilization *unread' $(CHECKS_DIR)/clocks_selftest.log && \
+	     grep -q '^check-clocks: FAIL' $(CHECKS_DIR)/clocks_selftest.log; then \
+	  echo "check-clocks-selftest: PASS the unread utilization failed the check"; \
+	else \
+	  tail -12 $(CHECKS_DIR)/clocks_selftest.log; echo "check-clocks-selftest: FAIL unexpected result"; exit 1; \
+	fi
