@@ -41,7 +41,11 @@ module mss_ahb_decoder
 
   logic        transfer;
   logic [2:0]  slot;
+  // verilator lint_off UNUSEDSIGNAL
+  // Byte lanes are not decoded, only word transfers are mapped
   logic [12:0] offset;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [12:2] dp_word;
   logic        word_size;
   logic        register_aperture;
   logic        config_mapped;
@@ -108,9 +112,12 @@ module mss_ahb_decoder
   always_ff @(posedge clk_ahb) begin
     if (ahb_hready) begin
       dp_write <= ahb_hwrite;
-      dp_addr  <= offset;
+      dp_word  <= offset[12:2];
     end
   end
+
+  // Only word transfers reach the channels
+  assign dp_addr = {dp_word, 2'b00};
 
   // ---------------------------------------------------------------------------
   // Response merge

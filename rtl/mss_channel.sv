@@ -193,6 +193,7 @@ module mss_channel (
     .clk_vec          (clk_vec),
     .rst_vec_n        (rst_vec_n),
     .rst_smp_vec_n    (rst_smp_vec_n),
+    .smp_reset_active (smp_reset_active),
     .clk_smp          (clk_smp),
     .rst_smp_n        (rst_smp_n),
     .rst_vec_smp_n    (rst_vec_smp_n),

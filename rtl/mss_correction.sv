@@ -23,7 +23,7 @@ module mss_correction (
   /* verilator lint_off UNUSEDSIGNAL */
   logic [WIDTH-1:0] tree_rows [14];
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [WIDTH-1:0] product_sum;
+  logic [WIDTH-1:4] product_sum;
   logic [WIDTH-1:6] product_carry;
   logic             product_carry_four;
   logic             product_valid;
@@ -121,10 +121,11 @@ module mss_correction (
   );
 
   // Bits 0 to 3 and 5 of the last carry row are always zero in this tree,
-  // so they get no register. The offset travels with the product, so a
+  // so they get no register. Sum bits 0 to 3 then stand alone in their
+  // columns and never reach the shifted result. The offset travels with the product, so a
   // word never mixes an old gain with a new offset.
   always_ff @(posedge clk) begin
-    product_sum        <= tree_rows[12];
+    product_sum        <= tree_rows[12][WIDTH-1:4];
     product_carry      <= tree_rows[13][WIDTH-1:6];
     product_carry_four <= tree_rows[13][4];
     product_valid      <= sample_valid;
@@ -137,7 +138,7 @@ module mss_correction (
   assign offset_row = {{3{product_offset[15]}}, product_offset, 14'd0};
 
   mss_compressor_3to2 #(.WIDTH(WIDTH)) u_offset (
-    .a     (product_sum),
+    .a     ({product_sum, 4'd0}),
     .b     ({product_carry, 1'b0, product_carry_four, 4'd0}),
     .c     (offset_row),
     .sum   (offset_sum),

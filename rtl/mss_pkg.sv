@@ -23,13 +23,9 @@ package mss_pkg;
   // ---------------------------------------------------------------------------
   // Sizes
   // ---------------------------------------------------------------------------
-  localparam int PHASE_WIDTH   = 48;   // 16.32 sample time
-  localparam int INDEX_WIDTH   = 16;   // sample index
-  localparam int OFFSET_WIDTH  = 12;   // edge offset, 1/4096 vector period
   localparam int QUEUE_DEPTH   = 8;
   localparam int BUSY_LEVEL    = 3;    // busy while fewer than six entries are free
   localparam int SRC_MIN_LEAD  = 12;   // earliest index the source path can still meet
-  localparam int FIFO_DEPTH    = 16;
 
   // ---------------------------------------------------------------------------
   // Bus map, offsets inside a channel slot

@@ -39,13 +39,14 @@ module mss_trigger_position (
   logic [ROW_WIDTH-1:0] level2_carry [3];
   logic [ROW_WIDTH-1:0] level3_sum   [2];
   logic [ROW_WIDTH-1:0] level3_carry [2];
-  logic [ROW_WIDTH-1:0] level4_sum;
   // verilator lint_off UNUSEDSIGNAL
-  // Bits outside 56:5 are always zero
+  // Sum bits below 5 stand alone in their columns and never carry into the
+  // position, and carry bits outside 56:5 are always zero
+  logic [ROW_WIDTH-1:0] level4_sum;
   logic [ROW_WIDTH-1:0] level4_carry;
   // verilator lint_on UNUSEDSIGNAL
 
-  logic [59:0]          row_sum;
+  logic [59:5]          row_sum;
   logic [56:5]          row_carry;
   logic [59:10]         row_pass;
 
@@ -148,7 +149,7 @@ module mss_trigger_position (
   // Rows registered over the bits that can be nonzero
   always_ff @(posedge clk) begin
     if (trig_decode) begin
-      row_sum   <= level4_sum;
+      row_sum   <= level4_sum[59:5];
       row_carry <= level4_carry[56:5];
       row_pass  <= level3_carry[1][59:10];
     end
@@ -158,7 +159,7 @@ module mss_trigger_position (
   // Stage 2, three rows to two and the carry out of the low 12 bits
   // ===========================================================================
   mss_compressor_3to2 #(.WIDTH (ROW_WIDTH)) u_final_rows (
-    .a     (row_sum),
+    .a     ({row_sum, 5'd0}),
     .b     ({3'd0, row_carry, 5'd0}),
     .c     ({row_pass, 10'd0}),
     .sum   (final_sum),
