@@ -74,7 +74,7 @@ the converter ports by dropping samples and sending the idle code.
 In functional mode ``scan_mode`` and ``scan_en`` are low. In scan shift mode the tester drives all three clock
 ports from one 25 MHz clock, holds ``scan_mode`` high, which routes each raw reset port around its
 synchronizer, and shifts the 16 scan chains from ``scan_in[k]`` to ``scan_out[k]`` with ``scan_en`` high.
-``scan_out`` is low in functional mode.
+In functional mode ``scan_out`` follows the last flop of its chain and carries no information.
 
 2. Ports
 ========
@@ -196,7 +196,7 @@ Port         Dir    Width  Function
 scan_mode    in     1      test mode: raw reset ports bypass their synchronizers
 scan_en      in     1      shift enable; also enables every clock gate
 scan_in      in     16     chain inputs
-scan_out     out    16     chain outputs; low in functional mode
+scan_out     out    16     chain outputs; no meaning in functional mode
 ============ ====== ====== ==============================================================
 
 3. Channel operation
@@ -272,9 +272,11 @@ with the index ``B``, the latest of:
 - the index after the last word of the previous burst, unless an ALIGN or reset came after that burst,
 - the newest index read from the capture FIFO plus ``SRC_MIN_LEAD`` (12).
 
-The trigger fires when the first word is written into the source FIFO. It is late when ``B`` is not ``S``. Its
-start index ``B``, residual and kind are logged as for a capture. Word ``k`` (``k`` from 0 to ``N - 1``) carries
-the index ``B + k`` and the point
+The trigger fires when the source path takes it. It is late when ``B`` is not ``S``. Its start index ``B``,
+residual and kind are logged as for a capture, and ``vec_done`` follows the write of the first word (section
+2.1). When a capture and a source trigger fire in the same cycle, the capture is logged first.
+
+Word ``k`` of the burst (``k`` from 0 to ``N - 1``) carries the index ``B + k`` and the point
 
     ``A = SRC_START + k * SRC_STEP`` modulo 2^26 (10.16 format, in points),
     ``i = A[25:16]``, ``f = A[15:0]``,
@@ -411,5 +413,6 @@ Bit  Name            Set when
 ==== =============== =========================================================================
 
 DAC_LATE is kept in the sample domain and seen through a synchronizer, so a clear takes effect within four
-``clk_smp`` cycles. DROP_COUNT counts every trigger lost: dropped at the queue, dropped while unaligned, and
-flushed from the queue by a sample-domain reset.
+``clk_smp`` cycles. DROP_COUNT counts the triggers dropped at the queue, those dropped while unaligned and the
+queue entries flushed by a sample-domain reset. A capture that is armed but has not fired when the sample
+domain is reset is abandoned without being counted.

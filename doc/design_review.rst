@@ -1,0 +1,151 @@
+===============================
+Tonale-MSS Design Review Record
+===============================
+
+The architecture plan was reviewed before design work started, by reviewers who had no part in it and worked
+from the requirements and the plan alone. A second reading of the plan found five further cases, and the
+Interface Specification was settled against each of them before the RTL was written. The table below keeps
+every finding with its failing case, its severity, the fix that the plan or the specification now carries, and
+the testbench run or layout run that covers it. Bench runs are named by their ``+test`` argument.
+
+1. Findings
+===========
+
+The findings of the first review are DR-01 to DR-12. DR-13 to DR-17 are the cases of the second reading, and
+DR-18 was found while the specification was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - With a small ``LEAD`` the source path waited for the arriving sample, so a zero-offset trigger reached
+       the source FIFO in 14 to 17 cycles at 110/100 MHz and later at lower sample rates.
+     - high
+     - Source FIFO words carry their sample index. The source path writes as soon as it is free and the DAC side
+       plays each word on its index, so the latency is a fixed 12 cycles.
+     - ``latency`` at 100 MHz and at 25 MHz (``FIGURE source_latency_cycles``, at most 14).
+   * - DR-02
+     - Busy at fewer than four free entries let a burst of triggers to one channel drop one or two events
+       while samples were paused, even with the sequencer obeying busy.
+     - high
+     - Triggers are counted from the west input register, busy is raised while fewer than six entries are free
+       and is high through reset.
+     - ``queue``: an obeying sequencer loses nothing, one that ignores busy sees the drops counted.
+   * - DR-03
+     - DAC reads paced by ADC valid and writes paced by arrivals let a 30-sample ADC pause overflow the source
+       FIFO and shift the DAC stream by a word.
+     - high
+     - Stamped words with back-pressure, and a sample index that counts every sample cycle (DR-13), so an ADC
+       pause does not touch the source side.
+     - ``pause``: ADC pauses of 1, 10 and 40 samples during sourcing, DAC output against the model sample by
+       sample.
+   * - DR-04
+     - A register read right after a write returned the old value, because the write data was registered again
+       before it reached the channel.
+     - medium
+     - Write data of the data phase goes straight to the configuration registers.
+     - ``bus``: back-to-back write and read of one register, and alternating write and read bursts.
+   * - DR-05
+     - Status lives in the vector domain behind the bridge, so zero-wait status reads could not hold.
+     - medium
+     - Only configuration registers are zero-wait. Status and buffers insert wait states.
+     - ``bus``: wait-state counts and data for configuration, status and both buffers.
+   * - DR-06
+     - A fabric reset alone made the vector side repeat a completed write, a vector reset left a pending write
+       to be done after the master saw ERROR, and the shadow load depended on toggle parity.
+     - high
+     - Each handshake is cleared as a pair through synchronized resets, pending accesses get ERROR, and the
+       shadow is reloaded at every reset exit.
+     - ``reset``: each reset alone with a buffer write pending, no phantom write, ERROR seen, shadow equal to
+       the registers afterwards.
+   * - DR-07
+     - A sample reset alone restarted the index while queued positions stayed, so triggers fired 200 us late or
+       never, with no flag.
+     - high
+     - A sample reset empties the queue (counted), sets a sticky flag and makes the channel unaligned until the
+       next ALIGN.
+     - ``reset``: sample reset alone mid-capture, flag and drop count, no stale firing, normal operation after
+       ALIGN.
+   * - DR-08
+     - Events in the first cycles after the vector reset were lost uncounted, channels could leave reset on
+       different edges, and AHB transfers right after the fabric reset completed with nothing done.
+     - high
+     - One synchronizer per domain with a distribution register per channel, ``vec_busy`` high until every
+       channel is out of reset with its configuration loaded, and the fabric reset released synchronously.
+     - ``reset``: an event and an AHB access in the first cycle after each reset, and an ALIGN to all
+       channels taken in the same cycle.
+   * - DR-09
+     - A bus write to the waveform word that the source reads in the same cycle, or a bus read of a sum being
+       written, gives an undefined result in the macro.
+     - medium
+     - The users of the SRAM wrapper hold such a bus access, sums in flight are forwarded to bus reads, and the
+       wrapper asserts that the ports never write and read one word in one cycle.
+     - ``meet``, and the wrapper's assertion in every run.
+   * - DR-10
+     - Three rows of four macros need 2.87 mm, wider than the 56% core at 1.0 to 1.17 mm2 of cells.
+     - high
+     - Rows of four only when the core is at least 2.87 mm wide, otherwise turned rows along the north and
+       south edges.
+     - The first placement run and the floorplan check (arrangement, macro legality, keep-outs).
+   * - DR-11
+     - The plan took 0.55 ns clock-to-output and 0.25 ns setup, where the slow Liberty gives up to 0.81 and
+       0.69 ns.
+     - medium
+     - Synthesis aims at 6.0 ns and datapath registers have no reset.
+     - Placed timing at the slow corner with scan flops, clock gates, variation and uncertainty.
+   * - DR-12
+     - With the SRAM Liberty's clock energy and 4 mW per macro, the IR-drop estimate left no margin against
+       36 mV.
+     - medium
+     - Every SRAM port clock is gated by its select, and about 95 um of met5 width per net is fed from the west
+       and east edges.
+     - The power grid record and the first whole sign-off run's drop figures.
+   * - DR-13
+     - The sample index counted only valid ADC cycles while the phase advanced every vector cycle, so after an
+       ADC pause of 50 samples every later trigger started 50 samples late, with no flag.
+     - high
+     - The index counts every sample cycle, ADC valid only marks a sample's contribution, and ALIGN takes its
+       index from the capture stream.
+     - ``pause``: captures and bursts after pauses start on their target samples.
+   * - DR-14
+     - A burst stamped from its trigger alone, queued behind a burst that ends later, had every word dropped at
+       the DAC side, because each sample removes only one passed word.
+     - high
+     - A burst starts at the latest of its target index, the end of the previous burst and the newest index
+       plus the source path's minimum lead, and the trigger is logged late when this moves it.
+     - ``late``: a burst whose target lies inside the previous burst starts after it, flagged late, with no word
+       dropped at the DAC.
+   * - DR-15
+     - After a vector reset alone the phase restarted at zero while the sample index ran on, so triggers were
+       accepted with positions far from the index and with an unloaded ratio.
+     - high
+     - A vector reset leaves the channel unaligned, triggers are dropped and counted until an ALIGN, and ALIGN
+       is accepted only once the configuration is loaded and the index is known.
+     - ``reset``: vector reset alone, triggers before ALIGN dropped and counted.
+   * - DR-16
+     - Scan chains that pass between flops of different clock ports have no hold margin when the test clock
+       reaches the ports with different delays.
+     - medium
+     - Chains are kept within one clock domain where the balance allows, and each remaining crossing gets a
+       falling-edge flop on the sending clock.
+     - The scan stitching record (chains, crossings and their lockup flops).
+   * - DR-17
+     - A bus write to a capture sum that met an averaging update was held into the read-modify-write window and
+       then overwritten by the update.
+     - high
+     - A bus write is held while an update of its word lies between read and write-back, and the specification
+       states the order.
+     - ``meet``: bus write during averaging, the sum holds the bus value and a later update adds to it.
+   * - DR-18
+     - ALIGN right after the vector reset (DR-08) and ALIGN only after the configuration reload (DR-15) could
+       not both hold while ``vec_busy`` fell before the reload.
+     - medium
+     - ``vec_busy`` stays high until every channel holds its shadow configuration, so an ALIGN sent when it falls
+       is taken by every channel in the same cycle.
+     - ``reset``: ALIGN to all channels in the first cycle after ``vec_busy`` falls.
