@@ -76,20 +76,68 @@ $(BUILD)/synth/tonale_mss.v: tools/synth.tcl $(RTL_FILES) constraints/tonale_mss
 # Equivalence
 # ----------------------------------------------------------------------------
 # The checker refuses a path through a link and inputs in its own folder, so
-# it runs in the real folder with its inputs one level down.
-EQCHECK_DIR = $(shell readlink -f $(BUILD))/eqcheck
+# each job runs in the real folder with its inputs one level down.
+EQCHECK_ROOT        = $(shell readlink -f $(BUILD))
+EQ_HINTS           ?= $(BUILD)/synth/hints
+LAYOUT_DB          ?= $(BUILD)/pnr/repair.odb
+LAYOUT_NETLIST_DIR  = $(BUILD)/layout_netlist
 
-eqcheck: $(NETLIST) $(BUILD)/lib/sram/$(SRAM_MACRO).lib
-	rm -rf $(EQCHECK_DIR)
-	mkdir -p $(EQCHECK_DIR)/in
+# Reference, netlist copy without scan_out and job in folder $(1) for netlist
+# $(2). The exit code of the checker is left in $(1)/exit.
+define eqcheck_job
+	rm -rf $(1)
+	mkdir -p $(1)/in
 	$(GATESYN) ref --top tonale_mss $(if $(CHANNELS),-G CHANNELS=$(CHANNELS)) --lib $(SLOW_CELLS) \
 		--lib $(BUILD)/lib/sram/$(SRAM_MACRO).lib --remove-port scan_out \
-		--findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES)
+		--findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 \
+		|| (tail -20 $(1)/ref.log; exit 1)
 	@echo "findings that an x of the RTL may hide (proved with golden_x: free):"
-	@grep -E '^(x|z|undriven|full_case|parallel_case|latch) ' $(EQCHECK_DIR)/in/ref.findings || echo "  none"
-	$(PYTHON) tools/strip_ports.py $(NETLIST) $(EQCHECK_DIR)/in/net.v --top tonale_mss --port scan_out
-	cp -r $(BUILD)/synth/hints $(EQCHECK_DIR)/in/hints
-	sed -e 's|@CELL_LIB@|$(SLOW_CELLS)|' -e 's|@SRAM_LIB@|$(EQCHECK_DIR)/../lib/sram/$(SRAM_MACRO).lib|' \
-		tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
-	cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
-		tail -3 run.log; echo "eqcheck exit $$status"; exit $$status
+	@grep -E '^(x|z|undriven|full_case|parallel_case|latch) ' $(1)/in/ref.findings || echo "  none"
+	$(PYTHON) tools/strip_ports.py $(2) $(1)/in/net.v --top tonale_mss --port scan_out
+	cp -r $(EQ_HINTS) $(1)/in/hints
+	sed -e 's|@CELL_LIB@|$(SLOW_CELLS)|' -e 's|@SRAM_LIB@|$(EQCHECK_ROOT)/lib/sram/$(SRAM_MACRO).lib|' \
+		tools/eqcheck.yaml > $(1)/job.yaml
+	cd $(1) && { $(EQCHECK) --config job.yaml > run.log 2>&1; echo $$? > exit; }
+	@grep -E 'diagnosis:' $(1)/run.log | sed 's/^.*\[eqcheck\] //' | cut -c1-300 || true
+	@grep -E 'Verdict:' $(1)/run.log | sed 's/^.*\[eqcheck\] //' || true
+	@$(PYTHON) -c 'import json, sys; print("eqcheck exit %s after %.0f s" % (sys.argv[1], \
+		json.load(open(sys.argv[2]))["resources"]["wall_s"]))' $$(cat $(1)/exit) $(1)/report.json
+endef
+
+.PHONY: eqcheck-layout eqcheck-selftest
+
+eqcheck: $(NETLIST) $(BUILD)/lib/sram/$(SRAM_MACRO).lib
+	$(call eqcheck_job,$(EQCHECK_ROOT)/eqcheck,$(NETLIST))
+	test $$(cat $(EQCHECK_ROOT)/eqcheck/exit) -eq 0
+
+# ----------------------------------------------------------------------------
+# Equivalence of a layout
+# ----------------------------------------------------------------------------
+# The netlist is written from a database after scan insertion and repair.
+# Scan is held off by scan_en alone, so the scan chains and lockup flops are
+# compared as logic that no output can see.
+eqcheck-layout: $(LAYOUT_DB) tools/eq_layout_netlist.tcl $(BUILD)/lib/sram/$(SRAM_MACRO).lib
+	rm -rf $(LAYOUT_NETLIST_DIR)
+	mkdir -p $(LAYOUT_NETLIST_DIR)
+	EQ_LAYOUT_DB=$(LAYOUT_DB) EQ_LAYOUT_NETLIST=$(LAYOUT_NETLIST_DIR)/tonale_mss.v $(PNR_TOOL) -exit -no_splash \
+		tools/eq_layout_netlist.tcl > $(LAYOUT_NETLIST_DIR)/netlist.log 2>&1 \
+		|| (tail -20 $(LAYOUT_NETLIST_DIR)/netlist.log; exit 1)
+	grep -E '^physical-only' $(LAYOUT_NETLIST_DIR)/netlist.log
+	$(call eqcheck_job,$(EQCHECK_ROOT)/eqcheck_layout,$(LAYOUT_NETLIST_DIR)/tonale_mss.v)
+	test $$(cat $(EQCHECK_ROOT)/eqcheck_layout/exit) -eq 0
+
+# ----------------------------------------------------------------------------
+# Equivalence self-test
+# ----------------------------------------------------------------------------
+# The check must fail, with a difference and not for want of an answer, on a
+# copy of the netlist whose first two busy outputs change places.
+SELFTEST_NETLIST = $(EQCHECK_ROOT)/eqcheck_selftest.v
+
+eqcheck-selftest: $(NETLIST) $(BUILD)/lib/sram/$(SRAM_MACRO).lib
+	sed -e 's/\.Q(vec_busy\[0\])/.Q(@SWAP@)/' -e 's/\.Q(vec_busy\[1\])/.Q(vec_busy[0])/' \
+		-e 's/\.Q(@SWAP@)/.Q(vec_busy[1])/' $(NETLIST) > $(SELFTEST_NETLIST)
+	test $$(cmp -l $(NETLIST) $(SELFTEST_NETLIST) | wc -l) -eq 2
+	$(call eqcheck_job,$(EQCHECK_ROOT)/eqcheck_selftest,$(SELFTEST_NETLIST))
+	test $$(cat $(EQCHECK_ROOT)/eqcheck_selftest/exit) -eq 1
+	grep -q 'differ.*vec_busy\[0\]' $(EQCHECK_ROOT)/eqcheck_selftest/run.log
+	@echo "eqcheck-selftest: the check found the swapped outputs, as it must"
