@@ -70,6 +70,7 @@ module mss_channel (
   logic        src_start;
   logic [15:0] src_start_index;
   logic        src_idle;
+  logic        src_waiting;
   logic        src_first_write;
   logic        src_burst_done;
   logic        dac_late_flag;
@@ -135,6 +136,7 @@ module mss_channel (
     .src_start        (src_start),
     .src_start_index  (src_start_index),
     .src_idle         (src_idle),
+    .src_waiting      (src_waiting),
     .trig_pending     (trig_pending),
     .aligned          (aligned),
     .align_valid      (align_valid),
@@ -200,6 +202,7 @@ module mss_channel (
     .src_start        (src_start),
     .src_start_index  (src_start_index),
     .src_idle         (src_idle),
+    .src_waiting      (src_waiting),
     .src_first_write  (src_first_write),
     .src_burst_done   (src_burst_done),
     .cfg_src_start    (cfg_src_start),

@@ -47,6 +47,7 @@ module mss_coincidence
   output logic        src_start,
   output logic [15:0] src_start_index,
   input  logic        src_idle,
+  input  logic        src_waiting,
 
   // Status
   output logic [3:0]  trig_pending,
@@ -77,8 +78,10 @@ module mss_coincidence
   // Queue
   logic [ENTRY_WIDTH-1:0] queue_entry [QUEUE_DEPTH];
   logic [ENTRY_WIDTH-1:0] incoming_entry;
+  logic [3:0]             stored_count;
   logic                   incoming_ok;
   logic                   queue_empty;
+  logic                   queue_full;
   logic                   queue_room;
   logic [15:0]            head_target;
   logic [31:0]            head_residual;
@@ -111,14 +114,16 @@ module mss_coincidence
   logic [31:0]            src_residual;
   logic                   src_late;
   logic                   src_log;
-  logic                   src_log_deferred;
+  logic                   src_log_held;
 
-  // Capture
+  // Capture, the armed or recording record
   logic                   cap_armed;
   logic                   cap_recording;
   logic [15:0]            cap_target;
   logic [31:0]            cap_residual;
+  logic                   cap_new;
   logic [15:0]            cap_start_index;
+  logic [31:0]            cap_fire_residual;
   logic                   cap_late;
   // verilator lint_off UNUSEDSIGNAL
   // Only the sign of the difference is used
@@ -130,7 +135,17 @@ module mss_coincidence
   logic                   cap_last;
   logic                   step_is_last;
   logic [8:0]             cap_addr_next;
+  logic                   cap_open;
+  logic                   cap_load_next;
+  logic                   cap_load_head;
   logic                   smp_reset_active_q;
+
+  // Capture, the trigger waiting behind it
+  logic                   next_valid;
+  logic [15:0]            next_target;
+  logic [31:0]            next_residual;
+  logic                   next_new;
+  logic                   head_to_next;
 
   // ===========================================================================
   // Newest sample index
@@ -200,32 +215,46 @@ module mss_coincidence
   // keeps the source latency fixed.
   assign incoming_ok    = entry_valid && entry_admitted && !smp_reset_active;
   assign incoming_entry = {entry_kind, entry_residual, entry_target};
-  assign queue_empty    = (queue_count == 4'd0);
+  assign queue_empty    = (stored_count == 4'd0);
 
   assign head_valid    = !queue_empty || incoming_ok;
   assign head_target   = queue_empty ? entry_target   : queue_entry[0][15:0];
   assign head_residual = queue_empty ? entry_residual : queue_entry[0][47:16];
   assign head_kind     = queue_empty ? entry_kind     : queue_entry[0][49:48];
 
-  // src_idle still reads high in the cycle of src_start, so that cycle is
-  // excluded to avoid a second take of one burst.
-  assign take_capture = head_valid && !head_kind[1] && !cap_armed && !cap_recording && !smp_reset_active;
-  assign take_source  = head_valid && (head_kind == KIND_SOURCE) && src_idle && !src_start && !smp_reset_active;
+  // A capture waiting in the next slot is still the head, so nothing behind
+  // it is taken. src_idle still reads high in the cycle of src_start, so that
+  // cycle is excluded to avoid a second take of one burst, and a source take
+  // also waits for its own fire log to be written.
+  assign take_capture = head_valid && !head_kind[1] && !next_valid && !smp_reset_active;
+  assign take_source  = head_valid && (head_kind == KIND_SOURCE) && !next_valid && src_idle && !src_start &&
+                        !src_log_held && !smp_reset_active;
 
+  // Every trigger that has left the queue but has not reached its path still
+  // counts as an entry: a capture in the next slot, a source in src_start and
+  // one that waits inside the source path behind the running burst. A source
+  // take therefore frees no room, and a capture that goes straight to an idle
+  // capture path frees it only when that path was idle at the start of the
+  // cycle, to keep the capture match out of the queue enables.
+  assign queue_count    = stored_count + {3'd0, next_valid} + {3'd0, src_start} + {3'd0, src_waiting};
+  assign queue_full     = queue_count[3];
   assign pop            = (take_capture || take_source) && !queue_empty;
   assign bypass         = (take_capture || take_source) && queue_empty;
-  assign queue_room     = !queue_count[3] || pop;
+  assign queue_room     = !queue_full || (take_capture && !cap_armed && !cap_recording);
   assign push           = incoming_ok && !bypass && queue_room;
   assign full_drop      = incoming_ok && !bypass && !queue_room;
   assign unaligned_drop = entry_valid && !incoming_ok;
-  assign flushed        = smp_reset_active ? queue_count : 4'd0;
+
+  // A source trigger past the queue has fired already, so only the stored
+  // entries and the next slot are flushed as drops.
+  assign flushed        = smp_reset_active ? (stored_count + {3'd0, next_valid}) : 4'd0;
 
   // ===========================================================================
   // Queue storage, head at entry 0
   // ===========================================================================
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (push && (queue_count == 4'(i + (pop ? 1 : 0)))) begin
+      if (push && (stored_count == 4'(i + (pop ? 1 : 0)))) begin
         queue_entry[i] <= incoming_entry;
       end else if (pop && (i < QUEUE_DEPTH - 1)) begin
         queue_entry[i] <= queue_entry[(i + 1) % QUEUE_DEPTH];
@@ -235,11 +264,11 @@ module mss_coincidence
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_count <= '0;
+      stored_count <= '0;
     end else if (smp_reset_active) begin
-      queue_count <= '0;
+      stored_count <= '0;
     end else begin
-      queue_count <= queue_count - {3'd0, pop} + {3'd0, push};
+      stored_count <= stored_count - {3'd0, pop} + {3'd0, push};
     end
   end
 
@@ -363,19 +392,28 @@ module mss_coincidence
     .carry_out ()
   );
 
-  // The last-word test is taken from registers so the index compare stays
-  // the only logic behind the FIFO read data
+  // The last-word test of a longer record is taken from registers, so the
+  // index compare is the only logic behind the FIFO read data. Only the
+  // one-word record adds the compare to the arming of the next record.
   assign cap_match     = smp_word_valid && cap_armed && !word_after_target[15] && !smp_reset_active;
   assign cap_step      = smp_word_valid && cap_recording && !smp_reset_active;
-  assign cap_word     = cap_match || cap_step;
+  assign cap_word      = cap_match || cap_step;
   assign cap_addr_next = cap_addr + 9'd1;
   assign step_is_last  = (cap_addr_next == cfg_cap_len);
   assign cap_last      = (cap_match && (cfg_cap_len == 9'd0)) || (cap_step && step_is_last);
+
+  // The record that ends with this word makes room for the next one, so the
+  // word right after it can start the next record.
+  assign cap_open      = (!cap_armed && !cap_recording) || cap_last;
+  assign cap_load_next = cap_open && next_valid;
+  assign cap_load_head = cap_open && take_capture;
+  assign head_to_next  = take_capture && !cap_open;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cap_armed       <= 1'b0;
       cap_recording   <= 1'b0;
+      next_valid      <= 1'b0;
       cap_write       <= 1'b0;
       cap_fire        <= 1'b0;
       cap_record_done <= 1'b0;
@@ -385,7 +423,7 @@ module mss_coincidence
       cap_record_done <= cap_last;
       if (smp_reset_active) begin
         cap_armed <= 1'b0;
-      end else if (take_capture) begin
+      end else if (cap_load_next || cap_load_head) begin
         cap_armed <= 1'b1;
       end else if (cap_match) begin
         cap_armed <= 1'b0;
@@ -395,19 +433,52 @@ module mss_coincidence
       end else if (cap_word) begin
         cap_recording <= !cap_last;
       end
+      if (smp_reset_active) begin
+        next_valid <= 1'b0;
+      end else if (head_to_next) begin
+        next_valid <= 1'b1;
+      end else if (cap_load_next) begin
+        next_valid <= 1'b0;
+      end
     end
   end
 
+  // Armed record. The loads from the next slot and from the head exclude each
+  // other, so the registered next_valid selects and only cap_open waits for
+  // the index compare.
+  always_ff @(posedge clk) begin
+    if (cap_open) begin
+      if (next_valid) begin
+        cap_target   <= next_target;
+        cap_residual <= next_residual;
+        cap_new      <= next_new;
+      end else begin
+        cap_target   <= head_target;
+        cap_residual <= head_residual;
+        cap_new      <= (head_kind == KIND_CAPTURE_NEW);
+      end
+    end
+  end
+
+  // Next record, loaded at every take and valid only when the armed record
+  // stays
   always_ff @(posedge clk) begin
     if (take_capture) begin
-      cap_target     <= head_target;
-      cap_residual   <= head_residual;
-      cap_first_pass <= (head_kind == KIND_CAPTURE_NEW);
+      next_target   <= head_target;
+      next_residual <= head_residual;
+      next_new      <= (head_kind == KIND_CAPTURE_NEW);
     end
+  end
+
+  // Record words and the fire log, kept apart from the armed record because
+  // the next record can be armed in the cycle of the first word
+  always_ff @(posedge clk) begin
+    cap_first_pass <= cap_new;
     if (cap_match) begin
-      cap_addr        <= '0;
-      cap_start_index <= smp_word_index;
-      cap_late        <= (smp_word_index != cap_target);
+      cap_addr          <= '0;
+      cap_start_index   <= smp_word_index;
+      cap_fire_residual <= cap_residual;
+      cap_late          <= (smp_word_index != cap_target);
     end else if (cap_step) begin
       cap_addr <= cap_addr_next;
     end
@@ -418,23 +489,23 @@ module mss_coincidence
   // ===========================================================================
   // Fire log
   // ===========================================================================
-  // The capture has priority on the log outputs. A source take in the cycle
-  // of a capture start is logged once more a cycle later, because the source
-  // trigger fires later at the FIFO write.
+  // The capture has priority on the log outputs. A source take in a cycle
+  // with a capture start is held until a cycle without one, because the
+  // one-word records can start in consecutive cycles.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      src_log          <= 1'b0;
-      src_log_deferred <= 1'b0;
+      src_log      <= 1'b0;
+      src_log_held <= 1'b0;
     end else begin
-      src_log          <= take_source || src_log_deferred;
-      src_log_deferred <= take_source && cap_match;
+      src_log      <= (take_source || src_log_held) && !cap_match;
+      src_log_held <= (take_source || src_log_held) && cap_match;
     end
   end
 
   assign fire          = cap_fire || src_log;
   assign fire_kind     = cap_fire ? (cap_first_pass ? KIND_CAPTURE_NEW : KIND_CAPTURE_ADD) : KIND_SOURCE;
   assign fire_index    = cap_fire ? cap_start_index : src_start_index;
-  assign fire_residual = cap_fire ? cap_residual : src_residual;
+  assign fire_residual = cap_fire ? cap_fire_residual : src_residual;
   assign fire_late     = cap_fire ? cap_late : src_late;
 
   // ===========================================================================

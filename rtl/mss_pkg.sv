@@ -25,7 +25,7 @@ package mss_pkg;
   // ---------------------------------------------------------------------------
   localparam int QUEUE_DEPTH   = 8;
   localparam int BUSY_LEVEL    = 3;    // busy while fewer than six entries are free
-  localparam int SRC_MIN_LEAD  = 12;   // earliest index the source path can still meet
+  localparam int SRC_MIN_LEAD  = 14;   // earliest index the source path can still meet
 
   // ---------------------------------------------------------------------------
   // Bus map, offsets inside a channel slot

@@ -5,7 +5,7 @@
 module mss_source_address (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        rst_bus_n,
+  input  logic        abort,
 
   // Burst
   input  logic        src_start,
@@ -14,6 +14,7 @@ module mss_source_address (
   input  logic [16:0] cfg_src_step,
   input  logic [15:0] cfg_src_len,
   output logic        src_idle,
+  output logic        src_waiting,
   output logic        src_first_write,
   output logic        src_burst_done,
 
@@ -44,6 +45,14 @@ module mss_source_address (
   input  logic        fifo_full
 );
 
+  // Waiting burst
+  logic        waiting_valid;
+  logic [25:0] waiting_address;
+  logic [15:0] waiting_length;
+  logic [16:0] waiting_step;
+  logic [15:0] waiting_index;
+  logic [8:0]  waiting_start_word;
+
   // Front stage
   logic        front_valid;
   logic        front_first;
@@ -51,13 +60,26 @@ module mss_source_address (
   logic [25:0] front_address;
   logic [15:0] words_left;
   logic [16:0] step;
+  logic [15:0] front_index;
   logic [8:0]  start_word;
   logic        front_move;
+  logic        front_free;
   logic        front_odd;
   logic        front_last;
+  logic        start_to_front;
+  logic        start_to_waiting;
+  logic        waiting_to_front;
+  logic        front_load;
   logic [9:0]  start_point_next;
+  logic [25:0] start_address;
+  logic [25:0] load_address;
+  logic [15:0] load_length;
+  logic [16:0] load_step;
+  logic [15:0] load_index;
+  logic [8:0]  load_start_word;
   logic [25:0] next_address;
   logic [15:0] words_left_next;
+  logic [15:0] front_index_next;
 
   // Access, data, reduce and result stages
   logic        access_valid;
@@ -65,21 +87,25 @@ module mss_source_address (
   logic        access_last;
   logic        access_odd;
   logic [15:0] access_fraction;
+  logic [15:0] access_index;
   logic        data_valid;
   logic        data_first;
   logic        data_last;
   logic        data_odd;
+  logic [15:0] data_index;
   logic        reduce_valid;
   logic        reduce_first;
   logic        reduce_last;
+  logic [15:0] reduce_index;
   logic        result_valid;
   logic        result_first;
   logic        result_last;
   logic        push;
-  logic [15:0] fifo_index_next;
 
   // Words held for the data stage
   logic        read_landing;
+  logic        start_landing;
+  logic        start_landed;
   logic [15:0] previous_upper;
   logic        hold_valid;
   logic [15:0] hold_left;
@@ -88,6 +114,7 @@ module mss_source_address (
 
   // Bus port
   logic        start_read;
+  logic        start_word_needed;
   logic        bus_read_pending;
   logic        bus_busy;
   logic        bus_same_word;
@@ -99,7 +126,23 @@ module mss_source_address (
   // Every stage moves together, and only while the result stage can write.
   assign advance    = !(result_valid && fifo_full);
   assign front_move = front_valid && advance;
-  assign push       = result_valid && !fifo_full;
+  assign push       = result_valid && !fifo_full && !abort;
+
+  // ---------------------------------------------------------------------------
+  // Burst hand-over
+  // ---------------------------------------------------------------------------
+  // The take of a trigger reaches the front stage two edges after src_idle, so
+  // src_idle rises while the front stage still holds two addresses. A start
+  // that finds the last address stalled waits in the waiting burst, and the
+  // next burst follows the last address without a gap either way.
+  assign src_idle    = !waiting_valid && (!front_valid || (words_left[15:1] == 15'd0));
+  assign src_waiting = waiting_valid;
+
+  assign front_free       = !front_valid || (front_move && front_last);
+  assign start_to_front   = src_start && front_free;
+  assign start_to_waiting = src_start && !front_free;
+  assign waiting_to_front = waiting_valid && front_free;
+  assign front_load       = start_to_front || waiting_to_front;
 
   // ---------------------------------------------------------------------------
   // Point address
@@ -120,6 +163,8 @@ module mss_source_address (
     .carry_out ()
     /* verilator lint_on PINCONNECTEMPTY */
   );
+
+  assign start_address = {start_point_next, cfg_src_start[15:0]};
 
   mss_prefix_adder #(
     .WIDTH (26)
@@ -145,11 +190,56 @@ module mss_source_address (
     /* verilator lint_on PINCONNECTEMPTY */
   );
 
+  mss_prefix_adder #(
+    .WIDTH (16)
+  ) u_front_index (
+    .a         (front_index),
+    .b         (16'd0),
+    .carry_in  (1'b1),
+    .sum       (front_index_next),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .carry_out ()
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
+
+  // Waiting burst
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting_valid <= 1'b0;
+    end else if (abort) begin
+      waiting_valid <= 1'b0;
+    end else if (start_to_waiting) begin
+      waiting_valid <= 1'b1;
+    end else if (waiting_to_front) begin
+      waiting_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_to_waiting) begin
+      waiting_address    <= start_address;
+      waiting_length     <= cfg_src_len;
+      waiting_step       <= cfg_src_step;
+      waiting_index      <= src_start_index;
+      waiting_start_word <= cfg_src_start[25:17];
+    end
+  end
+
+  // Front stage
+  assign load_address    = waiting_valid ? waiting_address    : start_address;
+  assign load_length     = waiting_valid ? waiting_length     : cfg_src_len;
+  assign load_step       = waiting_valid ? waiting_step       : cfg_src_step;
+  assign load_index      = waiting_valid ? waiting_index      : src_start_index;
+  assign load_start_word = waiting_valid ? waiting_start_word : cfg_src_start[25:17];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       front_valid <= 1'b0;
       front_first <= 1'b0;
-    end else if (src_start) begin
+    end else if (abort) begin
+      front_valid <= 1'b0;
+      front_first <= 1'b0;
+    end else if (front_load) begin
       front_valid <= 1'b1;
       front_first <= 1'b1;
     end else if (front_move) begin
@@ -161,16 +251,18 @@ module mss_source_address (
   // The step is below 2.0, so the next point needs at most one new word. It
   // does exactly when the add carries into bit 17.
   always_ff @(posedge clk) begin
-    if (src_start) begin
-      front_address  <= {start_point_next, cfg_src_start[15:0]};
+    if (front_load) begin
+      front_address  <= load_address;
       front_new_word <= 1'b1;
-      words_left     <= cfg_src_len;
-      step           <= cfg_src_step;
-      start_word     <= cfg_src_start[25:17];
+      words_left     <= load_length;
+      step           <= load_step;
+      front_index    <= load_index;
+      start_word     <= load_start_word;
     end else if (front_move) begin
       front_address  <= next_address;
       front_new_word <= next_address[17] ^ front_address[17];
       words_left     <= words_left_next;
+      front_index    <= front_index_next;
     end
   end
 
@@ -185,9 +277,13 @@ module mss_source_address (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_landing <= 1'b0;
+      read_landing  <= 1'b0;
+      start_landing <= 1'b0;
+      start_landed  <= 1'b0;
     end else begin
-      read_landing <= p1_select;
+      read_landing  <= p1_select;
+      start_landing <= start_read;
+      start_landed  <= start_landing;
     end
   end
 
@@ -196,16 +292,22 @@ module mss_source_address (
   // ---------------------------------------------------------------------------
   // A bus write to the word that port 1 reads in this cycle waits one cycle,
   // so the burst reads the old word and the ports never meet on one word.
+  // Bus accesses also wait while an odd first point still needs the port 0
+  // word, because a bus read would replace it.
+  assign start_word_needed = (access_valid && access_first && access_odd)
+                          || (data_valid && data_first && data_odd);
+
   assign bus_busy      = bus_read_pending || bus_ack;
   assign bus_same_word = p1_select && (bus_addr == p1_addr);
-  assign bus_go        = bus_req && !bus_busy && !start_read && !(bus_write && bus_same_word);
+  assign bus_go        = bus_req && !bus_busy && !start_read && !start_word_needed
+                      && !(bus_write && bus_same_word);
 
   assign p0_select = start_read || bus_go;
   assign p0_write  = bus_go && bus_write;
   assign p0_addr   = start_read ? start_word : bus_addr;
 
-  always_ff @(posedge clk or negedge rst_bus_n) begin
-    if (!rst_bus_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       bus_read_pending <= 1'b0;
       bus_ack          <= 1'b0;
     end else begin
@@ -219,6 +321,11 @@ module mss_source_address (
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      access_valid <= 1'b0;
+      data_valid   <= 1'b0;
+      reduce_valid <= 1'b0;
+      result_valid <= 1'b0;
+    end else if (abort) begin
       access_valid <= 1'b0;
       data_valid   <= 1'b0;
       reduce_valid <= 1'b0;
@@ -237,26 +344,32 @@ module mss_source_address (
       access_last     <= front_last;
       access_odd      <= front_odd;
       access_fraction <= front_address[15:0];
+      access_index    <= front_index;
       data_first      <= access_first;
       data_last       <= access_last;
       data_odd        <= access_odd;
+      data_index      <= access_index;
       fraction        <= access_fraction;
       reduce_first    <= data_first;
       reduce_last     <= data_last;
+      reduce_index    <= data_index;
       result_first    <= reduce_first;
       result_last     <= reduce_last;
+      fifo_index      <= reduce_index;
     end
   end
 
   // ---------------------------------------------------------------------------
   // Point selection
   // ---------------------------------------------------------------------------
-  // The newest word sits in the port 1 data register. The upper half of the
-  // word before it is kept, or taken from port 0 for the first point.
+  // The newest word sits in the port 1 data register, and the upper half of
+  // the word before it is kept. At a burst start the word before it is the
+  // port 0 word, which is taken one cycle after it lands unless a second
+  // port 1 word has landed by then.
   always_ff @(posedge clk) begin
     if (read_landing) begin
       previous_upper <= p1_rdata[31:16];
-    end else if (advance && data_valid && data_first && data_odd) begin
+    end else if (start_landed) begin
       previous_upper <= p0_rdata_upper;
     end
   end
@@ -269,7 +382,7 @@ module mss_source_address (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
-    end else if (advance) begin
+    end else if (advance || abort) begin
       hold_valid <= 1'b0;
     end else if (read_landing && data_valid) begin
       hold_valid <= 1'b1;
@@ -289,55 +402,23 @@ module mss_source_address (
   // ---------------------------------------------------------------------------
   // Source FIFO write
   // ---------------------------------------------------------------------------
-  mss_prefix_adder #(
-    .WIDTH (16)
-  ) u_fifo_index (
-    .a         (fifo_index),
-    .b         (16'd0),
-    .carry_in  (1'b1),
-    .sum       (fifo_index_next),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .carry_out ()
-    /* verilator lint_on PINCONNECTEMPTY */
-  );
-
-  always_ff @(posedge clk) begin
-    if (src_start) begin
-      fifo_index <= src_start_index;
-    end else if (push) begin
-      fifo_index <= fifo_index_next;
-    end
-  end
-
-  assign fifo_write      = result_valid;
+  assign fifo_write      = result_valid && !abort;
   assign src_first_write = push && result_first;
   assign src_burst_done  = push && result_last;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      src_idle <= 1'b1;
-    end else if (src_start) begin
-      src_idle <= 1'b0;
-    end else if (src_burst_done) begin
-      src_idle <= 1'b1;
-    end
-  end
 
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
   start_when_idle : assert property (
-    @(posedge clk) src_start |-> src_idle
+    @(posedge clk) disable iff (!rst_n) src_start |-> src_idle
   );
 
-  // The burst starts on an empty pipeline, so the first point never waits in
-  // the data stage, where port 0 data could be replaced by a bus read.
-  first_point_moves : assert property (
-    @(posedge clk) (data_valid && data_first) |-> advance
+  one_waiting_burst : assert property (
+    @(posedge clk) disable iff (!rst_n) src_start |-> !waiting_valid
   );
 
   single_landing_in_stall : assert property (
-    @(posedge clk) hold_valid |-> !read_landing
+    @(posedge clk) disable iff (!rst_n) hold_valid |-> !read_landing
   );
 
 endmodule

@@ -9,9 +9,11 @@ module mss_source_path (
   input  logic        clk_vec,
   input  logic        rst_vec_n,
   input  logic        rst_smp_vec_n,
+  input  logic        smp_reset_active,
   input  logic        src_start,
   input  logic [15:0] src_start_index,
   output logic        src_idle,
+  output logic        src_waiting,
   output logic        src_first_write,
   output logic        src_burst_done,
   input  logic [25:0] cfg_src_start,
@@ -70,16 +72,20 @@ module mss_source_path (
   // ---------------------------------------------------------------------------
   // Addressing and burst control
   // ---------------------------------------------------------------------------
+  // A sample reset aborts the burst on the synchronized level, in the same
+  // cycle as the trigger path flushes its queue. The FIFO write half enters
+  // reset two cycles earlier and drops the words of those cycles.
   mss_source_address u_address (
     .clk             (clk_vec),
-    .rst_n           (vec_side_rst_n),
-    .rst_bus_n       (rst_vec_n),
+    .rst_n           (rst_vec_n),
+    .abort           (smp_reset_active),
     .src_start       (src_start),
     .src_start_index (src_start_index),
     .cfg_src_start   (cfg_src_start),
     .cfg_src_step    (cfg_src_step),
     .cfg_src_len     (cfg_src_len),
     .src_idle        (src_idle),
+    .src_waiting     (src_waiting),
     .src_first_write (src_first_write),
     .src_burst_done  (src_burst_done),
     .bus_req         (bus_req),

@@ -32,6 +32,7 @@ module mss_trigger_path (
   output logic        src_start,
   output logic [15:0] src_start_index,
   input  logic        src_idle,
+  input  logic        src_waiting,
 
   // Status
   output logic [3:0]  trig_pending,
@@ -153,6 +154,7 @@ module mss_trigger_path (
     .src_start        (src_start),
     .src_start_index  (src_start_index),
     .src_idle         (src_idle),
+    .src_waiting      (src_waiting),
     .trig_pending     (trig_pending),
     .aligned          (aligned),
     .align_valid      (align_valid),

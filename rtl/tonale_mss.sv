@@ -3,7 +3,7 @@
 // ============================================================================
 
 module tonale_mss #(
-  parameter int CHANNELS = 6
+  parameter int CHANNELS = 5
 ) (
   // Vector bus, west
   input  logic                     clk_vec,
