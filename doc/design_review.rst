@@ -12,7 +12,7 @@ the testbench run or layout run that covers it. Bench runs are named by their ``
 ===========
 
 The findings of the first review are DR-01 to DR-12. DR-13 to DR-17 are the cases of the second reading, and
-DR-18 was found while the specification was written.
+DR-18 was found while the specification was written, and DR-19 and DR-20 came from the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -149,3 +149,19 @@ DR-18 was found while the specification was written.
      - ``vec_busy`` stays high until every channel holds its shadow configuration, so an ALIGN sent when it falls
        is taken by every channel in the same cycle.
      - ``reset``: ALIGN to all channels in the first cycle after ``vec_busy`` falls.
+   * - DR-19
+     - The source path's minimum lead of 12 samples, taken from the plan's pipeline count, let a first word
+       reach the DAC side a sample late at sample periods of 9.88 and 10.11 ns, where the clock phases fall
+       worst.
+     - medium
+     - The minimum lead is 14 samples, one more than the worst arrival measured over 16 sample periods from
+       9.70 to 10.20 ns.
+     - ``late``, repeated at the 16 sample periods while the value was chosen (those repeats are not standing
+       runs), and ``workload`` at 10 ns with FLAGS.DAC_LATE clear.
+   * - DR-20
+     - Each burst start cost the source path about six vector cycles of pipeline fill, nearly all of the 10%
+       margin between the clocks, so back-to-back 64-sample bursts drifted late.
+     - high
+     - The next burst's addresses follow the previous burst's last address with no gap, and the trigger is
+       taken while the tail drains.
+     - ``workload``: back-to-back bursts on every channel at 100% throughput.

@@ -79,7 +79,7 @@ In functional mode ``scan_out`` follows the last flop of its chain and carries n
 2. Ports
 ========
 
-Bus widths follow the parameter ``CHANNELS`` (default 6, accepted 4 to 7). Channel ``c`` uses bits
+Bus widths follow the parameter ``CHANNELS`` (5 in this block, accepted 4 to 7). Channel ``c`` uses bits
 ``16c+15:16c`` of the 16-bit-per-channel buses and bit ``c`` of the one-bit-per-channel buses.
 
 2.1 Vector bus (west, clk_vec)
@@ -220,7 +220,7 @@ shadow copy of the RATIO registers (samples per vector cycle). An accepted ALIGN
 FIFO when the ALIGN is decoded and ``LEAD`` is the shadow LEAD register. ``I`` is recorded in ALIGN_INDEX.
 Because the index reaches the vector domain through the FIFO, ``I`` may vary by one sample from run to run.
 A zero-offset source trigger is never late when ``LEAD`` is at least ``SRC_MIN_LEAD + 6`` samples, where
-``SRC_MIN_LEAD`` is 12.
+``SRC_MIN_LEAD`` is 14.
 
 ALIGN is accepted only while the shadow configuration is loaded and the sample index is known. Otherwise it is
 dropped, FLAGS.ALIGN_REJECT is set and the channel stays as it was. An accepted ALIGN makes the channel aligned
@@ -240,7 +240,9 @@ Its target index is ``S = ceil(POS)``, that is ``POS[47:32]`` plus one when ``PO
 
 A trigger is dropped and counted in DROP_COUNT when the channel is not aligned (FLAGS.UNALIGNED_DROP) or when
 the eight-entry queue is full at the time it would be written (FLAGS.QUEUE_DROP). Otherwise it is queued with
-its position and kind. The queue is served in order. The head is taken by the capture path when it is a
+its position and kind. The queue is served in order. A capture trigger that waits in the capture path for
+the record ahead of it to end, and a source trigger that waits in the source path for the burst ahead of it,
+still count as queue entries until their record or burst starts, so at most eight triggers wait in all. The head is taken by the capture path when it is a
 capture trigger and no capture is armed or running, and by the source path when it is a source trigger and
 no burst is being written. A trigger behind a head that waits for its path waits too.
 
@@ -270,7 +272,7 @@ with the index ``B``, the latest of:
 
 - the target index ``S``,
 - the index after the last word of the previous burst, unless an ALIGN or reset came after that burst,
-- the newest index read from the capture FIFO plus ``SRC_MIN_LEAD`` (12).
+- the newest index read from the capture FIFO plus ``SRC_MIN_LEAD`` (14).
 
 The trigger fires when the source path takes it. It is late when ``B`` is not ``S``. Its start index ``B``,
 residual and kind are logged as for a capture, and ``vec_done`` follows the write of the first word (section
@@ -383,7 +385,8 @@ Register        Offset   Bits   Reset       Function
 =============== ======== ====== =========== ===============================================================
 STATUS          0x100    0      0           ALIGNED
                          1      0           CAPTURE_ACTIVE, a capture is armed or recording
-                         2      0           SOURCE_ACTIVE, a burst is being written
+                         2      0           SOURCE_ACTIVE, the source path holds a burst that
+                                            has addresses left to issue
                          3      0           CFG_LOADED, the shadow configuration is loaded
                          7:4    0           QUEUE_COUNT, triggers in the queue
 FLAGS           0x104    6:0    0x10        sticky flags, write 1 to clear (table below)

@@ -8,7 +8,7 @@ package mss_model_pkg;
   // Constants
   // ---------------------------------------------------------------------------
   localparam logic [31:0] MODEL_BLOCK_ID     = 32'h4d53_5301;
-  localparam int          MODEL_SRC_MIN_LEAD = 12;
+  localparam int          MODEL_SRC_MIN_LEAD = 14;
   localparam int          MODEL_QUEUE_DEPTH  = 8;
 
   localparam logic [3:0]  OPCODE_NOP         = 4'h0;
