@@ -23,6 +23,7 @@ DONT_USE  ?= $(BUILD)/lib/dont_use.txt
 ALLOWED   ?= $(BUILD)/lib/allowed_cells.txt
 PNR_DIR   ?= $(BUILD)/pnr
 VIEWS_DIR ?= $(BUILD)/views
+PENDING   ?= signoff/pending
 
 export PNR_RESULTS   = $(PNR_DIR)
 export PNR_NETLIST   = $(NETLIST)
@@ -33,6 +34,7 @@ export PNR_SRAM_LEF  = $(SRAM_LEF)
 export PNR_DONT_USE  = $(DONT_USE)
 export PNR_ALLOWED   = $(ALLOWED)
 export PNR_VIEWS     = $(VIEWS_DIR)
+export PNR_PENDING   = $(PENDING)
 
 # ----------------------------------------------------------------------------
 # SRAM abstract with antenna gate area
@@ -112,7 +114,8 @@ final: $(PNR_DIR)/final.done
 # ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------
-# The cell and SRAM layouts are read from the PDK in place.
+# The cell and SRAM layouts are read from the PDK in place. The reader takes
+# relative LEF paths from the DEF's folder, so every path is made absolute.
 KIT_REF   := $(PDK_ROOT)/sky130A/libs.ref
 TECH_LEF  := $(KIT_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 CELL_LEF  := $(KIT_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
@@ -123,9 +126,9 @@ LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 gds: $(PNR_DIR)/final.gds
 
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final.done flow/gds.py
-	klayout -b -r flow/gds.py -rd def_file=$(PNR_DIR)/final.def \
-	  -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd gds_files="$(CELL_GDS) $(SRAM_GDS)" \
-	  -rd map_file=$(LAYER_MAP) -rd top=tonale_mss -rd out=$(PNR_DIR)/final_new.gds \
+	klayout -b -r flow/gds.py -rd def_file=$(abspath $(PNR_DIR)/final.def) \
+	  -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(abspath $(SRAM_LEF))" -rd gds_files="$(CELL_GDS) $(SRAM_GDS)" \
+	  -rd map_file=$(LAYER_MAP) -rd top=tonale_mss -rd out=$(abspath $(PNR_DIR)/final_new.gds) \
 	  > $(PNR_DIR)/gds.log 2>&1 || { tail -20 $(PNR_DIR)/gds.log; exit 1; }
 	@tail -2 $(PNR_DIR)/gds.log
 	mv $(PNR_DIR)/final_new.gds $@
@@ -159,8 +162,6 @@ $(VIEWS_DIR)/views.done: $(PNR_DIR)/final.done $(PNR_DIR)/final.gds flow/views.t
 # ----------------------------------------------------------------------------
 # Layout check against the pending list
 # ----------------------------------------------------------------------------
-PENDING ?= signoff/pending
-
 check-route: $(PNR_DIR)/final.done
 	tclsh flow/check_route.tcl $(PNR_DIR)/final_checks.rpt $(PENDING)
 
@@ -168,8 +169,9 @@ check-route: $(PNR_DIR)/final.done
 # violation, a missing row, an unread row and a missing report. The same slack
 # passes once the pending list names it.
 SELFTEST_DIR = $(BUILD)/check_route_selftest
-CLEAN_ROWS   = sdc:unmatched/func sdc:unmatched/shift macros:illegal grid:unconnected_supply \
+CLEAN_ROWS   = sdc:unmatched/func sdc:unmatched/shift macros:illegal cells:excluded grid:unconnected_supply \
                routing:unrouted routing:wiring_faults routing:router_violations antenna:violations \
+               electrical:slew electrical:capacitance electrical:fanout \
                constrained:check_setup/func constrained:check_setup/shift
 SLACK_ROWS   = setup/func/ss_100C_1v60 hold/func/ff_n40C_1v95 setup/shift/ss_100C_1v60 \
                hold/shift/ff_n40C_1v95
@@ -215,3 +217,12 @@ check-floorplan-selftest:
 	  echo "check-floorplan-selftest: the broken case failed, as it must"; \
 	fi
 include scripts/checks.mk
+include tools/present.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+.PHONY: ci
+
+ci:
+	scripts/ci.sh

@@ -2,13 +2,6 @@
 # check_route.tcl : layout results held against the pending list
 # ============================================================================
 
-# Usage: tclsh flow/check_route.tcl CHECKS_REPORT PENDING_FILE
-#
-# Every row of the report is a key and a figure. Slack rows fail below zero,
-# every other row fails above zero. A failing key passes only where the
-# pending list names it (or a pattern that matches it), and a row that cannot
-# be read fails like any other.
-
 lassign $argv checks_path pending_path
 
 # ----------------------------------------------------------------------------
@@ -44,11 +37,15 @@ set required {
   tonale_mss:sdc:unmatched/func
   tonale_mss:sdc:unmatched/shift
   tonale_mss:macros:illegal
+  tonale_mss:cells:excluded
   tonale_mss:grid:unconnected_supply
   tonale_mss:routing:unrouted
   tonale_mss:routing:wiring_faults
   tonale_mss:routing:router_violations
   tonale_mss:antenna:violations
+  tonale_mss:electrical:slew
+  tonale_mss:electrical:capacitance
+  tonale_mss:electrical:fanout
   tonale_mss:constrained:check_setup/func
   tonale_mss:constrained:check_setup/shift
   tonale_mss:slack:setup/func/ss_100C_1v60
@@ -60,6 +57,7 @@ set required {
 # ----------------------------------------------------------------------------
 # Rows of the report
 # ----------------------------------------------------------------------------
+# A row that cannot be read fails like a bad figure.
 set failures 0
 set figures [dict create]
 if {[catch {open $checks_path} file]} {
@@ -91,6 +89,8 @@ foreach key $required {
 # ----------------------------------------------------------------------------
 # Verdict by row
 # ----------------------------------------------------------------------------
+# Slack rows fail below zero and every other row above zero. A failing row
+# passes only where the pending list names its key or a pattern of it.
 set listed 0
 dict for {key value} $figures {
   if {[string match tonale_mss:slack:* $key]} {

@@ -46,7 +46,10 @@ close $list_file
 # ----------------------------------------------------------------------------
 # Corners, constraints and wire model
 # ----------------------------------------------------------------------------
-# Derates for OCV and for the typical-only SRAM view come with the SDC.
+# Derates for OCV and for the typical-only SRAM view come with the SDC. Wire
+# estimates follow the kit's worst-case extraction rules, which the sign-off
+# reads at the slow corner: a single layer's values gave about half the wire
+# capacitance and left 2.9 ns of setup to find after routing.
 proc load_timing {} {
   define_corners slow fast
   read_liberty -corner slow $::slow_lib
@@ -55,8 +58,7 @@ proc load_timing {} {
   read_liberty -corner fast $::env(PNR_SRAM_LIB)
   read_sdc $::env(PNR_SDC)
 
-  set_wire_rc -signal -layer $::signal_wire
-  set_wire_rc -clock  -layer $::clock_wire
+  set_extraction_rules_file $::rc_max_rules
   set_dont_use [dict keys $::dont_use]
 }
 
@@ -76,8 +78,7 @@ proc load_modes {} {
     define_scene ${mode}_fast -mode $mode -liberty [list $::fast_lib $::env(PNR_SRAM_LIB)]
   }
 
-  set_wire_rc -signal -layer $::signal_wire
-  set_wire_rc -clock  -layer $::clock_wire
+  set_extraction_rules_file $::rc_max_rules
   set_dont_use [dict keys $::dont_use]
 }
 

@@ -16,12 +16,20 @@ proc check_line {key value} {
 # ----------------------------------------------------------------------------
 # Constraints, with every query that matches nothing noted
 # ----------------------------------------------------------------------------
-# The SDCs are read again here through wrapped queries. A query with -quiet
-# may come back empty on purpose and is left out.
-set empty_queries [dict create]
+# The SDCs are read again here through wrapped queries, each noted under the
+# mode that read_sdc names. A query with -quiet may come back empty on
+# purpose and is left out.
+set empty_queries [dict create func {} shift {}]
 set query_mode ""
-foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+set wrapped {get_ports get_pins get_cells get_nets get_clocks get_lib_cells read_sdc}
+foreach command $wrapped {
   rename $command query_$command
+}
+proc read_sdc {args} {
+  set ::query_mode [lindex $args [expr {[lsearch $args -mode] + 1}]]
+  uplevel 1 [list query_read_sdc {*}$args]
+}
+foreach command [lrange $wrapped 0 end-1] {
   proc $command {args} [string map [list @COMMAND@ $command] {
     set found [query_@COMMAND@ {*}$args]
     if {[llength $found] == 0 && "-quiet" ni $args} {
@@ -30,26 +38,20 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     return $found
   }]
 }
-set query_mode func
 load_modes
-set query_mode tree_func
 reload_modes
+foreach command $wrapped {
+  rename $command ""
+  rename query_$command $command
+}
 foreach mode {func shift} {
   set_mode $mode
   set_propagated_clock [all_clocks]
 }
 set_mode func
-foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
-  rename $command ""
-  rename query_$command $command
-}
+
 foreach mode {func shift} {
-  set empty [list]
-  foreach {key queries} $empty_queries {
-    if {[string match *$mode $key]} {
-      lappend empty {*}$queries
-    }
-  }
+  set empty [lsort -unique [dict get $empty_queries $mode]]
   check_line tonale_mss:sdc:unmatched/$mode [llength $empty]
   foreach query $empty {
     puts "final unmatched query in $mode: $query"
@@ -88,7 +90,9 @@ foreach inst $macros {
     set fault "not fixed"
   }
   foreach other $macros {
-    if {$other ne $inst && [$box overlaps [$other getBBox]]} {
+    set near [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$near xMax] && [$near xMin] < [$box xMax] &&
+        [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
       set fault "overlapping [$other getName]"
     }
   }
@@ -118,6 +122,28 @@ foreach inst [$block getInsts] {
 }
 check_line tonale_mss:grid:unconnected_supply $unconnected
 
+# Every instance but the SRAMs comes from the restricted list, clock tree,
+# hold, antenna and fill cells included.
+set allowed [dict create]
+set list_file [open $::env(PNR_ALLOWED)]
+foreach cell [split [read $list_file] "\n"] {
+  if {[string trim $cell] ne ""} {
+    dict set allowed [string trim $cell] 1
+  }
+}
+close $list_file
+set excluded [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![dict exists $allowed [$master getName]]} {
+    dict incr excluded [$master getName]
+  }
+}
+dict for {master count} $excluded {
+  puts "final excluded cell $master $count"
+}
+check_line tonale_mss:cells:excluded [tcl::mathop::+ 0 {*}[dict values $excluded]]
+
 # A signal net with a driver and a load has wire.
 set unrouted 0
 foreach net [$block getNets] {
@@ -136,6 +162,38 @@ foreach net [$block getNets] {
 }
 check_line tonale_mss:routing:unrouted $unrouted
 check_line tonale_mss:routing:wiring_faults [check_wiring]
+
+# The scan enable reaches its flops through a tree of buffers and inverters,
+# which repair may have rebuilt since stitching.
+set frontier [list [[$block findBTerm scan_en] getNet]]
+set depth 0
+set tree_cells 0
+set widest 0
+while {[llength $frontier] > 0} {
+  set next [list]
+  foreach net $frontier {
+    set fanout 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      incr fanout
+      set inst [$iterm getInst]
+      if {[regexp {__(buf|clkbuf|inv|clkinv)_\d+$} [[$inst getMaster] getName]]} {
+        incr tree_cells
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set widest [expr {max($widest, $fanout)}]
+  }
+  set frontier $next
+  incr depth
+}
+puts "final scan_en tree: $tree_cells buffers and inverters, $depth levels, fanout up to $widest"
 
 # The router's checker runs again with the fill in place.
 detailed_route -check_only -output_drc $results/final_drc.rpt
@@ -196,6 +254,10 @@ report_clock_figures final
 report_clock_skew -digits 3 > $results/final_clock.rpt
 report_clock_latency -digits 3 >> $results/final_clock.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/final_electrical.rpt
+foreach {kind option} {slew -max_slew capacitance -max_capacitance fanout -max_fanout} {
+  with_output_to_variable text [list report_check_types $option -violators]
+  check_line tonale_mss:electrical:$kind [regexp -all {\(VIOLATED\)} $text]
+}
 report_design_area
 
 close $checks

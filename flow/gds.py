@@ -56,17 +56,18 @@ for path in gds_paths:
 # ----------------------------------------------------------------------------
 # Block pins on the drawing datatype too
 # ----------------------------------------------------------------------------
-# Pin shapes come out on the pin datatype alone, and a wire of the level above
-# that ends on one would not connect in the drawing layer.
+# Pin shapes that came out on the pin datatype alone are drawn on the
+# drawing datatype too, or a wire of the level above that ends on one would
+# not connect.
 copied = 0
 for layer_number in METAL_LAYERS:
     pin_layer = layout.find_layer(layer_number, PIN_DATATYPE)
     if pin_layer is None:
         continue
     drawing_layer = layout.layer(layer_number, DRAWING_DATATYPE)
-    for shape in top.shapes(pin_layer).each():
-        top.shapes(drawing_layer).insert(shape)
-        copied += 1
+    missing = pya.Region(top.shapes(pin_layer)) - pya.Region(top.shapes(drawing_layer))
+    top.shapes(drawing_layer).insert(missing)
+    copied += missing.count()
 print(f"gds: {copied} pin shapes copied to the drawing datatype")
 
 # ----------------------------------------------------------------------------
@@ -83,7 +84,7 @@ for name in empty:
 orphans = [cell.name for cell in result.top_cells() if cell.name != top_name]
 for name in orphans:
     print(f"gds: cell {name} is not placed under {top_name}")
-if empty or orphans or copied == 0:
+if empty or orphans:
     sys.exit(1)
 
 result.write(out_path)

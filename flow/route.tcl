@@ -38,41 +38,94 @@ estimate_parasitics -global_routing
 report_scenes route_global
 
 # ----------------------------------------------------------------------------
-# Repair on global routes
-# ----------------------------------------------------------------------------
-global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin 0.0
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental
-check_placement -verbose
-
-# ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
+# Diodes and repeaters go in ahead of the timing repair, which then sees them.
 # The margin keeps the ratios clear of the limit, since detailed routing
 # changes the layers that each net ends on.
 repair_antennas $diode_master -ratio_margin $antenna_margin
 check_placement -verbose
 
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+# The routes that a round changes are made at its end, and can read slower
+# than the repair took them to be, so a round that leaves setup short is
+# followed by another. A later round that loses setup slack is taken back.
+proc setup_standing {} {
+  return [list [expr {min([scene_slack func_slow max], [scene_slack shift_slow max])}] \
+               [expr {[scene_tns func_slow max] + [scene_tns shift_slow max]}]]
+}
+estimate_parasitics -global_routing
+lassign [setup_standing] worst total
+for {set round 1} {$round <= $route_repair_rounds} {incr round} {
+  begin_trial
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -setup -setup_margin $tree_setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  check_placement -verbose
+  estimate_parasitics -global_routing
+
+  lassign [setup_standing] round_worst round_total
+  if {$round > 1 && ($round_worst < $worst || $round_total < $total)} {
+    end_trial -undo
+    puts [format "route: round %d took setup to %.3f ns (%.1f), back to %.3f ns (%.1f)" \
+      $round $round_worst $round_total $worst $total]
+    break
+  }
+  end_trial -keep
+  set worst $round_worst
+  set total $round_total
+  report_scenes route_repaired_$round
+  if {$worst >= 0.0} {
+    break
+  }
+}
 estimate_parasitics -global_routing
 report_scenes route_repaired
+puts "route antenna violations on global routes: [check_antennas]"
 
 # ----------------------------------------------------------------------------
 # Gate to detailed routing
 # ----------------------------------------------------------------------------
-set misses [list]
-foreach scene {func_slow shift_slow} {
-  set worst [scene_slack $scene max]
-  if {$worst < $route_setup_floor} {
-    lappend misses "setup $scene [format %.3f $worst] ns"
+# A miss beyond the floor stops the stage unless the pending list names its
+# slack item, as the check after the final stage reads it.
+set pending [list]
+if {[info exists ::env(PNR_PENDING)] && [file exists $::env(PNR_PENDING)]} {
+  set file [open $::env(PNR_PENDING)]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*(tonale_mss:\S+)} $line -> key]} {
+      lappend pending $key
+    }
   }
+  close $file
 }
-foreach scene {func_fast shift_fast} {
-  set worst [scene_slack $scene min]
-  if {$worst < $route_hold_floor} {
-    lappend misses "hold $scene [format %.3f $worst] ns"
+proc listed {key} {
+  foreach pattern $::pending {
+    if {[string match $pattern $key]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set misses [list]
+foreach {scene side check floor} [list \
+    func_slow  max setup/func/ss_100C_1v60  $route_setup_floor \
+    shift_slow max setup/shift/ss_100C_1v60 $route_setup_floor \
+    func_fast  min hold/func/ff_n40C_1v95   $route_hold_floor \
+    shift_fast min hold/shift/ff_n40C_1v95  $route_hold_floor] {
+  set worst [scene_slack $scene $side]
+  if {$worst >= $floor} {
+    continue
+  }
+  if {[listed tonale_mss:slack:$check]} {
+    puts "route: $check [format %.3f $worst] ns is beyond the floor but pending"
+  } else {
+    lappend misses "$check [format %.3f $worst] ns"
   }
 }
 if {[llength $misses] > 0} {
