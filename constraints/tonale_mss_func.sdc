@@ -129,17 +129,36 @@ set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_vec]
 # its toggle has passed the two synchronizer stages.
 set_max_delay -ignore_clock_latency 4.5 -from [get_clocks clk_ahb] -to [get_clocks clk_vec]
 
+# Bridge and shadow payloads are held from the request toggle until the
+# acknowledge and are read no sooner than two vector edges after the toggle
+# has reached the first synchronizer stage, so a bound of one vector period
+# leaves a full period spare.
+set handshake_payloads [get_cells -quiet {*u_bridge.held_* *u_shadow.held_*}]
+if {![llength $handshake_payloads]} {
+    set handshake_payloads [get_cells -quiet {*/*/u_bridge/held_* */*/u_shadow/held_*}]
+}
+set_max_delay -ignore_clock_latency 9.0 -from $handshake_payloads -to [get_clocks clk_vec]
+
 # The vector domain samples these signals through synchronizers, so no hold
 # relation exists between the clocks.
 set_false_path -hold -from [get_clocks clk_ahb] -to [get_clocks clk_vec]
 
-# The fabric releases rst_ahb_n 10 ns into a clk_ahb cycle, and the vector
-# synchronizer must see it within the same 4.5 ns as any other crossing.
-set_max_delay -ignore_clock_latency 14.5 -from [get_ports rst_ahb_n] -to [get_clocks clk_vec]
+# The fabric releases rst_ahb_n 10 ns after the mean clk_ahb arrival, which
+# lies about 3 ns into the cycle once the tree is built. The vector-domain
+# synchronizer must see the release within the fabric cycle that launched it.
+set_max_delay -ignore_clock_latency 20.0 -from [get_ports rst_ahb_n] -to [get_clocks clk_vec]
 
 # Bridge acknowledges, read data and reset copies from the vector to the
 # fabric domain, bounded as in the other direction.
 set_max_delay -ignore_clock_latency 4.5 -from [get_clocks clk_vec] -to [get_clocks clk_ahb]
+
+# Read data of the bridge is held from the acknowledge toggle on and is taken
+# into the fabric domain two edges after that toggle, bounded as the payloads.
+set bridge_read_data [get_cells -quiet {*u_bridge.vec_rdata*}]
+if {![llength $bridge_read_data]} {
+    set bridge_read_data [get_cells -quiet {*/*/u_bridge/vec_rdata*}]
+}
+set_max_delay -ignore_clock_latency 9.0 -from $bridge_read_data -to [get_clocks clk_ahb]
 
 # The fabric domain samples these signals through synchronizers, so no hold
 # relation exists between the clocks.
