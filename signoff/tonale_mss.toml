@@ -30,6 +30,7 @@ sdc  = ["constraints/tonale_mss_shift.sdc"]
 # ----------------------------------------------------------------------------
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/lib/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 # ----------------------------------------------------------------------------
@@ -61,3 +62,11 @@ output_ns = [0.0, 10.0]
 [[timing.macro_pin]]
 name   = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
 reason = "the SRAM Liberty limits these pins to 0.04 ns, below its own tables and any cell; the constraints hold them to 0.5 ns"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]", "ahb_haddr[0]", "ahb_haddr[1]"]
+reason = "AHB-Lite signals that a word-only subordinate without bursts or protection ignores"
