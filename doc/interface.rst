@@ -2,11 +2,11 @@
 Tonale-MSS Interface Specification
 =====================================
 
-Tonale-MSS serves the six mixed-signal channels of the tester ASIC. Each channel turns event words from the
-pattern sequencer into trigger positions in sample time, captures and averages ADC samples into a capture
-buffer, and plays an interpolated waveform from a waveform buffer to its DAC. This document gives what is seen
-at the ports and in the registers, in enough detail to verify the block from it. The block's organization,
-floorplan and budgets are in the Tonale-MSS Design Plan.
+Tonale-MSS serves the mixed-signal channels of the tester ASIC, five in this block. Each channel turns event
+words from the pattern sequencer into trigger positions in sample time, captures and averages ADC samples
+into a capture buffer, and plays an interpolated waveform from a waveform buffer to its DAC. This document
+gives what is seen at the ports and in the registers, in enough detail to verify the block from it. The
+block's organization, floorplan and budgets are in the Tonale-MSS Design Plan.
 
 1. Clocks, resets and modes
 ===========================
@@ -182,7 +182,9 @@ unmapped address or slot,         1             ERROR
 size other than a word
 ================================= ============= ==================================================================
 
-The wait-state bounds for status and buffers hold at the nominal clock rates. ERROR is the two-cycle
+The wait-state bounds for status and buffers hold at the nominal clock rates. They do not hold for a bus
+write to a capture sum that one-word records update in every cycle, which waits until the updates stop
+(section 4.3). ERROR is the two-cycle
 response: in the first cycle ``ahb_hreadyout`` is low and ``ahb_hresp`` high, in the second both are high. A
 write that ends in ERROR changes nothing. ``ahb_hrdata`` is zero in every cycle in which no read data phase
 completes with OKAY.

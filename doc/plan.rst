@@ -1,0 +1,157 @@
+==========================
+Tonale-MSS Design Plan
+==========================
+
+Tonale-MSS is the mixed-signal digitizer and source synchronizer of the tester ASIC. It is one flat block,
+``tonale_mss``, on sky130hd with the product's restricted cell list, clocked by a 110 MHz vector clock. Each
+of its channels decodes events from the pattern sequencer into trigger positions in sample time, captures and
+averages ADC samples into a capture buffer and plays an interpolated waveform to its DAC. Two
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros serve each channel. The behaviour at the ports and registers is
+given in the Tonale-MSS Interface Specification. This plan gives the organization, the clocking, the
+floorplan and the budgets, with the main sizes and margins derived.
+
+1. Organization
+===============
+
+1.1 Data flow
+-------------
+
+Events enter on the west edge through the west input register and one distribution register per channel.
+In the channel the event decoder, the phase accumulator and the trigger position unit turn an event into a
+48-bit position in sample time, which waits in the coincidence unit's eight-entry queue. Samples enter on the
+east edge, take their sample index in the sample domain and cross to the vector domain through the capture
+FIFO. The correction stage and the averager then add them into the capture buffer. The source address
+generator reads the waveform buffer, the interpolator computes each point, and the source FIFO carries the
+stamped points back to the DAC side on the east edge. Configuration lives in the fabric domain on the north
+edge and is copied into the vector domain. Status and buffers are reached through a bridge.
+
+1.2 Units
+---------
+
+Every channel holds the units below. The estimates are the plan's, for the restricted cell list before scan.
+The measured counts of the first synthesis are kept in the run records.
+
+========================== ======== ============================================================ ========
+Unit                       Domain   Function                                                     Cells
+========================== ======== ============================================================ ========
+event decoder              vec      registers opcode and edge offset                             150
+phase accumulator          vec      48-bit 16.32 phase, one-cycle parallel-prefix add            1,200
+trigger position           vec      12 x 48 multiply in two stages with the phase row            3,500
+coincidence unit           vec      eight-entry queue, capture arming, source stamping           1,800
+capture FIFO               smp, vec 16 x 33 bits with Gray pointers, sample index counter        1,500
+correction                 vec      gain, offset and saturation, two stages                      1,800
+averager                   vec      read-modify-write of 32-bit sums with forwarding             900
+source address generator   vec      10.16 point address, one read a sample                       700
+interpolator               vec      linear interpolation, two stages                             1,600
+source FIFO and DAC side   vec, smp 16 x 32 bits, playing by index                               1,500
+registers and bus bridge   ahb, vec configuration, shadow copy, status, bridge                   1,500
+SRAM wrappers              vec      gated port clocks, read data registers                       300
+========================== ======== ============================================================ ========
+
+The top adds the vector-bus input and distribution registers, the AHB-Lite decoder and error responder and
+the reset synchronizers with their distribution, about 1,500 cells.
+
+2. Clocking and resets
+======================
+
+2.1 Clocks
+----------
+
+The three clocks are mutually asynchronous and enter with their interface: ``clk_vec`` on the west edge,
+``clk_smp`` on the east edge and ``clk_ahb`` on the north edge. ``clk_vec`` runs on a trunk from the west edge
+to the die centre and a balanced tree from there. Every SRAM port clock is gated by its select and hangs on
+the register tree. ``clk_smp`` stays mostly in the east column, where the sample-domain halves of the FIFOs
+and the converter registers are placed. ``clk_ahb`` spans the channels.
+
+2.2 Crossings
+-------------
+
+Every crossing uses one of four structures, each behind a wrapper.
+
+================================ ======================= =========================================================
+Structure                        Between                 Form
+================================ ======================= =========================================================
+capture FIFO, source FIFO        smp and vec             Gray pointers through two-stage synchronizers, data read
+                                                         from write-domain storage qualified by the pointers
+bus bridge                       ahb and vec             toggle request and acknowledge, payload held until
+                                                         acknowledged
+shadow configuration copy        ahb and vec             the same toggle handshake with a held payload
+reset synchronizers              every domain            asynchronous assertion, two-stage release
+================================ ======================= =========================================================
+
+The DAC-side late flag and its clear are single bits through two-stage synchronizers.
+
+2.3 Resets
+----------
+
+``rst_vec_n`` and ``rst_smp_n`` are released through one synchronizer per domain at the top and one
+distribution register for each channel, so all channels leave reset on the same edge. ``rst_ahb_n`` is
+released synchronously by the fabric and acts directly, and is timed for recovery and removal, so the first
+transfer after the release is taken. Each domain also has a synchronized copy of the other domains' resets,
+which clears its half of every shared FIFO and handshake. In scan mode each synchronizer passes its raw reset
+port.
+
+3. Memories
+===========
+
+Each channel has a capture buffer and a waveform buffer, both ``sky130_sram_2kbyte_1rw1r_32x512_8``
+(683.1 x 416.5 um). Both ports run on ``clk_vec``, each behind its own clock gate enabled by the port's select,
+so an idle port draws no clock power. The capture buffer reads sums on port 1 and writes them back on port 0,
+and the bus uses whichever port the averager leaves free. The waveform buffer serves the source path on port 1
+and the bus on port 0. The macro gives no result for a write and a read of one word on its two ports in one
+cycle, so its users hold such an access back, and the wrapper carries an assertion that it never happens.
+Read data appears about 0.5 ns after the falling edge, so every read port feeds a register directly. The
+macro has a typical Liberty only, so its instances carry a 10% derate and every figure that rests on it is an
+estimate.
+
+4. Timing budgets
+=================
+
+The budgets below are derived at ss_100C_1v60 with the specification's setup uncertainty of 0.27 ns and 5%
+on-chip variation. The slow Liberty gives ``sdfrtp_1`` 0.67 to 0.81 ns clock-to-output and up to 0.69 ns
+setup, and ``sdfxtp_1`` 0.63 to 0.79 ns and up to 0.46 ns.
+
+======================== ======== =========================================================================
+Path                     Budget   Derivation
+======================== ======== =========================================================================
+clk_vec register to      6.5 ns   9.09 ns less 0.27 ns uncertainty, about 0.3 ns skew, 1.3 ns register
+register                          overhead and 5% variation; synthesis aims at 6.0 ns
+phase accumulator loop   3.3 ns   48-bit parallel-prefix adder of two- and three-input cells
+SRAM read to register    2.7 ns   data at about 5.13 ns (falling edge plus 0.53 ns access, derated 10%)
+vector bus input         2.92 ns  9.09 - 5.9 - 0.27 ns to the first register, which stands within 150 um
+                                  of its pin
+vector bus output        2.92 ns  the same, from a register on the west edge
+converter ports          5.73 ns  10.0 - 4.0 - 0.27 ns
+AHB-Lite ports           9.73 ns  20.0 - 10.0 - 0.27 ns
+======================== ======== =========================================================================
+
+Datapath registers have no reset, so they use ``sdfxtp`` after scan insertion, which has the lower overhead.
+
+5. Fixed latency
+================
+
+The latency from a zero-offset source event to the first source FIFO write is fixed by the pipeline below.
+It does not depend on sample arrivals.
+
+========================================================= ========
+Stage                                                     Cycles
+========================================================= ========
+west input register, distribution register                2
+decode with phase read and multiply stage 1               1
+multiply stage 2 with the phase row                       1
+final add                                                 1
+queue write, taken by an idle source path                 1
+address generation                                        1
+SRAM access and read data register                        2
+interpolation                                             2
+source FIFO write                                         1
+total (limit 14)                                          12
+========================================================= ========
+
+The source path writes ahead of the DAC. The DAC side plays each word on the sample whose index it carries.
+``LEAD`` covers the time from the phase read to the word reaching the DAC side, at least 20 samples at 100 MHz.
+The source path stamps no word earlier than 14 samples after the newest index it has seen. A word needs up to
+13 samples from the queue to the DAC side at 100 MHz, depending on the phase between the clocks, so 14 leaves
+one sample of margin (run 02 in the run records). The next burst follows the last address of the previous one
+without a gap, because each burst start would otherwise cost about six of the roughly seven spare cycles that
+a 64-sample burst leaves at 110 MHz against 100 MHz.

@@ -1,0 +1,84 @@
+==========================
+Tonale-MSS layout runs
+==========================
+
+Each run that decided something has a record of its own in this folder. The
+table below lists the layout runs. Runs 04 to 07 used the netlist of run 01. Slack is the worst setup slack at the
+slow corner (ss_100C_1v60) and hold the worst hold slack at the fast corner
+(ff_n40C_1v95), over both modes, on the wires of the last stage reached:
+estimated with ideal clocks at placement, extracted after routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `01_first_placement <01_first_placement.rst>`_
+     - five channels, 92,343 cells, commit 3639704
+     - placement
+     - +0.277 (single-layer wire estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1,055,806 with scan
+   * - `03_placement <03_placement.rst>`_
+     - five channels, 94,792 cells, commit 981f875
+     - placement
+     - +0.155 (single-layer wire estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1,094,490 with scan
+   * - `04_route_gate <04_route_gate.rst>`_
+     - five channels, 92,343 cells
+     - global route (stopped by the timing gate)
+     - -0.485
+     - -13.5
+     - +0.116
+     - 0
+     - not run
+     - not measured
+   * - `05_first_detailed_route <05_first_detailed_route.rst>`_
+     - five channels, 92,343 cells
+     - detailed route
+     - -2.897
+     - -347.6
+     - +0.091
+     - 0
+     - 0
+     - not measured
+   * - `06_extraction_rules <06_extraction_rules.rst>`_
+     - five channels, 92,343 cells
+     - final, GDS, views
+     - -2.189
+     - -219.6
+     - +0.030
+     - 0
+     - 0
+     - 1,312,265
+   * - `07_repair_trials <07_repair_trials.rst>`_
+     - five channels, 92,343 cells
+     - final, GDS, views
+     - -1.023
+     - -17.4
+     - +0.068
+     - 0
+     - 0
+     - 1,297,196
+
+Placement slack in runs 01 and 03 was estimated from one routing layer's wire
+values, which run 06 found to give about half the capacitance of the kit's
+worst-case extraction rules; the flow has used those rules since.
+
+Two records are not layout runs: `00_trial_synthesis <00_trial_synthesis.rst>`_
+(cell counts that set the channel count) and `02_source_lead
+<02_source_lead.rst>`_ (the source path's minimum lead, from the testbench).
