@@ -85,8 +85,10 @@ if {$spef_file ne "none"} {
 } elseif {[file extension $layout] eq ".v"} {
   puts "parasitics none"
 } else {
-  set_wire_rc -signal -layer $signal_wire
-  set_wire_rc -clock  -layer $clock_wire
+  # Without a SPEF the wires take one middle layer's values, a first
+  # estimate that the sign-off's extraction replaces
+  set_wire_rc -signal -layer met2
+  set_wire_rc -clock  -layer met3
   estimate_parasitics -placement
   puts "parasitics estimated from placement"
 }

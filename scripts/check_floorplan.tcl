@@ -137,7 +137,7 @@ foreach inst $srams {
   item [covers $hard $kx0 $ky0 $kx1 $ky1] macro_keepout "$name halo of $macro_halo um"
 }
 
-# Pairwise: no overlap, and a soft blockage in each channel between neighbours
+# Pairwise: no overlap, and a soft blockage in each narrow channel between neighbours
 foreach first $outlines {
   lassign $first ax0 ay0 ax1 ay1 aname
   foreach second $outlines {
@@ -150,7 +150,7 @@ foreach first $outlines {
     }
     set y0 [expr {max($ay0, $by0)}]
     set y1 [expr {min($ay1, $by1)}]
-    if {$bx0 > $ax1 && $y1 > $y0 && $bx0 - $ax1 > 2 * $halo} {
+    if {$bx0 > $ax1 && $y1 > $y0 && $bx0 - $ax1 > 2 * $halo && $bx0 - $ax1 < $narrow_channel * $dbu} {
       set nearer 0
       foreach third $outlines {
         lassign $third cx0 cy0 cx1 cy1
@@ -282,9 +282,9 @@ proc follow {net target} {
           continue
         }
         set master [[[$load getInst] getMaster] getName]
-        if {[regexp {__(buf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_} $master]} {
+        if {[regexp {__(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_} $master]} {
           lappend next [list [[[$load getInst] findITerm X] getNet] $inverted]
-        } elseif {[regexp {__(inv|clkinv)_} $master]} {
+        } elseif {[regexp {__(inv|bufinv|clkinv)_} $master]} {
           lappend next [list [[[$load getInst] findITerm Y] getNet] [expr {!$inverted}]]
         }
       }
