@@ -87,7 +87,8 @@
       "+test=wrap",
       "+test=meet",
       "+test=late",
-      "+test=reset"
+      "+test=reset",
+      "+test=scan_mode"
     ]
   },
   "spec": "doc/interface.rst",
