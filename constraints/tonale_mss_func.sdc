@@ -76,8 +76,11 @@ set_input_delay  {*}$outside -min 0.0  [get_ports rst_ahb_n]
 # ----------------------------------------------------------------------------
 # rst_vec_n and rst_smp_n are asserted at any time and reach only the clear
 # pins of reset synchronizers. The bound keeps the assertion skew between
-# synchronizers of different domains well under the fastest clock period.
-set_max_delay -ignore_clock_latency 4.5 -from [get_ports {rst_vec_n rst_smp_n}]
+# synchronizers of different domains well under the fastest clock period. It
+# ends at clocked pins, because the ports also reach the test-mode bypass
+# inputs, which case analysis switches off.
+set_max_delay -ignore_clock_latency 4.5 -from [get_ports {rst_vec_n rst_smp_n}] \
+    -to [get_clocks {clk_vec clk_smp clk_ahb}]
 
 # The synchronizers take the release on their own clocks, so no hold
 # relation exists with the outside.
