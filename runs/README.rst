@@ -74,6 +74,24 @@ estimated with ideal clocks at placement, extracted after routing.
      - 0
      - 0
      - 1,297,196
+   * - `08_ci_layout <08_ci_layout.rst>`_
+     - five channels, 94,792 cells, commit af3f22f
+     - final (CI flow)
+     - -0.809 (flow), -1.03 (sign-off)
+     - -5.38 (flow)
+     - +0.095
+     - 0
+     - 0
+     - 1,305,553
+   * - `09_ci_layout <09_ci_layout.rst>`_
+     - five channels, 94,792 cells, commit 7052127
+     - final (CI flow)
+     - -0.289 (flow)
+     - -0.289 (flow)
+     - +0.089
+     - 0
+     - 0
+     - 1,305,607
 
 Placement slack in runs 01 and 03 was estimated from one routing layer's wire
 values, which run 06 found to give about half the capacitance of the kit's
