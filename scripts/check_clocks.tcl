@@ -40,63 +40,11 @@ set sram_lib  [input CHECK_SRAM_LIB]
 set spef_file [input CHECK_SPEF none]
 set clocks    [list clk_vec clk_smp clk_ahb]
 
-set files [list $tech_lef $cell_lef $sram_lef $layout $sdc_file $sram_lib $slow_lib $fast_lib]
-if {$spef_file ne "none"} {
-  lappend files $spef_file
-}
-foreach file $files {
-  if {![file readable $file]} {
-    finish FAIL "cannot read $file"
-  }
-}
-
-if {[catch {
-  read_lef $tech_lef
-  read_lef $cell_lef
-  read_lef $sram_lef
-  define_corners slow fast
-  read_liberty -corner slow $slow_lib
-  read_liberty -corner slow $sram_lib
-  read_liberty -corner fast $fast_lib
-  read_liberty -corner fast $sram_lib
-  if {[file extension $layout] eq ".v"} {
-    read_verilog $layout
-    link_design $top_module
-  } else {
-    read_def $layout
-  }
-  read_sdc $sdc_file
-} message]} {
-  finish FAIL "inputs: $message"
-}
-puts "inputs $layout, $sdc_file"
-
-# ----------------------------------------------------------------------------
-# Parasitics and clock mode
-# ----------------------------------------------------------------------------
-if {$spef_file ne "none"} {
-  if {[catch {
-    read_spef -corner slow $spef_file
-    read_spef -corner fast $spef_file
-  } message]} {
-    finish FAIL "parasitics: $message"
-  }
-  puts "parasitics $spef_file"
-} elseif {[file extension $layout] eq ".v"} {
-  puts "parasitics none"
-} else {
-  # Without a SPEF the wires take one middle layer's values, a first
-  # estimate that the sign-off's extraction replaces
-  set_wire_rc -signal -layer met2
-  set_wire_rc -clock  -layer met3
-  estimate_parasitics -placement
-  puts "parasitics estimated from placement"
-}
+source [file join [file dirname [info script]] timing_view.tcl]
 
 # Before the clock tree a port drives its registers directly. The latency
 # report would still trace that one net, so ideal clocks are given as zero,
 # which holds while the constraints set no ideal latency.
-set block [ord::get_db_block]
 set largest_fanout 0
 foreach clock $clocks {
   set bterm [$block findBTerm $clock]
