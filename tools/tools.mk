@@ -17,7 +17,7 @@ RTL_FILES   ?= rtl/mss_pkg.sv $(filter-out rtl/mss_pkg.sv,$(sort $(wildcard rtl/
 CHANNELS    ?=
 NETLIST     ?= $(BUILD)/synth/tonale_mss.v
 
-.PHONY: cells synth eqcheck check-cells check-cells-selftest
+.PHONY: cells synth equivalence check-cells check-cells-selftest
 
 # ----------------------------------------------------------------------------
 # Restricted cell list
@@ -104,9 +104,9 @@ define eqcheck_job
 		json.load(open(sys.argv[2]))["resources"]["wall_s"]))' $$(cat $(1)/exit) $(1)/report.json
 endef
 
-.PHONY: eqcheck-layout eqcheck-selftest
+.PHONY: equivalence-layout equivalence-selftest
 
-eqcheck: $(NETLIST) $(BUILD)/lib/sram/$(SRAM_MACRO).lib
+equivalence: $(NETLIST) $(BUILD)/lib/sram/$(SRAM_MACRO).lib
 	$(call eqcheck_job,$(EQCHECK_ROOT)/eqcheck,$(NETLIST))
 	test $$(cat $(EQCHECK_ROOT)/eqcheck/exit) -eq 0
 
@@ -116,7 +116,7 @@ eqcheck: $(NETLIST) $(BUILD)/lib/sram/$(SRAM_MACRO).lib
 # The netlist is written from a database after scan insertion and repair.
 # Scan is held off by scan_en alone, so the scan chains and lockup flops are
 # compared as logic that no output can see.
-eqcheck-layout: $(LAYOUT_DB) tools/eq_layout_netlist.tcl $(BUILD)/lib/sram/$(SRAM_MACRO).lib
+equivalence-layout: $(LAYOUT_DB) tools/eq_layout_netlist.tcl $(BUILD)/lib/sram/$(SRAM_MACRO).lib
 	rm -rf $(LAYOUT_NETLIST_DIR)
 	mkdir -p $(LAYOUT_NETLIST_DIR)
 	EQ_LAYOUT_DB=$(LAYOUT_DB) EQ_LAYOUT_NETLIST=$(LAYOUT_NETLIST_DIR)/tonale_mss.v $(PNR_TOOL) -exit -no_splash \
@@ -133,11 +133,11 @@ eqcheck-layout: $(LAYOUT_DB) tools/eq_layout_netlist.tcl $(BUILD)/lib/sram/$(SRA
 # copy of the netlist whose first two busy outputs change places.
 SELFTEST_NETLIST = $(EQCHECK_ROOT)/eqcheck_selftest.v
 
-eqcheck-selftest: $(NETLIST) $(BUILD)/lib/sram/$(SRAM_MACRO).lib
+equivalence-selftest: $(NETLIST) $(BUILD)/lib/sram/$(SRAM_MACRO).lib
 	sed -e 's/\.Q(vec_busy\[0\])/.Q(@SWAP@)/' -e 's/\.Q(vec_busy\[1\])/.Q(vec_busy[0])/' \
 		-e 's/\.Q(@SWAP@)/.Q(vec_busy[1])/' $(NETLIST) > $(SELFTEST_NETLIST)
 	test $$(cmp -l $(NETLIST) $(SELFTEST_NETLIST) | wc -l) -eq 2
 	$(call eqcheck_job,$(EQCHECK_ROOT)/eqcheck_selftest,$(SELFTEST_NETLIST))
 	test $$(cat $(EQCHECK_ROOT)/eqcheck_selftest/exit) -eq 1
 	grep -q 'differ.*vec_busy\[0\]' $(EQCHECK_ROOT)/eqcheck_selftest/run.log
-	@echo "eqcheck-selftest: the check found the swapped outputs, as it must"
+	@echo "equivalence-selftest: the check found the swapped outputs, as it must"
