@@ -41,7 +41,7 @@ step xprop_bad  make xprop-sim-selftest
 # ----------------------------------------------------------------------------
 step cells      make cells check-cells-selftest
 step synth      make synth check-cells
-step equivalence make eqcheck
+step equivalence make equivalence
 
 # ----------------------------------------------------------------------------
 # Layout at full size
@@ -52,7 +52,7 @@ step floorplan_bad make check-floorplan-selftest
 step early      signoff run signoff/tonale_mss.toml --early build/pnr/repair.def --out build/signoff/ci_early
 step route      make final PNR_THREADS=8
 step route_check make check-route check-route-selftest
-step layout_equivalence make eqcheck-layout LAYOUT_DB=build/pnr/final.odb
+step layout_equivalence make equivalence-layout LAYOUT_DB=build/pnr/final.odb
 step scan       make scan-sim scan-sim-selftest SCAN_LAYOUT=build/pnr/final.odb
 step shift_skew make check-shift-skew check-shift-skew-selftest CHECK_LAYOUT=build/pnr/final.def
 
