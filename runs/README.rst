@@ -97,6 +97,9 @@ Placement slack in runs 01 and 03 was estimated from one routing layer's wire
 values, which run 06 found to give about half the capacitance of the kit's
 worst-case extraction rules; the flow has used those rules since.
 
+Run `10_first_signoff <10_first_signoff.rst>`_ is the first whole sign-off run,
+on the layout of run 09.
+
 Two records are not layout runs: `00_trial_synthesis <00_trial_synthesis.rst>`_
 (cell counts that set the channel count) and `02_source_lead
 <02_source_lead.rst>`_ (the source path's minimum lead, from the testbench).
