@@ -52,7 +52,8 @@ Failing items
 - antenna: 24 nets break a rule, the worst ``scan_in[4]`` at a lockup flop with a ratio of 3,487 against 2,774.
   The flow's own antenna check found none on the same layout.
 - crossings: no ``[[crossing]]`` entry existed, so all 210,152 crossings were unlisted. The command's drafts
-  gave the entries now in the sign-off configuration.
+  gave the entries now in the sign-off configuration. A crossings-only run on the same layout with those
+  entries then passed every item of the check.
 
 IR drop and power pass, as estimates, since the SRAM power is only its Liberty figure plus 4 mW a macro. The
 causes above and the next steps (read-data registers held beside their macros, repair after detailed routing,
