@@ -38,6 +38,7 @@ The lines below are the verdicts from the run's summary, in the order the comman
    PASS  sdc          22 of 22 items passed
    PASS  ir           2 of 2 items passed
    PASS  routing      6 of 6 items passed
+   PASS  lvs          10 of 10 items passed
 
 Failing items
 =============
@@ -54,6 +55,9 @@ Failing items
 - crossings: no ``[[crossing]]`` entry existed, so all 210,152 crossings were unlisted. The command's drafts
   gave the entries now in the sign-off configuration. A crossings-only run on the same layout with those
   entries then passed every item of the check.
+
+The DRC deck had not finished when this record was written, so DRC, and the goals, record, faults and levels
+checks that the summary prints last, are not reported here.
 
 IR drop and power pass, as estimates, since the SRAM power is only its Liberty figure plus 4 mW a macro. The
 causes above and the next steps (read-data registers held beside their macros, repair after detailed routing,
