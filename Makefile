@@ -209,7 +209,7 @@ check-floorplan: $(PNR_DIR)/repair.done
 
 # The check must fail on a small layout that breaks every rule it holds.
 check-floorplan-selftest:
-	@if CHECK_DEF=tests/cases/floorplan_broken/broken.def \
+	@if CHECK_DEF=tests/cases/floorplan_broken/broken_layout.txt \
 	    CHECK_CHAINS=tests/cases/floorplan_broken/scan_chains.txt \
 	    openroad -exit -no_splash scripts/check_floorplan.tcl; then \
 	  echo "check-floorplan-selftest: the broken case passed"; exit 1; \
