@@ -12,28 +12,12 @@ proc figure {name value} {
   }
 }
 
-proc finish {verdict detail} {
-  puts "check-clocks: $verdict $detail"
-  exit [expr {$verdict ne "PASS"}]
-}
-
-proc input {name {default ""}} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  if {$default eq ""} {
-    finish FAIL "$name is not set"
-  }
-  return $default
-}
+set check_name check-clocks
+source [file join [file dirname [info script]] check_inputs.tcl]
 
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-set flow_dir [file join [file dirname [info script]] .. flow]
-if {[catch {source [file join $flow_dir settings.tcl]} message]} {
-  finish FAIL "settings: $message"
-}
 set layout    [input CHECK_DEF]
 set sdc_file  [input CHECK_SDC]
 set sram_lib  [input CHECK_SRAM_LIB]
