@@ -75,6 +75,8 @@ In functional mode ``scan_mode`` and ``scan_en`` are low. In scan shift mode the
 ports from one 25 MHz clock, holds ``scan_mode`` high, which routes each raw reset port around its
 synchronizer, and shifts the 16 scan chains from ``scan_in[k]`` to ``scan_out[k]`` with ``scan_en`` high.
 In functional mode ``scan_out`` follows the last flop of its chain and carries no information.
+``scan_mode`` only reroutes the resets, so a change of ``scan_mode`` while every reset port is high changes
+no register and repeats no bus access.
 
 2. Ports
 ========
