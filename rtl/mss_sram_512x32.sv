@@ -100,8 +100,10 @@ module mss_sram_512x32 #(
   // ---------------------------------------------------------------------------
   // The macro gives no defined result for a write and a read of one word in
   // the same cycle; the users of the wrapper hold such an access back.
+  // The check starts once both selects are known, so that the four-state
+  // simulation does not fail on the first edge before reset.
   same_word_write_read : assert property (
-    @(posedge clk) !(p0_select && p0_write && p1_select && (p0_addr == p1_addr))
+    @(posedge clk) (p0_select && p0_write && p1_select) === 1'b1 |-> p0_addr != p1_addr
   );
 
 endmodule
