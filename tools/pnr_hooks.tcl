@@ -1,0 +1,32 @@
+# ============================================================================
+# pnr_hooks.tcl : layout steps that use laypnr's own commands
+# ============================================================================
+# The flow scripts call these procedures, so that only this file names the
+# commands that OpenROAD does not have.
+
+# Trial of a repair round, kept or taken back with wires and all
+proc trial_begin {} {
+  begin_trial
+}
+
+proc trial_end {keep} {
+  if {$keep} {
+    end_trial -keep
+  } else {
+    end_trial -undo
+  }
+}
+
+# Opens and shorts left in the routed wires
+proc wiring_faults {} {
+  return [check_wiring]
+}
+
+# Repair rounds on extracted parasitics of the routed layout. Each round
+# repairs, routes the nets that it touched and extracts again, and a round
+# that loses is taken back.
+proc repair_routed {rounds setup_margin hold_margin rules slew_margin cap_margin} {
+  repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules] \
+    -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
+}
