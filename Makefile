@@ -19,6 +19,7 @@ SDC_SHIFT ?= constraints/tonale_mss_shift.sdc
 SDC_PORTS ?= constraints/tonale_mss_ports.sdc
 SRAM_LIB  ?= $(BUILD)/lib/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lib
 SRAM_LEF  ?= $(BUILD)/lib/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+CELL_LEF_COPY ?= $(BUILD)/lib/cells/sky130_fd_sc_hd.lef
 DONT_USE  ?= $(BUILD)/lib/dont_use.txt
 ALLOWED   ?= $(BUILD)/lib/allowed_cells.txt
 PNR_DIR   ?= $(BUILD)/pnr
@@ -31,6 +32,7 @@ export PNR_SDC       = $(SDC_FUNC)
 export PNR_SDC_SHIFT = $(SDC_SHIFT)
 export PNR_SRAM_LIB  = $(SRAM_LIB)
 export PNR_SRAM_LEF  = $(SRAM_LEF)
+export PNR_CELL_LEF  = $(CELL_LEF_COPY)
 export PNR_DONT_USE  = $(DONT_USE)
 export PNR_ALLOWED   = $(ALLOWED)
 export PNR_VIEWS     = $(VIEWS_DIR)
@@ -50,8 +52,26 @@ $(SRAM_LEF): $(KIT_SRAM_LEF)
 	test $$(grep -c 'DIRECTION INPUT *;' $<) -gt 50
 	mv $@.tmp $@
 
+# ----------------------------------------------------------------------------
+# Cell abstracts without a gate area on the antenna diode
+# ----------------------------------------------------------------------------
+# The kit's LEF gives the diode cell a gate area as well as its diffusion
+# area, so a diode lowers every antenna ratio of its net about eightfold in
+# the router's check, while the sign-off's cell abstracts count the diffusion
+# alone. The copy drops that gate area, so that repair sees what the sign-off
+# sees.
+KIT_CELL_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+
+$(CELL_LEF_COPY): $(KIT_CELL_LEF)
+	mkdir -p $(@D)
+	awk '/^MACRO sky130_fd_sc_hd__diode_2$$/ { diode = 1 } diode && /ANTENNAGATEAREA/ { next } \
+	  /^END sky130_fd_sc_hd__diode_2$$/ { diode = 0 } { print }' $< > $@.tmp
+	test $$(diff $< $@.tmp | grep -c '^< *ANTENNAGATEAREA') -eq 1
+	test $$(diff $< $@.tmp | grep -c '^[<>]') -eq 1
+	mv $@.tmp $@
+
 STAGES := floorplan macros pins taps grid scan_swap place_initial scan_stitch place_timing repair \
-          cts route final
+          cts route eco final
 
 previous_macros        := floorplan
 previous_pins          := macros
@@ -64,7 +84,8 @@ previous_place_timing  := scan_stitch
 previous_repair        := place_timing
 previous_cts           := repair
 previous_route         := cts
-previous_final         := route
+previous_eco           := route
+previous_final         := eco
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -73,8 +94,8 @@ previous_final         := route
 # which is rewritten only when that sum changes. NAME.done holds the sum that
 # the database was built from, and the next stage sums it in turn, so a change
 # anywhere reruns its own stage and every one after it, and nothing else.
-STAGE_INPUTS := flow/settings.tcl flow/common.tcl tools/pnr.mk $(SDC_FUNC) $(SDC_SHIFT) $(SDC_PORTS) \
-                $(SRAM_LIB) $(SRAM_LEF) $(DONT_USE)
+STAGE_INPUTS := flow/settings.tcl flow/common.tcl scripts/clock_arrivals.tcl tools/pnr.mk tools/pnr_hooks.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SDC_PORTS) \
+                $(SRAM_LIB) $(SRAM_LEF) $(CELL_LEF_COPY) $(DONT_USE)
 
 define stage_rules
 $(PNR_DIR)/$(1).inputs: FORCE $(2) $(STAGE_INPUTS) | $(PNR_DIR)
@@ -98,7 +119,7 @@ FORCE:
 # ----------------------------------------------------------------------------
 # Layout targets
 # ----------------------------------------------------------------------------
-.PHONY: floorplan place cts route final gds views check-route check-route-selftest \
+.PHONY: floorplan place cts route eco final gds views check-route check-route-selftest \
         picture check-floorplan check-floorplan-selftest
 
 floorplan: $(PNR_DIR)/grid.done
@@ -108,6 +129,8 @@ place: $(PNR_DIR)/repair.done
 cts: $(PNR_DIR)/cts.done
 
 route: $(PNR_DIR)/route.done
+
+eco: $(PNR_DIR)/eco.done
 
 final: $(PNR_DIR)/final.done
 
@@ -218,6 +241,42 @@ check-floorplan-selftest:
 	fi
 include scripts/checks.mk
 include tools/present.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# From a clean checkout this builds the layout through its GDS, runs the
+# sign-off command on it and then the project's own checks of what that
+# command does not measure. Every check runs, whatever the ones before gave.
+SIGNOFF_CORES ?= 12
+FINAL_CHECKS  := final-cells xprop-sim final-scan final-clocks final-floorplan final-shift-skew check-route
+
+.PHONY: signoff final-checks $(FINAL_CHECKS)
+
+signoff: $(PNR_DIR)/final.gds
+	signoff run signoff/tonale_mss.toml -j $(SIGNOFF_CORES); status=$$?; \
+	  $(MAKE) -k final-checks || status=1; \
+	  echo "make signoff: sign-off command and own checks ended with status $$status"; exit $$status
+
+final-checks: $(FINAL_CHECKS)
+
+final-cells: $(PNR_DIR)/final.done
+	$(MAKE) check-cells NETLIST=$(PNR_DIR)/final.v
+
+final-scan: $(PNR_DIR)/final.done
+	$(MAKE) scan-sim SCAN_LAYOUT=$(PNR_DIR)/final.odb
+
+final-clocks: $(PNR_DIR)/final.done
+	$(MAKE) check-clocks CHECK_LAYOUT=$(PNR_DIR)/final.def CHECK_SPEF=$(PNR_DIR)/final_max.spef \
+	  CHECK_SPEF_FAST=$(PNR_DIR)/final_min.spef
+
+final-floorplan: $(PNR_DIR)/final.done
+	CHECK_DEF=$(PNR_DIR)/final.def CHECK_CHAINS=$(PNR_DIR)/scan_chains.txt \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl
+
+final-shift-skew: $(PNR_DIR)/final.done
+	$(MAKE) check-shift-skew CHECK_LAYOUT=$(PNR_DIR)/final.def CHECK_SPEF=$(PNR_DIR)/final_max.spef \
+	  CHECK_SPEF_FAST=$(PNR_DIR)/final_min.spef
 
 # ----------------------------------------------------------------------------
 # Continuous integration

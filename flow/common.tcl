@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. tools pnr_hooks.tcl]
 set results $::env(PNR_RESULTS)
 
 # ----------------------------------------------------------------------------
@@ -107,40 +108,21 @@ proc load_extracted {stage} {
 # ----------------------------------------------------------------------------
 # Insertion delay and skew of each tree at its registers
 # ----------------------------------------------------------------------------
-# Rising-edge register clock pins alone count, with late arrivals at both
-# corners of the functional mode. SRAM clock pins and clock gates are left out, since
-# the gates are clocked early on purpose.
+source [file join [file dirname [info script]] .. scripts clock_arrivals.tcl]
+
 proc report_clock_figures {stage} {
   set report [open $::results/${stage}_clock_figures.rpt w]
   set_mode func
-  foreach clock [all_clocks] {
-    set name [get_name $clock]
-    set times [dict create]
-    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-      set master [get_name [get_lib_cells -of_objects [$pin instance]]]
-      if {[string match $::clock_gate_pattern $master] || [get_property [$pin instance] is_macro]} {
-        continue
-      }
-      set vertex [lindex [$pin vertices] 0]
-      set paths [$vertex path_iterator rise max]
-      while {[$paths has_next]} {
-        set path [$paths next]
-        if {[regexp {^\S+ (func_\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> scene path_clock]
-            && $path_clock eq $name} {
-          dict lappend times $scene [sta::time_sta_ui [$path arrival]]
-        }
-      }
-      $paths finish
-    }
-    dict for {scene values} $times {
-      set low [tcl::mathfunc::min {*}$values]
-      set high [tcl::mathfunc::max {*}$values]
-      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-      set line [format "%-8s %-8s %-11s registers %6d insertion %6.3f to %6.3f mean %6.3f skew %6.3f ns" \
-        $stage $name $scene [llength $values] $low $high $mean [expr {$high - $low}]]
-      puts $report $line
-      puts $line
-    }
+  set times [clock_arrivals $::clock_gate_pattern func_*]
+  dict for {key values} $times {
+    lassign $key name scene
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set line [format "%-8s %-8s %-11s registers %6d insertion %6.3f to %6.3f mean %6.3f skew %6.3f ns" \
+      $stage $name $scene [llength $values] $low $high [mean_arrival $times $name $scene] \
+      [expr {$high - $low}]]
+    puts $report $line
+    puts $line
   }
   close $report
 }

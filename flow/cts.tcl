@@ -75,14 +75,79 @@ set centre_net [[[$block findInst ${trunk_clock}_trunk_$stages] findITerm X] get
 puts "cts trunk $trunk_clock kept, centre net with [expr {[llength [$centre_net getITerms]] - 1}] loads"
 
 # ----------------------------------------------------------------------------
-# Timing and hold repair behind the tree
+# Root delay of the sample and fabric trees
 # ----------------------------------------------------------------------------
+# In shift mode one tester clock drives all three clock ports, so every path
+# between domains is timed for hold there. Buffers at the roots of clk_smp and
+# clk_ahb bring their mean insertion up to that of clk_vec, whose trunk makes
+# it the longest, in place of hold buffers on thousands of those paths.
+# Functional timing between domains ignores clock latency, and port budgets
+# follow each tree's own mean arrival, so the functional mode is unchanged.
 reload_modes
 foreach mode {func shift} {
   set_mode $mode
   set_propagated_clock [all_clocks]
 }
 set_mode func
+estimate_parasitics -placement
+
+set balance_master [$db findMaster $balance_buffer]
+set times [clock_arrivals $clock_gate_pattern func_*]
+set target [mean_arrival $times $trunk_clock func_slow]
+foreach clock $balanced_clocks {
+  set port_net [[$block findBTerm $clock] getNet]
+  set root [lindex [$port_net getITerms] 0]
+  set root_box [[$root getInst] getBBox]
+  set mean [mean_arrival $times $clock func_slow]
+  set start $mean
+  set step 0.0
+  set stages 0
+  while {$stages < $balance_limit && $mean + $step / 2 < $target} {
+    incr stages
+    set buffer [odb::dbInst_create $block $balance_master ${clock}_balance_$stages]
+    set driven [odb::dbNet_create $block ${clock}_balance_net_$stages]
+    $driven setSigType CLOCK
+    foreach iterm [$port_net getITerms] {
+      $iterm disconnect
+      $iterm connect $driven
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $driven
+    $buffer setLocation [$root_box xMin] [$root_box yMin]
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set times [clock_arrivals $clock_gate_pattern func_*]
+    set previous $mean
+    set mean [mean_arrival $times $clock func_slow]
+    set step [expr {$mean - $previous}]
+  }
+  puts [format "cts balance %s: %d buffers, mean insertion %.3f to %.3f ns against %.3f ns of %s" \
+    $clock $stages $start $mean $target $trunk_clock]
+}
+global_connect
+detailed_placement
+
+# The tree stays as built from here on. Setup repair otherwise clones and
+# resizes clock buffers near missed paths, which loaded the trunk and took
+# the routed skew of clk_vec from 0.15 to 0.92 ns in run 12.
+set kept 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "cts tree kept as built: $kept drivers of clock nets"
+
+# ----------------------------------------------------------------------------
+# Timing and hold repair behind the tree
+# ----------------------------------------------------------------------------
 estimate_parasitics -placement
 report_scenes cts_tree
 

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
-read_db $results/route.odb
+read_db $results/eco.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -161,7 +161,7 @@ foreach net [$block getNets] {
   }
 }
 check_line tonale_mss:routing:unrouted $unrouted
-check_line tonale_mss:routing:wiring_faults [check_wiring]
+check_line tonale_mss:routing:wiring_faults [wiring_faults]
 
 # The scan enable reaches its flops through a tree of buffers and inverters,
 # which repair may have rebuilt since stitching.

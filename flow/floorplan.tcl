@@ -69,6 +69,10 @@ set core_x0 [expr {ceil($m / $site_width) * $site_width}]
 set core_y0 [expr {ceil($m / $row_height) * $row_height}]
 set core_width  [expr {ceil(($die_width_goal - 2.0 * $m) / $site_width) * $site_width}]
 set core_height [expr {ceil(($die_height_goal - 2.0 * $m) / $row_height) * $row_height}]
+set derived_core [format "%.2f x %.2f" $core_width $core_height]
+
+# Since the RTL freeze the core keeps the outline that the frozen netlist gave.
+lassign $frozen_core core_width core_height
 set die_width   [expr {$core_x0 + $core_width + $core_x0}]
 set die_height  [expr {$core_y0 + $core_height + $core_y0}]
 
@@ -87,7 +91,7 @@ set sram_height [expr {double([$sram getHeight]) / $dbu}]
 # waveform buffers south.
 set per_turned_row [expr {($macro_count + 1) / 2}]
 set four_row_width [expr {4 * $sram_width + 2 * $outer_gap + 2 * $pair_gap + $centre_gap}]
-set turned_row_width [expr {$per_turned_row * $sram_height + ($per_turned_row - 1) * $rotated_gap}]
+set turned_row_width [expr {$per_turned_row * $sram_height + ($per_turned_row - 1) * $rotated_gap + 2 * $turned_outer_gap}]
 if {$core_width >= $four_row_width} {
   set arrangement rows_of_four
 } elseif {$core_width >= $turned_row_width && $core_height > 2 * $sram_width} {
@@ -109,6 +113,7 @@ foreach {name value} [list \
     flops_to_swap        $flop_count \
     macros               $macro_count \
     macro_area_um2       [format %.1f $macro_area] \
+    derived_core_um      $derived_core \
     core_width_um        [format %.2f $core_width] \
     core_height_um       [format %.2f $core_height] \
     core_area_um2        [format %.1f $core_area] \

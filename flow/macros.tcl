@@ -139,11 +139,15 @@ if {$arrangement eq "rows_of_four"} {
   # capture buffers in the north row, waveform buffers in the south row, and
   # the channel's logic in the band between them. The edge with the fewest
   # pins (port-1 controls) faces the core edge, and the data pins of
-  # neighbours face each other across the gaps.
-  set gap [expr {($core_x1 - $core_x0 - $pair_count * $sram_height) / ($pair_count - 1)}]
+  # neighbours face each other across the gaps. Port-0 data never faces the
+  # west or east core edge: with an odd count the last column turns it west.
+  # The outer columns keep a channel to the core edge for the port-1 read
+  # data that faces it, with room for the buffers that its pins need.
+  set gap [expr {($core_x1 - $core_x0 - 2 * $turned_outer_gap - $pair_count * $sram_height) / ($pair_count - 1)}]
+  set last [lindex $channels end]
   foreach channel $channels {
-    set left [expr {$core_x0 + $channel * ($sram_height + $gap)}]
-    set data_side [expr {$channel % 2 == 0 ? "east" : "west"}]
+    set left [expr {$core_x0 + $turned_outer_gap + $channel * ($sram_height + $gap)}]
+    set data_side [expr {$channel % 2 == 0 && $channel != $last ? "east" : "west"}]
 
     set inst [dict get $buffers $channel capture]
     set bottom [grid_bottom $core_y1 $sram_width]
@@ -209,6 +213,20 @@ foreach first $outlines {
   if {$bx0 > $ax1 && $bx0 - $ax1 < $narrow_channel * $dbu} {
     set channel [odb::dbBlockage_create $block $ax1 $y0 $bx0 $y1]
     $channel setSoft
+    incr channel_count
+  }
+}
+# Channels between the outer columns and the core edge take the same
+# blockage, so that they keep room for the read-data buffers of the pins that
+# face them.
+foreach outline $outlines {
+  lassign $outline x0 y0 x1 y1
+  if {$x0 > [$core xMin] && $x0 - [$core xMin] < $narrow_channel * $dbu} {
+    [odb::dbBlockage_create $block [$core xMin] $y0 $x0 $y1] setSoft
+    incr channel_count
+  }
+  if {$x1 < [$core xMax] && [$core xMax] - $x1 < $narrow_channel * $dbu} {
+    [odb::dbBlockage_create $block $x1 $y0 [$core xMax] $y1] setSoft
     incr channel_count
   }
 }

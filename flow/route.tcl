@@ -59,7 +59,7 @@ proc setup_standing {} {
 estimate_parasitics -global_routing
 lassign [setup_standing] worst total
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
-  begin_trial
+  trial_begin
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin $tree_setup_margin
@@ -71,12 +71,12 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
 
   lassign [setup_standing] round_worst round_total
   if {$round > 1 && ($round_worst < $worst || $round_total < $total)} {
-    end_trial -undo
+    trial_end 0
     puts [format "route: round %d took setup to %.3f ns (%.1f), back to %.3f ns (%.1f)" \
       $round $round_worst $round_total $worst $total]
     break
   }
-  end_trial -keep
+  trial_end 1
   set worst $round_worst
   set total $round_total
   report_scenes route_repaired_$round
@@ -140,7 +140,7 @@ if {[llength $misses] > 0} {
 detailed_route -output_drc $results/route_drc.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]
 set antennas [check_antennas -report_file $results/route_antenna.rpt]
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_faults]
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -7,7 +7,7 @@
 # ----------------------------------------------------------------------------
 set kit_dir          $::env(PDK_ROOT)/sky130A/libs.ref
 set tech_lef         $kit_dir/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-set cell_lef         $kit_dir/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+set cell_lef         $::env(PNR_CELL_LEF)
 set sram_lef         $::env(PNR_SRAM_LEF)
 set slow_lib         $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set fast_lib         $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
@@ -23,6 +23,9 @@ set die_aspect       1.5
 set core_margin      10.0
 set die_area_limit   7000000.0
 
+# Core of the RTL freeze: 56% at 3:2 for the frozen netlist
+set frozen_core      {2694.22 1789.76}
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
@@ -33,6 +36,9 @@ set outer_gap        20.0
 
 # Rows of six, turned R90
 set rotated_gap      45.0
+# Channel between the outer columns and the west and east core edges, for
+# the 32 port-1 read-data pins and their buffers
+set turned_outer_gap 50.0
 
 # A macro top edge 0.8 um above a multiple of 6.9 um routes cleanly here.
 set macro_top_pitch  6.9
@@ -105,10 +111,13 @@ set trunk_buffer     sky130_fd_sc_hd__clkbuf_16
 set trunk_spacing    450.0
 set trunk_clock      clk_vec
 set clock_max_skew   0.15
-set clock_max_slew   0.25
+set clock_max_slew   0.20
+set balanced_clocks  {clk_smp clk_ahb}
+set balance_buffer   sky130_fd_sc_hd__clkbuf_4
+set balance_limit    16
 set clock_gate_pattern {*dlclkp*}
 set hold_margin      0.10
-set tree_setup_margin 0.05
+set tree_setup_margin 0.20
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -121,6 +130,15 @@ set antenna_margin   30
 set route_repair_rounds 3
 set route_setup_floor -0.10
 set route_hold_floor  -0.05
+
+# ----------------------------------------------------------------------------
+# Repair on the routed layout
+# ----------------------------------------------------------------------------
+set eco_rounds         3
+set eco_setup_margin   0.05
+set eco_hold_margin    0.05
+set eco_antenna_rounds 3
+set eco_antenna_margin 15
 
 # ----------------------------------------------------------------------------
 # Extraction
@@ -139,6 +157,6 @@ set fill_masters     {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-set slew_margin      20
-set cap_margin       20
+set slew_margin      30
+set cap_margin       30
 set setup_margin     0.0
