@@ -15,14 +15,36 @@ proc figure {name value} {
 set check_name check-clocks
 source [file join [file dirname [info script]] check_inputs.tcl]
 
+# Targets of the design plan, section on clock trees
+set skew_target    {slow 0.30 fast 0.15}
+set balance_target {slow 0.15 fast 0.15}
+set insertion_figures [dict create]
+
+# A figure over its target fails the check unless the pending list names it.
+set misses 0
+set pending_misses 0
+proc judge {name value target} {
+  set key tonale_mss:clock_tree:$name
+  if {$value <= $target} {
+    puts [format "target %-28s %s ns, at most %s: met" $name $value $target]
+  } elseif {[pending_row $key] ne ""} {
+    puts [format "target %-28s %s ns, at most %s: missed, pending" $name $value $target]
+    incr ::pending_misses
+  } else {
+    puts [format "target %-28s %s ns, at most %s: missed" $name $value $target]
+    incr ::misses
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-set layout    [input CHECK_DEF]
-set sdc_file  [input CHECK_SDC]
-set sram_lib  [input CHECK_SRAM_LIB]
-set spef_file [input CHECK_SPEF none]
-set clocks    [list clk_vec clk_smp clk_ahb]
+set layout         [input CHECK_DEF]
+set sdc_file       [input CHECK_SDC]
+set sram_lib       [input CHECK_SRAM_LIB]
+set spef_file      [input CHECK_SPEF none]
+set fast_spef_file [input CHECK_SPEF_FAST $spef_file]
+set clocks         [list $trunk_clock clk_smp clk_ahb]
 
 source [file join [file dirname [info script]] timing_view.tcl]
 
@@ -47,26 +69,41 @@ if {$ideal} {
 # ----------------------------------------------------------------------------
 # Skew and insertion delay per clock and corner
 # ----------------------------------------------------------------------------
-# Rising edges at the register clock pins: insertion is the latest arrival
-# and skew the spread between the earliest and the latest.
-foreach clock $clocks {
-  foreach corner {slow fast} {
+# Skew is the spread of rising-edge arrivals at the flip-flops of a clock.
+# Insertion is their mean, which must match that of the vector clock, since
+# one tester clock drives all three ports in shift mode.
+source [file join [file dirname [info script]] clock_arrivals.tcl]
+set times [dict create]
+if {!$ideal} {
+  set times [clock_arrivals $clock_gate_pattern *]
+}
+foreach corner {slow fast} {
+  foreach clock $clocks {
     set insertion ""
+    set latest ""
     set skew ""
-    if {[llength [get_clocks -quiet $clock]] != 1} {
-    } elseif {$ideal} {
-      set insertion 0.0000
-      set skew 0.0000
-    } else {
-      sta::redirect_string_begin
-      catch {report_clock_latency -clocks [get_clocks $clock] -scenes $corner -digits 4}
-      set report [sta::redirect_string_end]
-      set rising [lindex [regexp -inline {rise -> rise\n(.*?)(\n\n|\nfall|$)} $report] 1]
-      regexp -line {^\s*\S+\s+(\S+)\s+latency$} $rising -> insertion
-      regexp -line {^\s*(\S+)\s+skew$} $rising -> skew
+    if {$ideal} {
+      set insertion 0.000
+      set latest 0.000
+      set skew 0.000
+    } elseif {[dict exists $times [list $clock $corner]]} {
+      set values [dict get $times [list $clock $corner]]
+      set insertion [format %.3f [mean_arrival $times $clock $corner]]
+      set latest [format %.3f [tcl::mathfunc::max {*}$values]]
+      set skew [format %.3f [expr {$latest - [tcl::mathfunc::min {*}$values]}]]
     }
     figure ${clock}_insertion_${corner}_ns $insertion
+    figure ${clock}_latest_${corner}_ns $latest
     figure ${clock}_skew_${corner}_ns $skew
+    if {$skew ne ""} {
+      judge skew/$clock/$corner $skew [dict get $skew_target $corner]
+    }
+    dict set insertion_figures [list $clock $corner] $insertion
+    set reference [dict get $insertion_figures [list $trunk_clock $corner]]
+    if {$clock ne $trunk_clock && $insertion ne "" && $reference ne ""} {
+      judge insertion/$clock/$corner [format %.3f [expr {abs($insertion - $reference)}]] \
+        [dict get $balance_target $corner]
+    }
   }
 }
 
@@ -99,4 +136,7 @@ figure core_less_sram_area_um2 [expr {$free_area > 0.0 ? [format "%.1f" $free_ar
 if {$unread > 0} {
   finish FAIL "$unread figure(s) could not be read"
 }
-finish PASS "every figure read"
+if {$misses > 0} {
+  finish FAIL "$misses target(s) missed and not pending"
+}
+finish PASS "every figure read, $pending_misses pending miss(es)"

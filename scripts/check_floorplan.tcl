@@ -2,16 +2,25 @@
 # check_floorplan.tcl : placed layout held to the floorplan and scan plan
 # ============================================================================
 
+source [file join [file dirname [info script]] pending.tcl]
+
+# A miss fails the check unless the pending list names its key.
 set failures 0
+set pending_misses 0
 proc item {ok name detail} {
-  puts [format "%-4s %-26s %s" [expr {$ok ? "ok" : "MISS"}] $name $detail]
-  if {!$ok} {
+  if {$ok} {
+    puts [format "%-4s %-26s %s" ok $name $detail]
+  } elseif {[pending_row tonale_mss:floorplan:$name] ne ""} {
+    puts [format "%-4s %-26s %s (pending)" MISS $name $detail]
+    incr ::pending_misses
+  } else {
+    puts [format "%-4s %-26s %s" MISS $name $detail]
     incr ::failures
   }
 }
 
 proc finish {} {
-  puts "check_floorplan: $::failures miss(es)"
+  puts "check_floorplan: $::failures miss(es), $::pending_misses pending"
   exit [expr {$::failures > 0}]
 }
 

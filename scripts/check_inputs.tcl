@@ -18,6 +18,8 @@ proc input {name {default ""}} {
   return $default
 }
 
+source [file join [file dirname [info script]] pending.tcl]
+
 set flow_dir [file join [file dirname [info script]] .. flow]
 if {[catch {source [file join $flow_dir settings.tcl]} message]} {
   finish FAIL "settings: $message"

@@ -8,11 +8,12 @@ source [file join [file dirname [info script]] check_inputs.tcl]
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-set layout    [input CHECK_DEF]
-set sdc_file  [input CHECK_SDC]
-set sram_lib  [input CHECK_SRAM_LIB]
-set spef_file [input CHECK_SPEF none]
-set skew      [input CHECK_SKEW 0.5]
+set layout         [input CHECK_DEF]
+set sdc_file       [input CHECK_SDC]
+set sram_lib       [input CHECK_SRAM_LIB]
+set spef_file      [input CHECK_SPEF none]
+set fast_spef_file [input CHECK_SPEF_FAST $spef_file]
+set skew           [input CHECK_SKEW 0.5]
 
 source [file join [file dirname [info script]] timing_view.tcl]
 

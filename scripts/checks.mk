@@ -4,13 +4,14 @@
 
 include tools/sim.mk
 
-CHECK_LAYOUT  ?= $(PNR_DIR)/repair.def
-CHECK_SPEF    ?=
-CHECK_SRAM    ?= $(or $(SRAM_LIB),$(BUILD)/lib/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lib)
-SHIFT_SDC     ?= constraints/tonale_mss_shift.sdc
-FUNC_SDC      ?= constraints/tonale_mss_func.sdc
-STA_THREADS   ?= 4
-CHECK_TIMEOUT ?= 900
+CHECK_LAYOUT    ?= $(PNR_DIR)/repair.def
+CHECK_SPEF      ?=
+CHECK_SPEF_FAST ?= $(CHECK_SPEF)
+CHECK_SRAM      ?= $(or $(SRAM_LIB),$(BUILD)/lib/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lib)
+SHIFT_SDC       ?= constraints/tonale_mss_shift.sdc
+FUNC_SDC        ?= constraints/tonale_mss_func.sdc
+STA_THREADS     ?= 4
+CHECK_TIMEOUT   ?= 900
 
 .PHONY: scan-sim scan-sim-selftest xprop-sim xprop-sim-selftest
 .PHONY: check-shift-skew check-shift-skew-selftest check-clocks check-clocks-selftest
@@ -30,7 +31,8 @@ xprop-sim-selftest: sim-xprop-selftest
 # Shift hold between clock domains
 # ----------------------------------------------------------------------------
 define shift_skew
-	CHECK_DEF=$(1) CHECK_SDC=$(2) CHECK_CHAINS=$(3) CHECK_SPEF=$(4) CHECK_SRAM_LIB=$(CHECK_SRAM) \
+	CHECK_DEF=$(1) CHECK_SDC=$(2) CHECK_CHAINS=$(3) CHECK_SPEF=$(4) CHECK_SPEF_FAST=$(if $(4),$(CHECK_SPEF_FAST)) \
+	  CHECK_SRAM_LIB=$(CHECK_SRAM) \
 	  timeout $(CHECK_TIMEOUT) openroad -exit -no_splash -threads $(STA_THREADS) scripts/check_shift_skew.tcl
 endef
 
@@ -63,19 +65,21 @@ check-shift-skew-selftest:
 # Clock tree and utilization figures
 # ----------------------------------------------------------------------------
 define clock_figures
-	CHECK_DEF=$(1) CHECK_SDC=$(2) CHECK_SPEF=$(3) CHECK_SRAM_LIB=$(CHECK_SRAM) \
+	CHECK_DEF=$(1) CHECK_SDC=$(2) CHECK_SPEF=$(3) CHECK_SPEF_FAST=$(if $(3),$(CHECK_SPEF_FAST)) \
+	  CHECK_SRAM_LIB=$(CHECK_SRAM) \
 	  timeout $(CHECK_TIMEOUT) openroad -exit -no_splash -threads $(STA_THREADS) scripts/check_clocks.tcl
 endef
 
 check-clocks:
 	@mkdir -p $(CHECKS_DIR)
 	@$(call clock_figures,$(CHECK_LAYOUT),$(FUNC_SDC),$(CHECK_SPEF)) > $(CHECKS_DIR)/clocks.log 2>&1; status=$$?; \
-	  grep -E '^(inputs|parasitics|clocks|figure)' $(CHECKS_DIR)/clocks.log; \
+	  grep -E '^(inputs|parasitics|clocks|figure|target)' $(CHECKS_DIR)/clocks.log; \
 	  grep '^check-clocks: ' $(CHECKS_DIR)/clocks.log || \
 	    { tail -20 $(CHECKS_DIR)/clocks.log; echo "check-clocks: FAIL (exit $$status)"; }; \
 	  exit $$status
 
-# A netlist without a core leaves the utilization unread, which must fail.
+# A netlist without a core leaves the utilization unread, which must fail,
+# and a sample clock 0.5 ns late must miss its insertion target.
 check-clocks-selftest:
 	@mkdir -p $(CHECKS_DIR)
 	@if $(call clock_figures,tests/cases/shift_skew/lockup.v,tests/cases/shift_skew/shift.sdc,) \
@@ -86,4 +90,13 @@ check-clocks-selftest:
 	  echo "check-clocks-selftest: PASS the unread utilization failed the check"; \
 	else \
 	  tail -12 $(CHECKS_DIR)/clocks_selftest.log; echo "check-clocks-selftest: FAIL unexpected result"; exit 1; \
+	fi
+	@if $(call clock_figures,tests/cases/shift_skew/lockup.v,tests/cases/clock_targets/skewed.sdc,) \
+	  > $(CHECKS_DIR)/clocks_skewed.log 2>&1; then \
+	  echo "check-clocks-selftest: FAIL a late sample clock passed"; exit 1; \
+	elif grep -q '^target insertion/clk_smp/slow .*: missed$$' $(CHECKS_DIR)/clocks_skewed.log && \
+	     grep -q '^check-clocks: FAIL' $(CHECKS_DIR)/clocks_skewed.log; then \
+	  echo "check-clocks-selftest: PASS the late sample clock missed its insertion target"; \
+	else \
+	  tail -12 $(CHECKS_DIR)/clocks_skewed.log; echo "check-clocks-selftest: FAIL unexpected result"; exit 1; \
 	fi

@@ -32,7 +32,7 @@ step() {
 # ----------------------------------------------------------------------------
 # Function
 # ----------------------------------------------------------------------------
-step function signoff run signoff/tonale_mss.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+step function signoff run signoff/tonale_mss.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 step xprop      make xprop-sim
 step xprop_bad  make xprop-sim-selftest
 
@@ -55,6 +55,7 @@ step route_check make check-route check-route-selftest
 step layout_equivalence make equivalence-layout LAYOUT_DB=build/pnr/final.odb
 step scan       make scan-sim scan-sim-selftest SCAN_LAYOUT=build/pnr/final.odb
 step shift_skew make check-shift-skew check-shift-skew-selftest CHECK_LAYOUT=build/pnr/final.def
+step clocks     make final-clocks check-clocks-selftest
 
 echo "ci: ${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then

@@ -6,7 +6,7 @@
 
 set files [list $tech_lef $cell_lef $sram_lef $layout $sdc_file $sram_lib $slow_lib $fast_lib]
 if {$spef_file ne "none"} {
-  lappend files $spef_file
+  lappend files $spef_file $fast_spef_file
 }
 foreach file $files {
   if {![file readable $file]} {
@@ -42,11 +42,11 @@ puts "inputs $layout, $sdc_file"
 if {$spef_file ne "none"} {
   if {[catch {
     read_spef -corner slow $spef_file
-    read_spef -corner fast $spef_file
+    read_spef -corner fast $fast_spef_file
   } message]} {
     finish FAIL "parasitics: $message"
   }
-  puts "parasitics $spef_file"
+  puts "parasitics $spef_file, $fast_spef_file"
 } elseif {[file extension $layout] eq ".v"} {
   puts "parasitics none"
 } else {
