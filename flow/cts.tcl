@@ -151,7 +151,7 @@ puts "cts tree kept as built: $kept drivers of clock nets"
 estimate_parasitics -placement
 report_scenes cts_tree
 
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 repair_timing -setup -setup_margin $tree_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

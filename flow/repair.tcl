@@ -10,7 +10,7 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Repair with the restricted cell list
 # ----------------------------------------------------------------------------
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 repair_timing -setup -setup_margin $setup_margin
 
 # ----------------------------------------------------------------------------

@@ -61,7 +61,7 @@ lassign [setup_standing] worst total
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   trial_begin
   global_route -start_incremental
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
   repair_timing -setup -setup_margin $tree_setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement

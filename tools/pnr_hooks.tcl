@@ -28,5 +28,5 @@ proc wiring_faults {} {
 proc repair_routed {rounds setup_margin hold_margin rules slew_margin cap_margin} {
   repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules] \
-    -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
+    -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin -case_ports]
 }
