@@ -92,6 +92,24 @@ estimated with ideal clocks at placement, extracted after routing.
      - 0
      - 0
      - 1,305,607
+   * - `11_macro_channels <11_macro_channels.rst>`_
+     - five channels, 96,726 cells, RTL freeze
+     - route stage, stopped at global route
+     - -0.910 (global route)
+     - -17.9 (global route)
+     - -0.230 (global route)
+     - 7,498 after one repair round
+     - not run
+     - 1,326,792 (after the trees)
+   * - `12_routed_repair <12_routed_repair.rst>`_
+     - five channels, 96,726 cells, RTL freeze
+     - final
+     - -0.523 (flow), -0.302 (sign-off)
+     - -6.26 (flow)
+     - +0.095
+     - 0
+     - 0
+     - 1,374,050
 
 Placement slack in runs 01 and 03 was estimated from one routing layer's wire
 values, which run 06 found to give about half the capacitance of the kit's
