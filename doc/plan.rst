@@ -91,6 +91,30 @@ transfer after the release is taken. Each domain also has a synchronized copy of
 which clears its half of every shared FIFO and handshake. In scan mode each synchronizer passes its raw reset
 port.
 
+2.4 Clock trees
+---------------
+
+The ``clk_vec`` trunk runs from the west port to the die centre in buffers about 450 um apart, and the tree
+builder balances the registers from its last buffer. In shift mode one tester clock drives all three clock
+ports, so every path between domains is timed for hold there. The ``clk_smp`` and ``clk_ahb`` trees therefore
+get a chain of buffers at their roots that brings their mean insertion delay to that of ``clk_vec``. This
+costs about twenty buffers and saves hold padding on several thousand shift paths. Functional timing between
+domains ignores clock latency, and every port budget counts from its own clock's mean arrival, so the
+functional mode does not see the added delay.
+
+The trees are held to the targets below, read at the rising-edge flip-flops of each clock. Clock gates and
+SRAM clock pins are left out, since the gates are clocked early on purpose.
+
+=================================================== ============= =============
+Target                                              ss_100C_1v60  ff_n40C_1v95
+=================================================== ============= =============
+skew of each clock                                  0.30 ns       0.15 ns
+mean insertion of ``clk_smp`` and ``clk_ahb``,      0.15 ns       0.15 ns
+difference to that of ``clk_vec``
+=================================================== ============= =============
+
+The skew target is the 0.3 ns that the budgets of section 4 allow.
+
 3. Memories
 ===========
 
@@ -155,3 +179,49 @@ The source path stamps no word earlier than 14 samples after the newest index it
 one sample of margin (run 02 in the run records). The next burst follows the last address of the previous one
 without a gap, because each burst start would otherwise cost about six of the roughly seven spare cycles that
 a 64-sample burst leaves at 110 MHz against 100 MHz.
+
+6. Floorplan
+============
+
+6.1 Outline
+-----------
+
+The outline was fixed at the RTL freeze from the synthesized netlist of that RTL. Utilization is the
+standard-cell area, scan flops included, over the core area less the SRAM area, and starts at 56%. The
+derivation is given in the table below.
+
+============================================ ==========================
+Quantity                                     Value
+============================================ ==========================
+standard cells of the frozen netlist         985,206 um2
+growth of the swap to scan flops (19,265)    120,860 um2
+standard cells with scan                     1,106,066 um2
+free core at 56%                             1,975,118 um2
+ten SRAMs                                    2,845,385 um2
+core                                         4,820,503 um2
+core, snapped to sites and rows at 3:2       2694.22 x 1789.76 um
+die, with a 10 um margin                     2714.46 x 1811.52 um
+die area                                     4.917 mm2 (7 mm2 allotted)
+aspect                                       1.498
+============================================ ==========================
+
+6.2 Macros and channels
+-----------------------
+
+The five-channel core is narrower than three rows of four unrotated macros (2.87 mm), so the SRAMs stand
+turned in two rows along the north and south edges, one column for each channel. The capture buffer is in the
+north row and the waveform buffer in the south row, and the channel's logic lies in the band between the rows
+and in the gaps beside its column. The port-1 control edge faces the core edge. Port-0 data never faces the
+west or east core edge, so with an odd number of channels the last column turns its port-0 data west. The
+outer columns keep a 50 um channel to the core edge for the port-1 read data that faces it. Channels under
+80 um wide, the outer ones included, carry a soft placement blockage, which keeps general logic out and leaves
+the room to the read-data buffers. Each macro top edge lies 0.8 um above a multiple of 6.9 um, which keeps
+its pins on the routing grid.
+
+6.3 Pins
+--------
+
+The vector bus and ``clk_vec`` are on the west edge, the converter ports and ``clk_smp`` on the east edge,
+the AHB-Lite ports and ``clk_ahb`` on the north edge, and the scan ports on the south edge. Signal pins use
+met2 on the north and south edges and met3 on the west and east edges.
+

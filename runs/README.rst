@@ -118,6 +118,24 @@ worst-case extraction rules; the flow has used those rules since.
 Run `10_first_signoff <10_first_signoff.rst>`_ is the first whole sign-off run,
 on the layout of run 09.
 
+RTL freeze
+==========
+
+The RTL was frozen at commit 6f70710. Its synthesis gives the figures below, and the outline that they
+give at 56% utilization and 3:2 (design plan, section 6.1) is fixed in the floorplan and held by a goal on
+``die_area_um2`` in the sign-off configuration. Later RTL changes need a reason from a report, a review or a
+failing test.
+
+================================ ================================
+Figure                           Value
+================================ ================================
+synthesized cells                96,726 (96,716 standard cells and 10 SRAMs)
+registers                        19,265
+standard-cell area               985,206 um2 (1,106,066 um2 with scan flops)
+core                             2694.22 x 1789.76 um
+die                              2714.46 x 1811.52 um, 4,917,299 um2
+================================ ================================
+
 Two records are not layout runs: `00_trial_synthesis <00_trial_synthesis.rst>`_
 (cell counts that set the channel count) and `02_source_lead
 <02_source_lead.rst>`_ (the source path's minimum lead, from the testbench).
