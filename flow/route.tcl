@@ -65,7 +65,11 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   repair_timing -setup -setup_margin $tree_setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
-  global_route -end_incremental
+  if {[catch {global_route -end_incremental} message]} {
+    trial_end 0
+    puts "route: round $round left the routes too crowded and is taken back: $message"
+    break
+  }
   check_placement -verbose
   estimate_parasitics -global_routing
 

@@ -127,7 +127,7 @@ set supply_layer     met5
 set route_adjustment {met1 0.45 met2 0.35 met3 0.15 met4 0.10}
 set diode_master     sky130_fd_sc_hd__diode_2
 set antenna_margin   30
-set route_repair_rounds 3
+set route_repair_rounds 1
 set route_setup_floor -0.10
 set route_hold_floor  -0.05
 
