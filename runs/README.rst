@@ -110,6 +110,24 @@ estimated with ideal clocks at placement, extracted after routing.
      - 0
      - 0
      - 1,374,050
+   * - `13_route_round <13_route_round.rst>`_
+     - five channels, 96,726 cells, RTL freeze
+     - route stage, stopped in the second repair round (GRT-0232)
+     - -0.302 (global route, round 1)
+     - -0.31 (global route, round 1)
+     - +0.100 (global route)
+     - overflow on 41% of the die after round 2
+     - not run
+     - not recorded
+   * - `14_held_registers <14_held_registers.rst>`_
+     - five channels, 96,726 cells, RTL freeze
+     - route stage, stopped after the repair round
+     - -3.320 (global route)
+     - -241 (global route)
+     - +0.036 (global route)
+     - 12,156 after the repair round
+     - not run
+     - not recorded
 
 Placement slack in runs 01 and 03 was estimated from one routing layer's wire
 values, which run 06 found to give about half the capacitance of the kit's
