@@ -30,11 +30,20 @@ step() {
 }
 
 # ----------------------------------------------------------------------------
-# Function
+# Function, beside synthesis and layout
 # ----------------------------------------------------------------------------
-step function signoff run signoff/tonale_mss.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
-step xprop      make xprop-sim
-step xprop_bad  make xprop-sim-selftest
+# These checks need no netlist, so they run on four cores of their own while
+# the layout takes eight. Their counts come back through a file, and a group
+# that leaves none counts as failed.
+rm -f build/ci/function.result
+(
+  step function signoff run signoff/tonale_mss.toml --only lock,design,bench,mutants,coverage -j 4 \
+    --out build/signoff/ci_function
+  step xprop      make xprop-sim
+  step xprop_bad  make xprop-sim-selftest
+  echo "$passed $failed ${failures[*]:-}" > build/ci/function.result
+) > build/ci/function_group.log 2>&1 &
+function_group=$!
 
 # ----------------------------------------------------------------------------
 # Synthesis and equivalence
@@ -56,6 +65,18 @@ step layout_equivalence make equivalence-layout LAYOUT_DB=build/pnr/final.odb
 step scan       make scan-sim scan-sim-selftest SCAN_LAYOUT=build/pnr/final.odb
 step shift_skew make check-shift-skew check-shift-skew-selftest CHECK_LAYOUT=build/pnr/final.def
 step clocks     make final-clocks check-clocks-selftest
+
+wait "$function_group"
+cat build/ci/function_group.log
+if [ -f build/ci/function.result ]; then
+  read -r group_passed group_failed group_failures < build/ci/function.result
+  passed=$((passed + group_passed))
+  failed=$((failed + group_failed))
+  [ -n "${group_failures:-}" ] && failures+=($group_failures)
+else
+  failed=$((failed + 1))
+  failures+=("function_group")
+fi
 
 echo "ci: ${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then
