@@ -234,22 +234,24 @@ item [expr {[llength $wrong_side] == 0}] pin_sides "[llength $wrong_side] off th
 item [expr {[llength $wrong_layer] == 0}] pin_layers "[llength $wrong_layer] off $signal_layers [lrange $wrong_layer 0 4]"
 item [expr {$supply_pins > 0}] supply_pins "$supply_pins on $supply_layer at the west and east edges"
 
+# Routed signal wires are read from the DEF's NETS section, a layer name at
+# the start of each ROUTED or NEW segment. Segments that begin on li1 are the
+# vias of pin access, so only the supply layer above counts.
 set high_wires 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[[$shape getTechLayer] getName] ni $signal_layers} {
-        incr high_wires
-      }
-    }
+set def_file [open $::env(CHECK_DEF)]
+set in_nets 0
+while {[gets $def_file line] >= 0} {
+  if {[regexp {^NETS } $line]} {
+    set in_nets 1
+  } elseif {[regexp {^END NETS} $line]} {
+    break
+  } elseif {$in_nets && [regexp {^\s*(?:\+ ROUTED|NEW) (\S+)} $line -> layer] && $layer eq $supply_layer} {
+    incr high_wires
   }
 }
+close $def_file
 item [expr {$signal_layers eq {met1 met2 met3 met4} && $high_wires == 0}] routing_layers \
-  "signals on $signal_layers, $high_wires wire shapes above"
+  "signals on $signal_layers, $high_wires wire segments on $supply_layer"
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -272,11 +274,12 @@ close $chain_file
 item [expr {$unparsed == 0}] chain_file "$unparsed lines not understood"
 item [expr {[dict size $chain_members] == $scan_chains}] chain_count "[dict size $chain_members] of $scan_chains"
 
-# Repair may put buffers or inverter pairs into a link, so a link is followed
-# through them and must arrive without inversion.
+# Repair may put buffers or inverter pairs into a link, up to dozens on a
+# routed layout, so a link is followed through them and must arrive without
+# inversion.
 proc follow {net target} {
   set front [list [list $net 0]]
-  for {set depth 0} {$depth < 12 && [llength $front] > 0} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $front] > 0} {incr depth} {
     set next [list]
     foreach entry $front {
       lassign $entry current inverted
