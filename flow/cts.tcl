@@ -61,9 +61,11 @@ puts [format "cts trunk %s: %d buffers over %.0f um" $trunk_clock $stages $lengt
 # Trees
 # ----------------------------------------------------------------------------
 # Clock buffers come from the restricted list, and the skew bound covers the
-# routing reserve as well as the tree.
+# routing reserve as well as the tree. Tree nets are cut every 300 um, since
+# the routed upper levels of run 15 carried 0.4 pF each and their detours
+# took the clk_vec skew from 0.33 to 1.69 ns.
 clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew
+  -max_skew $clock_max_skew -max_slew $clock_max_slew -distance_between_buffers $tree_spacing
 
 for {set i 1} {$i <= $stages} {incr i} {
   set buffer [$block findInst ${trunk_clock}_trunk_$i]

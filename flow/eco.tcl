@@ -13,7 +13,8 @@ foreach mode {func shift} {
 set_mode func
 
 set_placement_padding -masters $tie_master -left $place_padding -right $place_padding
-set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end]
+set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] \
+  -clock [lindex $clock_layers 0]-[lindex $clock_layers end]
 foreach {layer share} $route_adjustment {
   set_global_routing_layer_adjustment $layer $share
 }

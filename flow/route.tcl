@@ -19,7 +19,8 @@ set_placement_padding -masters $tie_master -left $place_padding -right $place_pa
 # ----------------------------------------------------------------------------
 # met5 carries the grid alone. Lower layers lose more capacity, since pin
 # access and the rails crowd them first.
-set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end]
+set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] \
+  -clock [lindex $clock_layers 0]-[lindex $clock_layers end]
 foreach {layer share} $route_adjustment {
   set_global_routing_layer_adjustment $layer $share
 }

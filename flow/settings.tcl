@@ -112,6 +112,7 @@ set trunk_spacing    450.0
 set trunk_clock      clk_vec
 set clock_max_skew   0.15
 set clock_max_slew   0.20
+set tree_spacing     300.0
 set balanced_clocks  {clk_smp clk_ahb}
 set balance_buffer   sky130_fd_sc_hd__clkbuf_4
 set balance_limit    16
@@ -123,6 +124,7 @@ set tree_setup_margin 0.20
 # Routing
 # ----------------------------------------------------------------------------
 set signal_layers    {met1 met2 met3 met4}
+set clock_layers     {met3 met4}
 set supply_layer     met5
 set route_adjustment {met1 0.45 met2 0.35 met3 0.15 met4 0.10}
 set diode_master     sky130_fd_sc_hd__diode_2
