@@ -24,7 +24,7 @@ set insertion_figures [dict create]
 set misses 0
 set pending_misses 0
 proc judge {name value target} {
-  set key tonale_mss:clock_tree:$name
+  set key own:clock_tree:$name
   if {$value <= $target} {
     puts [format "target %-28s %s ns, at most %s: met" $name $value $target]
   } elseif {[pending_row $key] ne ""} {

@@ -10,7 +10,7 @@ set pending_misses 0
 proc item {ok name detail} {
   if {$ok} {
     puts [format "%-4s %-26s %s" ok $name $detail]
-  } elseif {[pending_row tonale_mss:floorplan:$name] ne ""} {
+  } elseif {[pending_row own:floorplan:$name] ne ""} {
     puts [format "%-4s %-26s %s (pending)" MISS $name $detail]
     incr ::pending_misses
   } else {
