@@ -95,7 +95,9 @@ port.
 ---------------
 
 The ``clk_vec`` trunk runs from the west port to the die centre in buffers about 450 um apart, and the tree
-builder balances the registers from its last buffer. In shift mode one tester clock drives all three clock
+builder balances the registers from its last buffer. Every tree has a buffer at least every 300 um, and the
+router keeps the clock nets above the leaf level on met3 and met4, so that detours round the crowded macro
+gaps do not add skew after the tree is built. In shift mode one tester clock drives all three clock
 ports, so every path between domains is timed for hold there. The ``clk_smp`` and ``clk_ahb`` trees therefore
 get a chain of buffers at their roots that brings their mean insertion delay to that of ``clk_vec``. This
 costs about twenty buffers and saves hold padding on several thousand shift paths. Functional timing between
