@@ -32,8 +32,8 @@ repair_routed $eco_rounds $eco_setup_margin $eco_hold_margin $rc_max_rules $slew
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
-# The router's own check reads ratios a few percent lower than the sign-off
-# check, so diodes go in wherever a net comes within the margin of its limit.
+# Rerouted nets can break antenna rules again, so diodes go in wherever a net
+# comes within the margin of its limit.
 proc diode_count {} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {

@@ -45,7 +45,10 @@ These are the verdicts as the command printed them.
          port_skew/shift/ss_100C_1v60/clk_vec: 1.34 ns (at most 1.2)
          slew/func/tt_025C_1v80: 258.52 ps (at most 150), 62 of 19272 pins over
 
-The remaining checks are given in the section that follows, as they ended.
+Gate-level simulation (22 of 22), power (5 of 5), IR drop (2 of 2), LVS (10 of 10) and mutants (2 of 2)
+passed later in the run. The DRC deck was still running on the GDS when this record was written, about
+75 minutes into its work, so the DRC check and the goals, record and fault checks that follow it are not
+reported here.
 
 Causes
 ======

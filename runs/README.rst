@@ -128,6 +128,24 @@ estimated with ideal clocks at placement, extracted after routing.
      - 12,156 after the repair round
      - not run
      - not recorded
+   * - `15_whole_signoff <15_whole_signoff.rst>`_
+     - five channels, 96,726 cells, RTL freeze, flow e6797d2
+     - final, whole sign-off run
+     - -0.650 (flow), -0.433 (sign-off)
+     - -11.79 (flow)
+     - +0.056
+     - 0
+     - 0
+     - 1,328,210
+   * - `16_clock_layers <16_clock_layers.rst>`_
+     - five channels, 96,726 cells, RTL freeze, flow 5dedc30
+     - final
+     - +0.075 (flow)
+     - 0 (flow)
+     - +0.094
+     - 0
+     - 0
+     - 1,327,218
 
 Placement slack in runs 01 and 03 was estimated from one routing layer's wire
 values, which run 06 found to give about half the capacitance of the kit's
