@@ -46,9 +46,22 @@ These are the verdicts as the command printed them.
          slew/func/tt_025C_1v80: 258.52 ps (at most 150), 62 of 19272 pins over
 
 Gate-level simulation (22 of 22), power (5 of 5), IR drop (2 of 2), LVS (10 of 10) and mutants (2 of 2)
-passed later in the run. The DRC deck was still running on the GDS when this record was written, about
-75 minutes into its work, so the DRC check and the goals, record and fault checks that follow it are not
-reported here.
+passed later in the run, and then DRC and the goals:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6064 s
+         note: black boxes, not checked inside: sky130_sram_2kbyte_1rw1r_32x512_8 (the kit's)
+         note: density was not checked
+   PASS  goals        7 of 7 items passed
+   ERROR record       runs/signoff.csv has no row for tonale_mss: run once with --record, and commit it
+   figures: synth_cells=96716 die_area_um2=4.9173e+06 cell_area_um2=1.2978e+06 power_mw=213.32
+            setup_slack_ns=-0.43302 hold_slack_ns=0.033739
+   SIGNOFF FAIL tonale_mss (not signed off): 25 passed; failed: antenna, clocks, record;
+            open: slack, electrical
+
+The whole run took 101 minutes with six cores, most of it in the DRC deck. Power and IR drop are estimates,
+since the SRAM power is its Liberty figure plus 4 mW a macro.
 
 Causes
 ======

@@ -152,7 +152,9 @@ values, which run 06 found to give about half the capacitance of the kit's
 worst-case extraction rules; the flow has used those rules since.
 
 Run `10_first_signoff <10_first_signoff.rst>`_ is the first whole sign-off run,
-on the layout of run 09.
+on the layout of run 09. The second, on run 15, is in that run's record and is
+the first with a DRC result. Run 16 went through the slack, electrical, clock,
+antenna and placement checks only.
 
 RTL freeze
 ==========
