@@ -91,6 +91,31 @@ proc reload_modes {} {
   read_sdc -mode shift $::env(PNR_SDC_SHIFT)
 }
 
+# Both modes behind the tree, with propagated clocks
+proc load_tree_modes {} {
+  load_modes
+  reload_modes
+  foreach mode {func shift} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
+}
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+# met5 carries the grid alone, and clock nets above the leaves stay on met3
+# and met4. Lower layers lose more capacity, since pin access and the rails
+# crowd them first.
+proc set_layers {} {
+  set_routing_layers -signal [lindex $::signal_layers 0]-[lindex $::signal_layers end] \
+    -clock [lindex $::clock_layers 0]-[lindex $::clock_layers end]
+  foreach {layer share} $::route_adjustment {
+    set_global_routing_layer_adjustment $layer $share
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Extracted parasitics, max rules at the slow corner and min at the fast
 # ----------------------------------------------------------------------------

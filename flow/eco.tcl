@@ -4,20 +4,10 @@
 
 source [file join [file dirname [info script]] common.tcl]
 read_db $results/route.odb
-load_modes
-reload_modes
-foreach mode {func shift} {
-  set_mode $mode
-  set_propagated_clock [all_clocks]
-}
-set_mode func
+load_tree_modes
 
 set_placement_padding -masters $tie_master -left $place_padding -right $place_padding
-set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] \
-  -clock [lindex $clock_layers 0]-[lindex $clock_layers end]
-foreach {layer share} $route_adjustment {
-  set_global_routing_layer_adjustment $layer $share
-}
+set_layers
 
 load_extracted eco_start
 report_scenes eco_start

@@ -4,26 +4,14 @@
 
 source [file join [file dirname [info script]] common.tcl]
 read_db $results/cts.odb
-load_modes
-reload_modes
-foreach mode {func shift} {
-  set_mode $mode
-  set_propagated_clock [all_clocks]
-}
-set_mode func
+load_tree_modes
 
 set_placement_padding -masters $tie_master -left $place_padding -right $place_padding
 
 # ----------------------------------------------------------------------------
 # Global route on met1 to met4
 # ----------------------------------------------------------------------------
-# met5 carries the grid alone. Lower layers lose more capacity, since pin
-# access and the rails crowd them first.
-set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] \
-  -clock [lindex $clock_layers 0]-[lindex $clock_layers end]
-foreach {layer share} $route_adjustment {
-  set_global_routing_layer_adjustment $layer $share
-}
+set_layers
 
 proc global_route_or_stop {args} {
   if {[catch {global_route -congestion_report_file $::results/route_congestion.rpt {*}$args} message]} {
