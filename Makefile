@@ -230,9 +230,10 @@ check-floorplan: $(PNR_DIR)/repair.done
 	CHECK_DEF=$(PNR_DIR)/repair.def CHECK_CHAINS=$(PNR_DIR)/scan_chains.txt \
 	  openroad -exit -no_splash scripts/check_floorplan.tcl
 
-# The check must fail on a small layout that breaks every rule it holds.
+# The check must fail on a small layout that breaks every rule it holds,
+# with an empty pending list.
 check-floorplan-selftest:
-	@if CHECK_DEF=tests/cases/floorplan_broken/broken_layout.txt \
+	@if CHECK_PENDING=/dev/null CHECK_DEF=tests/cases/floorplan_broken/broken_layout.txt \
 	    CHECK_CHAINS=tests/cases/floorplan_broken/scan_chains.txt \
 	    openroad -exit -no_splash scripts/check_floorplan.tcl; then \
 	  echo "check-floorplan-selftest: the broken case passed"; exit 1; \

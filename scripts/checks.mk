@@ -79,10 +79,11 @@ check-clocks:
 	  exit $$status
 
 # A netlist without a core leaves the utilization unread, which must fail,
-# and a sample clock 0.5 ns late must miss its insertion target.
+# and a sample clock 0.5 ns late must miss its insertion target. The cases
+# read an empty pending list, so that no row of the real layout hides a miss.
 check-clocks-selftest:
 	@mkdir -p $(CHECKS_DIR)
-	@if $(call clock_figures,tests/cases/shift_skew/lockup.v,tests/cases/shift_skew/shift.sdc,) \
+	@if CHECK_PENDING=/dev/null $(call clock_figures,tests/cases/shift_skew/lockup.v,tests/cases/shift_skew/shift.sdc,) \
 	  > $(CHECKS_DIR)/clocks_selftest.log 2>&1; then \
 	  echo "check-clocks-selftest: FAIL a layout without a core passed"; exit 1; \
 	elif grep -q '^figure utilization *unread' $(CHECKS_DIR)/clocks_selftest.log && \
@@ -91,7 +92,7 @@ check-clocks-selftest:
 	else \
 	  tail -12 $(CHECKS_DIR)/clocks_selftest.log; echo "check-clocks-selftest: FAIL unexpected result"; exit 1; \
 	fi
-	@if $(call clock_figures,tests/cases/shift_skew/lockup.v,tests/cases/clock_targets/skewed.sdc,) \
+	@if CHECK_PENDING=/dev/null $(call clock_figures,tests/cases/shift_skew/lockup.v,tests/cases/clock_targets/skewed.sdc,) \
 	  > $(CHECKS_DIR)/clocks_skewed.log 2>&1; then \
 	  echo "check-clocks-selftest: FAIL a late sample clock passed"; exit 1; \
 	elif grep -q '^target insertion/clk_smp/slow .*: missed$$' $(CHECKS_DIR)/clocks_skewed.log && \
