@@ -94,7 +94,8 @@ previous_final         := eco
 # which is rewritten only when that sum changes. NAME.done holds the sum that
 # the database was built from, and the next stage sums it in turn, so a change
 # anywhere reruns its own stage and every one after it, and nothing else.
-STAGE_INPUTS := flow/settings.tcl flow/common.tcl scripts/clock_arrivals.tcl tools/pnr.mk tools/pnr_hooks.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SDC_PORTS) \
+STAGE_INPUTS := flow/settings.tcl flow/common.tcl scripts/clock_arrivals.tcl scripts/pending.tcl tools/pnr.mk \
+                tools/pnr_hooks.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SDC_PORTS) \
                 $(SRAM_LIB) $(SRAM_LEF) $(CELL_LEF_COPY) $(DONT_USE)
 
 define stage_rules

@@ -7,27 +7,15 @@ lassign $argv checks_path pending_path
 # ----------------------------------------------------------------------------
 # Pending list
 # ----------------------------------------------------------------------------
-set pending [dict create]
-if {$pending_path ne "" && [file exists $pending_path]} {
-  set file [open $pending_path]
-  foreach line [split [read $file] "\n"] {
-    set line [string trim $line]
-    if {$line eq "" || [string match "#*" $line]} {
-      continue
-    }
-    regexp {^(\S+)\s*(.*)$} $line -> key reason
-    dict set pending $key $reason
-  }
-  close $file
-}
+source [file join [file dirname [info script]] .. scripts pending.tcl]
+set pending [read_pending $pending_path]
 
 proc pending_reason {key} {
-  dict for {pattern reason} $::pending {
-    if {[string match $pattern $key]} {
-      return [list $pattern $reason]
-    }
+  set pattern [pending_match $::pending $key]
+  if {$pattern eq ""} {
+    return ""
   }
-  return ""
+  return [list $pattern [dict get $::pending $pattern]]
 }
 
 # ----------------------------------------------------------------------------

@@ -86,24 +86,8 @@ puts "route antenna violations on global routes: [check_antennas]"
 # ----------------------------------------------------------------------------
 # A miss beyond the floor stops the stage unless the pending list names its
 # slack item, as the check after the final stage reads it.
-set pending [list]
-if {[info exists ::env(PNR_PENDING)] && [file exists $::env(PNR_PENDING)]} {
-  set file [open $::env(PNR_PENDING)]
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {^\s*(tonale_mss:\S+)} $line -> key]} {
-      lappend pending $key
-    }
-  }
-  close $file
-}
-proc listed {key} {
-  foreach pattern $::pending {
-    if {[string match $pattern $key]} {
-      return 1
-    }
-  }
-  return 0
-}
+source [file join [file dirname [info script]] .. scripts pending.tcl]
+set pending [read_pending [expr {[info exists ::env(PNR_PENDING)] ? $::env(PNR_PENDING) : ""}]]
 
 set misses [list]
 foreach {scene side check floor} [list \
@@ -115,7 +99,7 @@ foreach {scene side check floor} [list \
   if {$worst >= $floor} {
     continue
   }
-  if {[listed tonale_mss:slack:$check]} {
+  if {[pending_match $pending tonale_mss:slack:$check] ne ""} {
     puts "route: $check [format %.3f $worst] ns is beyond the floor but pending"
   } else {
     lappend misses "$check [format %.3f $worst] ns"
