@@ -26,14 +26,6 @@ name = "shift"
 sdc  = ["constraints/tonale_mss_shift.sdc"]
 
 # ----------------------------------------------------------------------------
-# Outline of the RTL freeze
-# ----------------------------------------------------------------------------
-[[goal]]
-figure = "die_area_um2"             # 2714.46 x 1811.52 um, 56% at 3:2 for the frozen netlist
-min    = 4917298
-max    = 4917299
-
-# ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
 [[macro]]
