@@ -58,10 +58,19 @@ check-cells-selftest: $(BUILD)/lib/allowed_cells.txt
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
+# The netlist is remade when the sum of its inputs changes, not their dates:
+# synth.inputs is rewritten only then.
+SYNTH_INPUTS := tools/synth.tcl $(RTL_FILES) constraints/tonale_mss_func.sdc constraints/tonale_mss_ports.sdc \
+                $(BUILD)/lib/dont_use.txt $(BUILD)/lib/sram/$(SRAM_MACRO).lib
+
 synth: $(BUILD)/synth/tonale_mss.v
 
-$(BUILD)/synth/tonale_mss.v: tools/synth.tcl $(RTL_FILES) constraints/tonale_mss_func.sdc \
-		constraints/tonale_mss_ports.sdc $(BUILD)/lib/dont_use.txt $(BUILD)/lib/sram/$(SRAM_MACRO).lib
+$(BUILD)/synth.inputs: FORCE $(SYNTH_INPUTS)
+	@mkdir -p $(@D)
+	@{ cat $(SYNTH_INPUTS); echo "channels $(CHANNELS)"; $(GATESYN) --version; } | sha256sum > $@.new
+	@if cmp -s $@.new $@ && [ -f $(BUILD)/synth/tonale_mss.v ]; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/synth/tonale_mss.v: $(BUILD)/synth.inputs
 	rm -rf $(BUILD)/synth
 	mkdir -p $(BUILD)/synth
 	TMPDIR=/tmp $(GATESYN) tools/synth.tcl out $(BUILD)/synth channels "$(CHANNELS)" \
