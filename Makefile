@@ -96,6 +96,7 @@ previous_final         := eco
 # anywhere reruns its own stage and every one after it, and nothing else.
 STAGE_INPUTS := flow/settings.tcl flow/common.tcl scripts/clock_arrivals.tcl scripts/pending.tcl tools/pnr.mk \
                 tools/pnr_hooks.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SDC_PORTS) \
+                constraints/tonale_mss_pins.txt scripts/read_pin_order.tcl \
                 $(SRAM_LIB) $(SRAM_LEF) $(CELL_LEF_COPY) $(DONT_USE)
 
 define stage_rules

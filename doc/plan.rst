@@ -225,5 +225,65 @@ its pins on the routing grid.
 
 The vector bus and ``clk_vec`` are on the west edge, the converter ports and ``clk_smp`` on the east edge,
 the AHB-Lite ports and ``clk_ahb`` on the north edge, and the scan ports on the south edge. Signal pins use
-met2 on the north and south edges and met3 on the west and east edges.
+met2 on the north and south edges and met3 on the west and east edges. The pin order file
+``constraints/tonale_mss_pins.txt`` gives the layer of each edge and the centre of every signal pin along its
+edge, and it is part of the hand-off. The pins stage places each port at its position and stops on a port
+that the file does not list, a listed port that the design lacks, and a position off its edge, off the track
+grid or closer than the spacing below. The floorplan check writes the placed pins out in the same format and
+holds them to the file.
+
+Every pin lies on a routing track of its layer, at least two tracks from its neighbour and at least 30 um
+from a die corner. The ports of a group are exactly two tracks apart (1.36 um on met3, 0.92 um on met2), and
+the groups on the west and east edges are eight tracks apart. No pin stands on a stretch of edge covered by a
+macro, with its 5 um halo, that lies within 30 um of the edge. The pins are 0.80 x 0.30 um on met3 and
+0.14 x 0.49 um on met2.
+
+The macro rows leave the west and east edges free of macros only beside the middle band, from 702.7 to
+1106.7 um, and the vector input registers, the sample-domain FIFO halves and the converter registers lie in
+that band along their edges. All west and east pins therefore stand in the band. The clock port of each of
+these edges is on the track nearest the die centre (905.42 um), so the ``clk_vec`` trunk runs straight east
+to the centre. The channels follow in order from south to north, channels 0 and 1 below the clock group and
+channels 2 to 4 above it. A channel's west group holds its event field from bit 0 to bit 15 (offset, then
+opcode), then ``vec_busy`` and ``vec_done``. Its east group holds ``cnv_adc_valid``, the ADC bits, the DAC
+bits and ``cnv_dac_valid``, so the input and output registers of one channel stay together.
+
+The capture buffers stand 16.7 um from the north edge, so that edge is open only in the four stretches of
+118 um between the capture columns and in two short ones at the corners. The AHB-Lite front end is one unit
+serving all channels, so its ports take the two stretches nearest the die centre, the inputs west of
+column 2 and the outputs east of it, each group centred in its stretch. The control signals and the clock
+lie at the inner ends of the two groups and the data buses at the outer ends. The south edge has the same
+stretches between the waveform columns, and each takes four scan chains in order from west to east, with
+``scan_in[k]`` beside ``scan_out[k]``. ``scan_en`` and ``scan_mode`` follow chain 7 in the second stretch,
+one of the two nearest the die centre, since their nets reach every channel.
+
+The groups and the stretches of edge that they use are given in the table below, from south to north on the
+west and east edges and from west to east on the north and south edges.
+
+====== ===== ===================== ===================== =================================================
+Edge   Layer Stretch (um)          Group (um)            Ports in order
+====== ===== ===================== ===================== =================================================
+west   met3  702.7 to 1106.7       846.94 to 870.06      channel 0: ``vec_event[15:0]``, ``vec_busy[0]``,
+                                                         ``vec_done[0]``
+west   met3                        875.50 to 898.62      channel 1
+west   met3                        904.06 to 906.78      ``rst_vec_n``, ``clk_vec``, ``vec_valid``
+west   met3                        912.22 to 992.46      channels 2 to 4, 28.56 um apart
+east   met3  702.7 to 1106.7       803.42 to 848.30      channel 0: ``cnv_adc_valid[0]``,
+                                                         ``cnv_adc_data[15:0]``, ``cnv_dac_data[15:0]``,
+                                                         ``cnv_dac_valid[0]``
+east   met3                        853.74 to 898.62      channel 1
+east   met3                        904.06 to 905.42      ``rst_smp_n``, ``clk_smp``
+east   met3                        910.86 to 1056.38     channels 2 to 4, 50.32 um apart
+north  met2  1025.94 to 1143.62    1055.01 to 1114.81    ``ahb_hwdata``, ``ahb_haddr``, ``ahb_hsel``,
+                                                         ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``,
+                                                         ``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock``,
+                                                         ``ahb_hready``, ``rst_ahb_n``, ``clk_ahb``
+north  met2  1570.12 to 1688.26    1613.91 to 1644.27    ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
+south  met2  481.30 to 599.44      537.05 to 543.49      chains 0 to 3
+south  met2  1025.94 to 1143.62    1080.77 to 1089.05    chains 4 to 7, ``scan_en``, ``scan_mode``
+south  met2  1570.12 to 1688.26    1625.87 to 1632.31    chains 8 to 11
+south  met2  2114.76 to 2232.44    2170.51 to 2176.95    chains 12 to 15
+====== ===== ===================== ===================== =================================================
+
+Buses run from bit 0 upward in every group. The positions hold for the outline and macro placement of
+sections 6.1 and 6.2, and a change to either needs a new pin order file.
 

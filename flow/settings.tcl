@@ -51,16 +51,14 @@ set narrow_channel   80.0
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-set pin_layer_ns     met2
-set pin_layer_we     met3
+set pin_order_file   [file normalize [file join [file dirname [info script]] .. constraints tonale_mss_pins.txt]]
 set pin_spacing      2
 set pin_corner_keep  30.0
 set pin_macro_reach  30.0
-set pin_edges [list \
-  left   {vec_* clk_vec rst_vec_n} \
-  right  {cnv_* clk_smp rst_smp_n} \
-  top    {ahb_* clk_ahb rst_ahb_n} \
-  bottom {scan_*}]
+
+# Width and height by layer. The met2 pins are 0.49 um long rather than the
+# 0.485 um of the least area, because place_pin centres a shape on the 5 nm grid.
+set pin_sizes        {met2 {0.14 0.49} met3 {0.80 0.30}}
 
 # ----------------------------------------------------------------------------
 # Taps

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] pending.tcl]
+source [file join [file dirname [info script]] read_pin_order.tcl]
 
 # A miss fails the check unless the pending list names its key.
 set failures 0
@@ -32,7 +33,14 @@ if {[catch {source [file join $flow_dir settings.tcl]} message]} {
   item 0 settings $message
   finish
 }
-foreach file [list $::env(CHECK_DEF) $::env(CHECK_CHAINS)] {
+# CHECK_ONLY=pins holds a layout from the pins stage on, which has no scan
+# chains yet, to the pin order alone.
+set pins_only [expr {[info exists ::env(CHECK_ONLY)] && $::env(CHECK_ONLY) eq "pins"}]
+set inputs [list $::env(CHECK_DEF)]
+if {!$pins_only} {
+  lappend inputs $::env(CHECK_CHAINS)
+}
+foreach file $inputs {
   if {![file readable $file]} {
     item 0 inputs "cannot read $file"
     finish
@@ -48,6 +56,96 @@ if {[catch {
   finish
 }
 item 1 inputs "$::env(CHECK_DEF)"
+
+# ----------------------------------------------------------------------------
+# Pin order
+# ----------------------------------------------------------------------------
+# The placed pins are written out as a pin order file and compared with the
+# project's, port by port and then as text.
+set order_path [expr {[info exists ::env(CHECK_PIN_ORDER)] ? $::env(CHECK_PIN_ORDER) : $pin_order_file}]
+set listed [list]
+set placed [list]
+if {[catch {read_pin_order $order_path} result]} {
+  item 0 pin_order_file $result
+} else {
+  set listed $result
+  item [expr {[llength $listed] > 0}] pin_order_file "[llength $listed] ports in $order_path"
+}
+set file_pins [dict create]
+foreach record $listed {
+  dict set file_pins [lindex $record 0] [lrange $record 1 3]
+}
+
+set writer [file join [file dirname [info script]] write_pin_order.py]
+if {[catch {exec -keepnewline python3 $writer $::env(CHECK_DEF) -} placed_text]} {
+  item 0 pin_order_layout [lindex [split $placed_text "\n"] 0]
+} elseif {[catch {parse_pin_order $placed_text "pins of $::env(CHECK_DEF)"} result]} {
+  item 0 pin_order_layout $result
+} else {
+  set placed $result
+  item 1 pin_order_layout "[llength $placed] signal pins written out"
+}
+
+if {[llength $listed] == 0 || [llength $placed] == 0} {
+  item 0 pin_order "not compared, since the file or the layout was not read"
+} else {
+  set layout_pins [dict create]
+  foreach record $placed {
+    dict set layout_pins [lindex $record 0] [lrange $record 1 3]
+  }
+  set missing [lmap port [dict keys $file_pins] {expr {[dict exists $layout_pins $port] ? [continue] : $port}}]
+  set unlisted [lmap port [dict keys $layout_pins] {expr {[dict exists $file_pins $port] ? [continue] : $port}}]
+  item [expr {[llength $missing] + [llength $unlisted] == 0}] pin_ports \
+    "[llength $missing] listed and not placed [lrange $missing 0 4], [llength $unlisted] placed and not listed [lrange $unlisted 0 4]"
+
+  set other_edge [list]
+  set other_layer [list]
+  set moved [list]
+  dict for {port fields} $file_pins {
+    if {![dict exists $layout_pins $port]} {
+      continue
+    }
+    lassign $fields edge layer position
+    lassign [dict get $layout_pins $port] placed_edge placed_layer placed_position
+    if {$placed_edge ne $edge} {
+      lappend other_edge "$port ($placed_edge, wants $edge)"
+    } elseif {$placed_position != $position} {
+      lappend moved "$port ($placed_position, wants $position)"
+    }
+    if {$placed_layer ne $layer} {
+      lappend other_layer "$port ($placed_layer, wants $layer)"
+    }
+  }
+  item [expr {[llength $other_edge] == 0}] pin_edges "[llength $other_edge] on another edge [lrange $other_edge 0 4]"
+  item [expr {[llength $other_layer] == 0}] pin_order_layers "[llength $other_layer] on another layer [lrange $other_layer 0 4]"
+  item [expr {[llength $moved] == 0}] pin_positions "[llength $moved] away from their position [lrange $moved 0 4]"
+
+  set out_of_order [list]
+  foreach edge {west east north south} {
+    set wanted [lmap record $listed {expr {[lindex $record 1] eq $edge ? [lindex $record 0] : [continue]}}]
+    set found [lmap record $placed {expr {[lindex $record 1] eq $edge ? [lindex $record 0] : [continue]}}]
+    for {set index 0} {$index < max([llength $wanted], [llength $found])} {incr index} {
+      set wanted_port [lindex $wanted $index]
+      set found_port [lindex $found $index]
+      if {$wanted_port ne $found_port} {
+        lappend out_of_order [format "%s pin %d is %s, wants %s" $edge [expr {$index + 1}] \
+          [expr {$found_port eq "" ? "none" : $found_port}] [expr {$wanted_port eq "" ? "none" : $wanted_port}]]
+        break
+      }
+    }
+  }
+  item [expr {[llength $out_of_order] == 0}] pin_order "[llength $out_of_order] edges out of order [join $out_of_order {; }]"
+
+  set order_file [open $order_path]
+  set order_text [read $order_file]
+  close $order_file
+  item [expr {$placed_text eq $order_text}] pin_order_text \
+    "placed pins written out [expr {$placed_text eq $order_text ? {equal} : {differ from}}] $order_path"
+}
+
+if {$pins_only} {
+  finish
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -202,13 +300,13 @@ foreach bterm [$block getBTerms] {
     foreach box [$bpin getBoxes] {
       set layer [[$box getTechLayer] getName]
       set sides [list]
-      if {[$box xMin] <= [$die xMin]} { lappend sides left }
-      if {[$box xMax] >= [$die xMax]} { lappend sides right }
-      if {[$box yMin] <= [$die yMin]} { lappend sides bottom }
-      if {[$box yMax] >= [$die yMax]} { lappend sides top }
+      if {[$box xMin] <= [$die xMin]} { lappend sides west }
+      if {[$box xMax] >= [$die xMax]} { lappend sides east }
+      if {[$box yMin] <= [$die yMin]} { lappend sides south }
+      if {[$box yMax] >= [$die yMax]} { lappend sides north }
       if {$supply} {
         incr supply_pins
-        if {$layer ne $supply_layer || ([lsearch $sides left] < 0 && [lsearch $sides right] < 0)} {
+        if {$layer ne $supply_layer || ([lsearch $sides west] < 0 && [lsearch $sides east] < 0)} {
           lappend wrong_side $name
         }
         continue
@@ -216,14 +314,7 @@ foreach bterm [$block getBTerms] {
       if {$layer ni $signal_layers} {
         lappend wrong_layer "$name ($layer)"
       }
-      set wanted ""
-      foreach {edge patterns} $pin_edges {
-        foreach pattern $patterns {
-          if {$wanted eq "" && [string match $pattern $name]} {
-            set wanted $edge
-          }
-        }
-      }
+      set wanted [expr {[dict exists $file_pins $name] ? [lindex [dict get $file_pins $name] 0] : ""}]
       if {$wanted eq "" || [lsearch $sides $wanted] < 0} {
         lappend wrong_side "$name ($sides, wants $wanted)"
       }

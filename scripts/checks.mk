@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : scan, four-state, shift skew and clock checks
+# checks.mk : scan, four-state, shift skew, clock and pin order checks
 # ============================================================================
 
 include tools/sim.mk
@@ -101,3 +101,47 @@ check-clocks-selftest:
 	else \
 	  tail -12 $(CHECKS_DIR)/clocks_skewed.log; echo "check-clocks-selftest: FAIL unexpected result"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Pin order of a layout from the pins stage on
+# ----------------------------------------------------------------------------
+PIN_CHECK_DEF ?= $(PNR_DIR)/pins.def
+PIN_CASES     := tests/cases/pin_order
+
+.PHONY: check-pin-order check-pin-order-selftest
+
+define pin_order_check
+	CHECK_ONLY=pins CHECK_DEF=$(1) CHECK_PIN_ORDER=$(2) \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl
+endef
+
+check-pin-order: $(PIN_CHECK_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	@$(call pin_order_check,$(PIN_CHECK_DEF),constraints/tonale_mss_pins.txt) > $(CHECKS_DIR)/pin_order.log 2>&1; \
+	  status=$$?; grep -E '^(ok|MISS) ' $(CHECKS_DIR)/pin_order.log; \
+	  grep '^check_floorplan: ' $(CHECKS_DIR)/pin_order.log || \
+	    { tail -20 $(CHECKS_DIR)/pin_order.log; echo "check-pin-order: FAIL (exit $$status)"; }; \
+	  exit $$status
+
+# A layout that follows its pin order file must pass. Two pins swapped, a
+# missing file and a file with a line that cannot be read must each fail on
+# their own item.
+check-pin-order-selftest:
+	@mkdir -p $(CHECKS_DIR)
+	@CHECK_PENDING=/dev/null $(call pin_order_check,$(PIN_CASES)/layout.txt,$(PIN_CASES)/pin_case_pins.txt) \
+	  > $(CHECKS_DIR)/pin_order_good.log 2>&1 || \
+	  { tail -20 $(CHECKS_DIR)/pin_order_good.log; echo "check-pin-order-selftest: FAIL the layout that follows its file failed"; exit 1; }
+	@for case in "swapped_layout.txt pin_case_pins.txt pin_order" "layout.txt no_such_file.txt pin_order_file" \
+	             "layout.txt bad_line_pins.txt pin_order_file"; do \
+	  set -- $$case; \
+	  if CHECK_PENDING=/dev/null $(call pin_order_check,$(PIN_CASES)/$$1,$(PIN_CASES)/$$2) \
+	    > $(CHECKS_DIR)/pin_order_bad.log 2>&1; then \
+	    echo "check-pin-order-selftest: FAIL $$1 with $$2 passed"; exit 1; \
+	  elif ! grep -q "^MISS $$3 " $(CHECKS_DIR)/pin_order_bad.log; then \
+	    tail -20 $(CHECKS_DIR)/pin_order_bad.log; echo "check-pin-order-selftest: FAIL $$1 with $$2 missed no $$3"; exit 1; \
+	  fi; \
+	  grep "^MISS $$3 " $(CHECKS_DIR)/pin_order_bad.log; \
+	done
+	@echo "check-pin-order-selftest: PASS the swapped pins, the missing file and the bad line failed"
+
+check-floorplan-selftest: check-pin-order-selftest
