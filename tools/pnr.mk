@@ -3,7 +3,7 @@
 # ============================================================================
 
 PNR_TOOL    ?= laypnr
-PNR_THREADS ?= 4
+PNR_THREADS ?= 8
 
 # A stage is one Tcl script under flow/, which reads the previous stage's
 # database and writes its own. Its log stays beside the database.
