@@ -162,20 +162,37 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.done flow/gds.py
 # Hand-off views
 # ----------------------------------------------------------------------------
 # The timing models are written from a copy of the constraints without
-# driving cells, one corner a session.
-VIEW_SDC := $(VIEWS_DIR)/sdc
+# driving cells, one corner a session. The constraints of each mode and
+# corner are written with their port delays as numbers, so that they need
+# nothing outside themselves.
+VIEW_SDC     := $(VIEWS_DIR)/sdc
+PIN_ORDER    ?= constraints/tonale_mss_pins.txt
+HELPER_NAMES := source|at_mean_arrival|mean_clock_arrival|clock_arrival|reference_pin
+
+view_model = PNR_VIEW=model PNR_VIEW_CORNER=$(1) PNR_VIEW_SDC=$(VIEW_SDC)/$(notdir $(SDC_FUNC))
+view_sdc   = PNR_VIEW=sdc PNR_VIEW_CORNER=$(1) PNR_VIEW_MODE=$(2) PNR_VIEW_SDC=$(3)
 
 views: $(VIEWS_DIR)/views.done
 
-$(VIEWS_DIR)/views.done: $(PNR_DIR)/final.done $(PNR_DIR)/final.gds flow/views.tcl $(SDC_FUNC) $(SDC_PORTS)
+$(VIEWS_DIR)/views.done: $(PNR_DIR)/final.done $(PNR_DIR)/final.gds flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT) \
+                         $(SDC_PORTS)
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEW_SDC)
 	cp $(SDC_FUNC) $(VIEW_SDC)/
 	sed '/^ *set_driving_cell /d' $(SDC_PORTS) > $(VIEW_SDC)/$(notdir $(SDC_PORTS))
 	! grep -q set_driving_cell $(VIEW_SDC)/*.sdc
-	$(call pnr_script,flow/views.tcl,$(VIEWS_DIR)/abstract.log,PNR_VIEW=abstract PNR_VIEW_SDC=$(VIEW_SDC))
-	$(call pnr_script,flow/views.tcl,$(VIEWS_DIR)/slow.log,PNR_VIEW=slow PNR_VIEW_SDC=$(VIEW_SDC))
-	$(call pnr_script,flow/views.tcl,$(VIEWS_DIR)/fast.log,PNR_VIEW=fast PNR_VIEW_SDC=$(VIEW_SDC))
+	$(call pnr_script,flow/views.tcl,$(VIEWS_DIR)/abstract.log,PNR_VIEW=abstract)
+	$(call pnr_script,flow/views.tcl,$(VIEWS_DIR)/model_slow.log,$(call view_model,slow))
+	$(call pnr_script,flow/views.tcl,$(VIEWS_DIR)/model_fast.log,$(call view_model,fast))
+	$(call pnr_script,flow/views.tcl,$(VIEWS_DIR)/sdc_func_slow.log,$(call view_sdc,slow,func,$(SDC_FUNC)))
+	$(call pnr_script,flow/views.tcl,$(VIEWS_DIR)/sdc_func_fast.log,$(call view_sdc,fast,func,$(SDC_FUNC)))
+	$(call pnr_script,flow/views.tcl,$(VIEWS_DIR)/sdc_shift_slow.log,$(call view_sdc,slow,shift,$(SDC_SHIFT)))
+	$(call pnr_script,flow/views.tcl,$(VIEWS_DIR)/sdc_shift_fast.log,$(call view_sdc,fast,shift,$(SDC_SHIFT)))
+	for sdc in $(VIEWS_DIR)/tonale_mss_*_*.sdc; do \
+	  if grep -n -w -E '$(HELPER_NAMES)' $$sdc; then echo "views: $$sdc needs the sign-off's helper"; exit 1; fi; \
+	done
+	test $$(ls $(VIEWS_DIR)/tonale_mss_*_*.sdc | wc -l) -eq 4
+	python3 scripts/write_pin_order.py $(PNR_DIR)/final.def $(VIEWS_DIR)/$(notdir $(PIN_ORDER))
 	cp $(PNR_DIR)/final.v $(VIEWS_DIR)/tonale_mss.v
 	cp $(PNR_DIR)/final_power.v $(VIEWS_DIR)/tonale_mss_power.v
 	cp $(PNR_DIR)/final_max.spef $(VIEWS_DIR)/tonale_mss_ss_100C_1v60.spef
@@ -243,6 +260,7 @@ check-floorplan-selftest:
 	  echo "check-floorplan-selftest: the broken case failed, as it must"; \
 	fi
 include scripts/checks.mk
+include scripts/views.mk
 include tools/present.mk
 
 # ----------------------------------------------------------------------------

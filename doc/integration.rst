@@ -1,0 +1,296 @@
+================================
+Tonale-MSS Integration Notes
+================================
+
+Tonale-MSS is the mixed-signal digitizer and source synchronizer of the tester ASIC. It is one hardened
+block, ``tonale_mss``, on sky130hd with the product's restricted cell list, 2714.46 x 1811.52 um, with five
+channels and ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros inside. The vector bus enters on the west edge,
+the converter interface on the east edge, the AHB-Lite subordinate on the north edge and the scan ports on
+the south edge. What the ports do is given in the Tonale-MSS Interface Specification, and the block's own
+floorplan, clocking and budgets in the Tonale-MSS Design Plan. These notes give what the chip must provide
+and respect around the block. Figures come from the routed layout of run 16 unless another run is named,
+and will be updated from the closing run. The block is not signed off yet.
+
+1. Ports
+========
+
+1.1 Port list
+-------------
+
+The table below lists every port with its clock, its edge and pin layer, and the budget that the
+specification gives outside the block. A budget is the input or output delay, from the mean arrival of the
+port's clock at the block's registers (section 2.2), that the block closes against at ss_100C_1v60.
+
+=================== ====== ====== ========= ====== ====== ================================================
+Port                Width  Dir    Clock     Edge   Layer  Budget outside the block
+=================== ====== ====== ========= ====== ====== ================================================
+clk_vec             1      in     (clock)   west   met3   none
+rst_vec_n           1      in     async     west   met3   none, asserted and released at any time
+vec_valid           1      in     clk_vec   west   met3   5.9 ns
+vec_event           80     in     clk_vec   west   met3   5.9 ns
+vec_busy            5      out    clk_vec   west   met3   5.9 ns
+vec_done            5      out    clk_vec   west   met3   5.9 ns
+clk_smp             1      in     (clock)   east   met3   none
+rst_smp_n           1      in     async     east   met3   none, asserted and released at any time
+cnv_adc_data        80     in     clk_smp   east   met3   4.0 ns
+cnv_adc_valid       5      in     clk_smp   east   met3   4.0 ns
+cnv_dac_data        80     out    clk_smp   east   met3   4.0 ns
+cnv_dac_valid       5      out    clk_smp   east   met3   4.0 ns
+clk_ahb             1      in     (clock)   north  met2   none
+rst_ahb_n           1      in     clk_ahb   north  met2   10 ns, released synchronously (section 3)
+ahb_hsel            1      in     clk_ahb   north  met2   10 ns
+ahb_haddr           16     in     clk_ahb   north  met2   10 ns
+ahb_htrans          2      in     clk_ahb   north  met2   10 ns
+ahb_hwrite          1      in     clk_ahb   north  met2   10 ns
+ahb_hsize           3      in     clk_ahb   north  met2   10 ns
+ahb_hburst          3      in     clk_ahb   north  met2   10 ns (ignored by the block)
+ahb_hprot           4      in     clk_ahb   north  met2   10 ns (ignored by the block)
+ahb_hmastlock       1      in     clk_ahb   north  met2   10 ns (ignored by the block)
+ahb_hwdata          32     in     clk_ahb   north  met2   10 ns
+ahb_hready          1      in     clk_ahb   north  met2   10 ns
+ahb_hrdata          32     out    clk_ahb   north  met2   10 ns
+ahb_hreadyout       1      out    clk_ahb   north  met2   10 ns
+ahb_hresp           1      out    clk_ahb   north  met2   10 ns
+scan_mode           1      in     static    south  met2   held high in test, low otherwise
+scan_en             1      in     static    south  met2   held in each mode, 10 ns in shift
+scan_in             16     in     tester    south  met2   10 ns in shift
+scan_out            16     out    tester    south  met2   10 ns before the next strobe in shift
+=================== ====== ====== ========= ====== ====== ================================================
+
+Every input was closed with a ``sky130_fd_sc_hd__buf_4`` driving it and every output with a 10 fF load. A
+chip driver weaker than that, or a larger load, eats into the budgets above. Pin positions are those of the
+pin order file in ``constraints/``. The as-placed file of the hand-off is the one that the chip should read,
+and the view check of section 7 compares the two.
+
+1.2 Budgets inside the block
+----------------------------
+
+The budgets leave the block the times below at ss_100C_1v60, with the specification's setup uncertainty of
+0.27 ns. Run 16's worst port slacks under the hand-off constraints at ss are given beside them.
+
+============== ========================= ================== ==================
+Interface      Inside the block          Worst input slack  Worst output slack
+============== ========================= ================== ==================
+vector bus     9.09 - 5.9 - 0.27 ns      +0.133 ns (setup)  +0.359 ns (setup)
+converter      10.0 - 4.0 - 0.27 ns      +0.570 ns (hold)   +0.254 ns (hold)
+AHB-Lite       20.0 - 10.0 - 0.27 ns     +0.483 ns (hold)   +0.640 ns (setup)
+============== ========================= ================== ==================
+
+2. Clocks
+=========
+
+2.1 Clock trees
+---------------
+
+The three clocks are mutually asynchronous in functional mode. Each enters on the edge of its interface and
+is buffered inside the block, ``clk_vec`` through a trunk from its pin to the die centre. The chip delivers
+each clock to the pin only. The insertion delays and skews at the block's rising-edge registers are given
+below, as the layout reports them (run 16, with the ``buf_4`` driver on each clock pin).
+
+======== ============ ================= ============ ================= ============
+Clock    Period       Mean insertion,   Skew, ss     Mean insertion,   Skew, ff
+                                ss                      ff
+======== ============ ================= ============ ================= ============
+clk_vec  9.09 ns      5.992 ns          0.325 ns     2.128 ns          0.140 ns
+clk_smp  10.0 ns      6.168 ns          0.256 ns     2.243 ns          0.099 ns
+clk_ahb  20.0 ns      6.269 ns          0.357 ns     2.241 ns          0.130 ns
+======== ============ ================= ============ ================= ============
+
+The design plan holds each tree to 0.30 ns of skew at ss and 0.15 ns at ff. On run 16, ``clk_vec`` and
+``clk_ahb`` miss the ss target by 0.025 and 0.057 ns, and the mean insertions of ``clk_smp`` and ``clk_ahb``
+lie 0.175 and 0.276 ns from that of ``clk_vec`` at ss, against 0.15 ns. The sign-off's port-register skew
+items pass on run 16.
+
+2.2 What the chip must do
+-------------------------
+
+Every port budget counts from the mean arrival of its clock at the block's registers, not from the clock
+pin. The sequencer's launch and capture registers for the vector bus must therefore be clocked so that the
+chip's ``clk_vec`` reaches them at the same time as it reaches the block's registers on average, which means
+that the chip's tree must treat the block's ``clk_vec`` pin as a sink with the insertion of the table above
+(5.992 ns at ss, 2.128 ns at ff). The same holds for ``clk_smp`` towards the converter interface cells and for
+``clk_ahb`` towards the fabric. An error in that balance comes off the 5.9 ns, 4.0 ns or 10 ns outside the
+block one for one.
+
+In scan shift the tester drives all three clock pins from one 25 MHz clock, and scan chains cross between
+the domains. The block's trees are balanced to each other for this (section 2.1), and every crossing of the
+chains has a lockup flop (section 5). The shift hold check with one clock pin lagging the others by 0.5 ns
+passes on all seven crossings, with a worst hold slack of 19.49 ns (run 16), since each lockup flop gives
+the crossing half a shift period. The chip must deliver the shift clock to the three pins within 0.5 ns of
+each other, the skew that has been checked.
+
+3. Resets
+=========
+
+All resets are active low and act asynchronously. ``rst_vec_n`` and ``rst_smp_n`` can be asserted and
+released at any time, since each is released through a two-stage synchronizer in its domain, and the block
+brings each to its synchronizers within 4.5 ns. ``rst_ahb_n`` must be released synchronously to
+``clk_ahb``, from a fabric register, within the 10 ns AHB-Lite input budget, because the block times it for
+recovery and removal and takes the first transfer in the first cycle after the release. The table below
+gives what a reset of one domain alone does, as the interface specification defines it.
+
+=========== =============================================================================================
+Reset alone Effect seen at the ports
+=========== =============================================================================================
+rst_vec_n   The queue empties and captures and bursts stop. ``vec_busy`` is high from the assertion until
+            every channel is out of reset with its configuration loaded. Pending and later status or buffer
+            accesses get ERROR until the fabric domain sees the release. Configuration registers stay
+            accessible and the buffers keep their contents.
+rst_smp_n   The sample index restarts at 0, ADC samples are dropped and the DAC outputs the idle code with
+            ``cnv_dac_valid`` low until the FIFO halves leave reset. Queued triggers are dropped and counted,
+            and triggers are dropped until the next accepted ALIGN.
+rst_ahb_n   The configuration returns to its reset values, which the channels then take. While the reset
+            is low, ``ahb_hreadyout`` is high, ``ahb_hresp`` low and ``ahb_hrdata`` zero, and no transfer
+            is accepted.
+=========== =============================================================================================
+
+In scan mode (``scan_mode`` high) each reset pin reaches its registers directly, around its synchronizer.
+
+4. Power
+========
+
+4.1 Supplies
+------------
+
+The block has one supply, ``VPWR``, and one ground, ``VGND``, which also serve the SRAMs. Its grid has met1
+rails, met4 straps and met5 straps 5 um wide at a 100 um pitch, with narrower met5 straps on the SRAM rings.
+The supply pins are the ends of the met5 straps on the west and east die edges, 1.6 um deep, about 44 pin
+shapes a net on each of the two edges. The chip's core ring or grid joins them there, on met5, from both
+sides.
+
+4.2 IR drop and power
+---------------------
+
+The table below gives the block's own static IR drop from the sign-off's IR check on run 15, at the typical
+corner, with ideal supplies at every pin shape, against the specification's 2% per rail.
+
+====== ================== ==================== ============
+Rail   Drop               Limit                Run
+====== ================== ==================== ============
+VPWR   0.790% (14.2 mV)   2%                   15
+VGND   0.776% (14.0 mV)   2%                   15
+====== ================== ==================== ============
+
+The drop has not been measured on run 16 or on the closing layout. In a hierarchy the limit is shared
+between the levels, since their drops add. The chip's grid, from its supply to the block's pins, must stay
+within the remainder, 1.2% a rail with run 15's figures, at the worst of the pins.
+
+The block draws an estimated 213 mW at the workload of the testbench (run 15, typical corner, all three
+clocks at their nominal rates). The figure is an estimate, because the SRAMs have a typical-only Liberty,
+whose power the sign-off takes with 4 mW a macro added.
+
+5. Scan
+=======
+
+The block has full scan in 16 chains, each from ``scan_in[k]`` to ``scan_out[k]`` on the south edge. Shift
+runs at 25 MHz with ``scan_mode`` and ``scan_en`` high. ``scan_mode`` is static during test and routes each
+reset pin around its synchronizer. ``scan_en`` also opens every clock gate. Chains cross between clock domains
+through lockup flops (``sky130_fd_sc_hd__dfrtn_1``, falling-edge flops), seven in all on run 16. The chain lengths are given below (run 16, lockup flops included).
+
+============ ================ ================
+Chains       Flops            Lockup flops
+============ ================ ================
+0 to 15      1204 to 1206     7, in chains 0, 1 (two), 2, 3, 4 (two)
+============ ================ ================
+
+The tester changes every input up to 10 ns after a shift clock edge and strobes every output 10 ns before the
+next edge, and the shift constraints of the hand-off hold the block to that.
+
+6. Layout at the top
+====================
+
+The abstract closes met1 to met4 over the whole outline except an opening of one track pitch around each
+signal pin, and met5 over the whole outline except at the supply pins, since the block's grid occupies met5.
+No chip wire may cross the block on any of these layers. Every signal pin lies on the die edge, at least
+30 um from a corner, on met3 on the west and east edges and met2 on the north and south edges, and the chip
+reaches it from outside the outline on the pin's own layer. The SRAMs lie inside the block with their own
+5 um halo, so the chip has no keep-out of its own inside the outline. Outside the outline the chip must leave
+room for the wires into the pins, which the table below counts by edge (run 16).
+
+====== ====== ======================================================
+Edge   Layer  Signal pins
+====== ====== ======================================================
+west   met3   93 (vector bus, ``clk_vec``, ``rst_vec_n``)
+east   met3   172 (converter interface, ``clk_smp``, ``rst_smp_n``)
+north  met2   100 (AHB-Lite, ``clk_ahb``, ``rst_ahb_n``)
+south  met2   34 (test)
+====== ====== ======================================================
+
+7. Views
+========
+
+7.1 Hand-off files
+------------------
+
+``make views`` writes every view from the final layout into the views folder. None of them is committed.
+
+====================================== ===================================================================
+File                                   Content
+====================================== ===================================================================
+tonale_mss.gds                         merged layout, SRAMs as the kit's cells
+tonale_mss.v, tonale_mss_power.v       final netlist, without and with supply pins
+tonale_mss.lef                         abstract
+tonale_mss_ss_100C_1v60.spef           parasitics at the slow extraction corner
+tonale_mss_ff_n40C_1v95.spef           parasitics at the fast extraction corner
+tonale_mss_ss_100C_1v60.lib            timing model at ss_100C_1v60
+tonale_mss_ff_n40C_1v95.lib            timing model at ff_n40C_1v95
+tonale_mss_MODE_CORNER.sdc             constraints of func and shift at each corner, as signed off
+tonale_mss_pins.txt                    pin order as placed
+====================================== ===================================================================
+
+The hand-off constraints need no script of the sign-off's installation. Each file is written at one corner
+in one mode from the routed layout and its parasitics, and its port delays hold the clock insertion as a
+number, which a comment at its head gives. Inputs take the late insertion for ``-max`` and the early one for
+``-min``, and time exactly as the sign-off times them. Outputs take the early insertion for ``-max`` and the
+late one for ``-min``, which drops the credit for the clock path that they share with the sign-off's
+reference register, 0.2 to 0.4 ns at ss on run 16. The insertions assumed on run 16 are listed below.
+
+======== ============================ ============================
+Clock    ss_100C_1v60, early / late   ff_n40C_1v95, early / late
+======== ============================ ============================
+clk_vec  5.421 / 5.992 ns             1.925 / 2.128 ns
+clk_smp  5.581 / 6.168 ns             2.029 / 2.243 ns
+clk_ahb  5.672 / 6.269 ns             2.027 / 2.241 ns
+======== ============================ ============================
+
+The timing models are written one corner a session, from constraints without driving cells. They hold the
+block's 5% OCV derates in their setup and hold arcs, but not in their clock-to-output arcs and clock tree
+paths, which the chip's own derates must scale as those of any cell. Each model's ports take the chip's
+actual drive.
+
+7.2 Checks of the views
+-----------------------
+
+``make check-views`` checks the abstract, both timing models and the pin order, and ``make
+check-views-selftest`` shows each check failing on a bad input. The abstract must match the die of the final
+DEF, have every port on the edge, layer and position of the as-placed pin order, and close met1 to met4 as
+section 6 states. The as-placed pin order must have the ports, edges, layers and order of the committed
+file. Each model is timed in a wrapper under zero port delays against the flat netlist with its SPEF at the
+same corner, both with the hand-off derates.
+
+The arc tolerance is 10 ps. A model error adds to the slack of every port path at the top, and the hold
+uncertainty of 50 ps is the smallest margin that the specification puts on a path. An error of a fifth of it
+leaves 40 ps of that margin to the clock. The insertion that a model carries is the middle of its earliest
+and latest clock tree paths under the late derate, and it must lie within half the plan's skew target of the
+mean register arrival (0.15 ns at ss and 0.075 ns at ff), because the mean of a tree that meets its target
+can never lie further than that from the middle of its extremes.
+
+The results on run 16 are given below.
+
+=================== ================================================================= =========
+Check               Result                                                            Verdict
+=================== ================================================================= =========
+abstract            size as the die, 399 pins as placed, met1 to met4 closed          pass
+model, ss           698 arcs, worst 12.0 ps off (four ``ahb_hrdata`` outputs over     fail
+                    10 ps); insertion 0.046 to 0.073 ns off
+model, ff           698 arcs, worst 4.2 ps off; insertion 0.005 to 0.017 ns off       pass
+pin order           edges and layers as committed, order not (placed before the       fail
+                    committed pin order existed)
+=================== ================================================================= =========
+
+7.3 Estimates
+-------------
+
+The power and the IR drop rest on the SRAMs' typical-only Liberty and are estimates. The SRAM timing arcs
+in the models come from the same typical view with a 10% derate, so every port path through an SRAM is an
+estimate as well.
