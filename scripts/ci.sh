@@ -30,20 +30,59 @@ step() {
 }
 
 # ----------------------------------------------------------------------------
+# Groups of steps in the background
+# ----------------------------------------------------------------------------
+# A group runs its steps in order in a subshell, and its counts come back
+# through a file. A group that leaves no file counts as failed.
+group() {
+  local name=$1
+  shift
+  rm -f "build/ci/$name.result"
+  (
+    passed=0
+    failed=0
+    failures=()
+    "$@"
+    echo "$passed $failed ${failures[*]:-}" > "build/ci/$name.result"
+  ) > "build/ci/${name}_group.log" 2>&1 &
+  group_pids+=("$!")
+  group_names+=("$name")
+}
+
+collect() {
+  local index
+  for index in "${!group_pids[@]}"; do
+    local name=${group_names[$index]}
+    wait "${group_pids[$index]}"
+    cat "build/ci/${name}_group.log"
+    if [ -f "build/ci/$name.result" ]; then
+      read -r group_passed group_failed group_failures < "build/ci/$name.result"
+      passed=$((passed + group_passed))
+      failed=$((failed + group_failed))
+      [ -n "${group_failures:-}" ] && failures+=($group_failures)
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+    fi
+  done
+  group_pids=()
+  group_names=()
+}
+group_pids=()
+group_names=()
+
+# ----------------------------------------------------------------------------
 # Function, beside synthesis and layout
 # ----------------------------------------------------------------------------
 # These checks need no netlist, so they run on four cores of their own while
-# the layout takes eight. Their counts come back through a file, and a group
-# that leaves none counts as failed.
-rm -f build/ci/function.result
-(
+# the layout takes eight.
+function_steps() {
   step function signoff run signoff/tonale_mss.toml --only lock,design,bench,mutants,coverage -j 4 \
     --out build/signoff/ci_function
   step xprop      make xprop-sim
   step xprop_bad  make xprop-sim-selftest
-  echo "$passed $failed ${failures[*]:-}" > build/ci/function.result
-) > build/ci/function_group.log 2>&1 &
-function_group=$!
+}
+group function function_steps
 
 # ----------------------------------------------------------------------------
 # Synthesis and equivalence
@@ -55,28 +94,26 @@ step equivalence make equivalence
 # ----------------------------------------------------------------------------
 # Layout at full size
 # ----------------------------------------------------------------------------
-step layout     make place PNR_THREADS=8
-step floorplan  make check-floorplan
-step floorplan_bad make check-floorplan-selftest
-step early      signoff run signoff/tonale_mss.toml --early build/pnr/repair.def --out build/signoff/ci_early
-step route      make final PNR_THREADS=8
-step route_check make check-route check-route-selftest
-step layout_equivalence make equivalence-layout LAYOUT_DB=build/pnr/final.odb
-step scan       make scan-sim scan-sim-selftest SCAN_LAYOUT=build/pnr/final.odb
-step shift_skew make check-shift-skew check-shift-skew-selftest CHECK_LAYOUT=build/pnr/final.def
-step clocks     make final-clocks check-clocks-selftest
+step layout     make place
 
-wait "$function_group"
-cat build/ci/function_group.log
-if [ -f build/ci/function.result ]; then
-  read -r group_passed group_failed group_failures < build/ci/function.result
-  passed=$((passed + group_passed))
-  failed=$((failed + group_failed))
-  [ -n "${group_failures:-}" ] && failures+=($group_failures)
-else
-  failed=$((failed + 1))
-  failures+=("function_group")
-fi
+# The placed layout is checked while the router runs, and the routed one by
+# checks that read it side by side. Those make calls take the stage they read
+# as built (-o), so that none of them sums the stage inputs again while
+# another does.
+placement_steps() {
+  step floorplan  make -o build/pnr/repair.done check-floorplan
+  step floorplan_bad make check-floorplan-selftest
+  step early      signoff run signoff/tonale_mss.toml --early build/pnr/repair.def --out build/signoff/ci_early
+}
+group placement placement_steps
+step route      make final
+
+group route_check step route_check make -o build/pnr/final.done check-route check-route-selftest
+group layout_equivalence step layout_equivalence make equivalence-layout LAYOUT_DB=build/pnr/final.odb
+group scan step scan make scan-sim scan-sim-selftest SCAN_LAYOUT=build/pnr/final.odb
+group shift_skew step shift_skew make check-shift-skew check-shift-skew-selftest CHECK_LAYOUT=build/pnr/final.def
+step clocks     make -o build/pnr/final.done final-clocks check-clocks-selftest
+collect
 
 echo "ci: ${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then
