@@ -14,7 +14,7 @@ CHECKS_DIR  ?= $(BUILD)/checks
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SIM_OPTIONS := --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed 1
 
-.PHONY: sim-scan sim-scan-selftest sim-xprop sim-xprop-selftest
+.PHONY: sim-scan sim-scan-selftest sim-xprop sim-xprop-selftest sim-bench-checks
 
 # ----------------------------------------------------------------------------
 # Verdict of a run
@@ -116,3 +116,30 @@ sim-xprop-selftest:
 	  tail -20 $(XPROP_DIR)/broken.log; \
 	  echo "xprop-sim-selftest: FAIL the broken reset synchronizer was not caught"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Bench runs with the handshake assertions bound in
+# ----------------------------------------------------------------------------
+# The sign-off's bench runs keep out of the design's hierarchy, so the bound
+# assertions run here, once for every run that the design file lists. A run
+# passes only on a clean exit and the bench's PASS line.
+BENCH_DIR   := $(CHECKS_DIR)/bench_checks
+BENCH_FILES := $(RTL_FILES) tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv tb/models/sky130_fd_sc_hd__sdlclkp_1.sv \
+               model/mss_model_pkg.sv tb/tonale_mss_checks.sv tb/tonale_mss_tb.sv
+
+sim-bench-checks:
+	rm -rf $(BENCH_DIR)
+	mkdir -p $(BENCH_DIR)
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	  > $(BENCH_DIR)/runs.txt
+	@test $$(wc -l < $(BENCH_DIR)/runs.txt) -gt 0 || { echo "sim-bench-checks: FAIL no runs listed"; exit 1; }
+	@failed=0; run=0; while read -r arguments; do \
+	  run=$$((run + 1)); log=$(BENCH_DIR)/run_$$run.log; \
+	  timeout $(SIM_TIMEOUT) $(SIMULATOR) sim --top tonale_mss_tb --timescale 1ns/1ps --threads 1 --build-threads \
+	    $(SIM_THREADS) --seed 1 $(BENCH_FILES) $$arguments > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log; then echo "ok   $$arguments"; \
+	  else echo "FAIL $$arguments (simulator exit $$status, $$log)"; grep -m 3 -E '^ERROR|BENCH FAIL' $$log; \
+	    failed=$$((failed + 1)); fi; \
+	done < $(BENCH_DIR)/runs.txt; \
+	if [ $$failed -eq 0 ]; then echo "sim-bench-checks: PASS $$run runs"; \
+	else echo "sim-bench-checks: FAIL $$failed of $$run runs"; exit 1; fi
