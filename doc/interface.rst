@@ -222,7 +222,9 @@ at edge ``E`` is given a phase ``P(E)``, and ``P(E+1) = P(E) + RATIO`` modulo 2^
 shadow copy of the RATIO registers (samples per vector cycle). An accepted ALIGN sampled at edge ``A`` sets
 ``P(A) = (I + LEAD) * 2^32``, where ``I`` is one more than the index of the newest word read from the capture
 FIFO when the ALIGN is decoded and ``LEAD`` is the shadow LEAD register. ``I`` is recorded in ALIGN_INDEX.
-Because the index reaches the vector domain through the FIFO, ``I`` may vary by one sample from run to run.
+The sample at the ALIGN event is the newest ADC sample taken at or before edge ``A``, and ``N`` is its index.
+Because the index reaches the vector domain through the capture FIFO, ``I`` is ``N - 1`` or ``N`` at every
+clock ratio that section 1.1 allows.
 A zero-offset source trigger is never late when ``LEAD`` is at least ``SRC_MIN_LEAD + 6`` samples, where
 ``SRC_MIN_LEAD`` is 14.
 

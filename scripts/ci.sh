@@ -81,6 +81,7 @@ function_steps() {
     --out build/signoff/ci_function
   step xprop      make xprop-sim
   step xprop_bad  make xprop-sim-selftest
+  step bench_checks make sim-bench-checks
 }
 group function function_steps
 

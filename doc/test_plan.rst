@@ -1,0 +1,193 @@
+===========================
+Tonale-MSS Testbench Plan
+===========================
+
+The self-checking testbench drives ``tonale_mss`` at its ports alone, from the Tonale-MSS Interface
+Specification and the reference model of each channel. A sequencer model sends event words and obeys
+``vec_busy`` through one register, ADC sources feed a pseudo-random stream to every channel, an AHB-Lite
+manager reaches the registers and buffers, and another subordinate on the same bus can hold the global ready
+low. Every sent event is replayed through the model, which predicts the DAC output sample by sample, the
+capture sums and the status registers. The bench runs at the specified clocks (``clk_vec`` 9.09 ns,
+``clk_smp`` 10 ns, ``clk_ahb`` 20 ns) unless a run sets ``+smp_ns``, and ends on ``BENCH PASS`` or on the
+list of its failures.
+
+1. Tests
+========
+
+Each run of the bench is selected by its plusargs. The runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Plusargs
+     - Exercises
+     - Checks
+   * - ``+test=workload``
+     - 24 averaging records of 64 words and 24 bursts of 64 words on every channel, at random edge offsets,
+       sustained at 110 and 100 MHz
+     - every DAC point and every sum against the model, status, ``vec_done`` count, throughput
+       (``FIGURE throughput_pct``, must be 100)
+   * - ``+test=latency``
+     - zero-offset and random-offset source triggers on an idle source path
+     - first-word latency of 12 cycles from ``vec_done`` (``FIGURE source_latency_cycles``), DAC points,
+       status
+   * - ``+test=latency +smp_ns=40.0``
+     - the same at a 25 MHz sample clock
+     - as above, latency independent of the sample clock
+   * - ``+test=bus``
+     - ID slot, slots beyond the channels, every configuration register, unimplemented and unmapped regions,
+       first and last buffer words, sizes other than a word, back-to-back write and read, stalls of the global
+       ready by 1 to 3 cycles, selected IDLE and BUSY transfers
+     - read data, OKAY or ERROR, wait-state counts against their bounds
+   * - ``+test=queue``
+     - a sequencer that ignores ``vec_busy`` (eight queued, the rest dropped), one that obeys it, and NOP
+       events behind queued triggers
+     - ``vec_busy`` with a full and an empty queue, QUEUE_COUNT, drops counted, nothing lost when busy is
+       obeyed, busy counts trigger opcodes only
+   * - ``+test=pause``
+     - ADC valid pauses of 1, 10 and 40 samples during sourcing and capture, full-scale samples, saturating
+       gain and offset on one channel
+     - DAC output sample by sample, sums with zero contributions and saturation
+   * - ``+test=wrap``
+     - records and bursts across the wrap of the sample index, and ``I + LEAD`` that wraps itself
+     - DAC points and sums across the wrap
+   * - ``+test=meet``
+     - one-word and eight-word records on consecutive samples with bus reads during the updates, waveform
+       writes during fixed-address bursts, a bus write of a sum during one-word updates
+     - each read returns an updated sum, a burst plays the old word and then possibly the new one, never back,
+       the written sum holds the bus value plus later updates
+   * - ``+test=late``
+     - a burst whose target lies inside the previous burst, a target closer than ``SRC_MIN_LEAD``, a capture
+       target already passed, an ALIGN between two bursts
+     - start indices and LATE, stamping by the three rules of the Interface Specification, section 3.5,
+       DAC_LATE set and cleared
+   * - ``+test=reset``
+     - each reset alone in mid-traffic: the vector reset with a waveform write pending, the sample reset with
+       four triggers queued, the fabric reset after a finished write, the sample reset with the sample clock
+       stopped
+     - ERROR and no effect for the pending write, status and buffer ERROR in reset, events in reset ignored,
+       a trigger in the first cycle after busy falls, ALIGN indices of all channels within one, drop count and
+       flags, first transfer in the first cycle after the fabric reset, ALIGN rejected while the index is
+       unknown
+   * - ``+test=scan_mode``
+     - ``scan_mode`` high with functional clocks, then low with every reset port high
+     - registers and the shadow copy work with the raw resets, and leaving test mode changes no register and
+       repeats no access
+
+Monitors run through every test. They hold the AHB-Lite outputs idle outside a data phase and in
+``rst_ahb_n``, the ERROR response to two cycles, ``ahb_hrdata`` to zero where no read completes,
+``vec_busy`` high in the vector reset and ``cnv_dac_valid`` low in the sample reset. A watchdog ends a run
+that stops.
+
+Every accepted ALIGN is held to the Interface Specification, section 3.2, so the recorded ``I`` must be
+``N - 1`` or ``N``, where ``N`` is the index of the newest sample taken at or before the ``clk_vec`` edge that
+samples the ALIGN. The window follows from the capture FIFO. The word of sample ``n`` is written at the next
+``clk_smp`` edge, its write pointer passes two ``clk_vec`` synchronizer stages, the word is read in the cycle
+after, and the ALIGN is decoded two edges after it was sampled. ``I`` is therefore the index of the last sample
+taken before the ``clk_vec`` edge that precedes the ALIGN edge, and ``N - I`` counts the ``clk_smp`` edges
+within that one vector period. Because the sample period is at least 1.1 vector periods, that count is 0 or 1.
+The 10 ns runs see ``N - 1`` and the 40 ns run sees ``N``.
+
+2. Assertions
+=============
+
+Assertions watch internal interfaces that the ports cannot show. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Assertion
+     - Placed in
+     - Fails when
+   * - read use
+     - SRAM macro model
+     - a word is read on port 1 in three consecutive cycles. Every read serves one record word, one bus read
+       or one new waveform word, and the averager forwards a sum whose update is in flight, so a third read in
+       a row has no consumer. The check is part of the model, so it also acts in the sign-off's runs.
+   * - handshake
+     - bind file, into the shadow copy and the bus bridge
+     - a request toggles again before its acknowledgement has returned to the fabric half
+   * - bridge payload
+     - bind file, into the bus bridge
+     - the held access changes in a cycle after which no access started
+   * - read not overtaken, bus write held, forward newest, first pass overwrites
+     - averager
+     - a write lands on a word between its read and the use of the data, or an update starts from a value
+       other than the newest
+   * - start when idle, one waiting burst, single landing in stall
+     - source address generator
+     - the burst sequencing of the source path breaks its own rules
+   * - same word write read
+     - SRAM wrapper
+     - both ports meet on one word in one cycle
+
+The sign-off's design check admits no bench file that reaches inside the design, so the bind file is not part
+of the bench list and the sign-off does not run it. The make target ``sim-bench-checks``, which CI runs,
+compiles it with the bench in the simulator for every run of the bench list, and a run passes when the
+simulator ends without an error and the bench prints its PASS line. The assertions in the RTL act only where the
+simulator evaluates concurrent assertions.
+
+Each new assertion was seen to fail on a copy of the RTL that carried the fault it targets (section 3). The
+ALIGN window was seen to fail on a copy whose ``I`` was taken one sample low. Every 10 ns run that sends an
+ALIGN (eight runs) failed on it, while the former window of -10 to +3 samples passed all eleven runs.
+
+3. Mutants left
+===============
+
+The sign-off's mutant check left four survivors in its last run before this plan. Each is answered below,
+by a test or by the reason why no port, SRAM access or register can differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 18
+     - capture FIFO, first stage of read-pointer bit 0 into the sample domain stuck at 0
+     - No test. The synchronized read pointer feeds only the full flag. With bit 0 forced low the write half
+       sees a read pointer one word off at most, while full needs the write pointer 16 words ahead. The
+       vector half reads every word three ``clk_vec`` cycles after its write, and the pointer returns in two
+       ``clk_smp`` cycles, so no more than six words are seen in the FIFO at any clock ratio of the Interface
+       Specification, section 1.1. Both halves are cleared together by either reset. The full flag therefore
+       stays low, and no write is refused, with or without the fault. It could differ only with a sample
+       clock faster than the vector clock, for which the specification gives no outcome.
+   * - 94
+     - shadow copy, ``request`` stuck at 1 in ``request ^ launch``
+     - Handshake assertion. The request toggles twice per launch, so the vector half loads the same payload
+       twice. Each request level lasts a ``clk_ahb`` period, longer than two vector periods, so no load is
+       missed, and the shadow set ends equal to the registers within the bound of the Interface
+       Specification, section 4.2. The fabric half sees the handshake complete before the vector half has
+       acknowledged, so a later write could change the payload while it is loaded. In simulation the payload
+       changes on one edge and is loaded on another, so the copy stays whole and no port, SRAM access or
+       register differs. The bench passes on the fault and the handshake assertion fails.
+   * - 95
+     - averager, bus read grant stuck at 0 in the term that sets ``bus_served``
+     - Read use assertion. A bus read is granted again in every following cycle without a record word until
+       the request falls, so the word is read three more times with no consumer. The data and the timing at
+       the ports are unchanged. The sign-off's check now catches it in the ``meet`` run.
+   * - 98
+     - bus bridge, held access loaded in every ``clk_ahb`` cycle
+     - Bridge payload assertion. The held access then follows the decoder's data-phase register and
+       ``ahb_hwdata`` in every cycle. The vector half uses it only between the start of an access and its
+       acknowledgement, and during that time the subordinate holds ``ahb_hreadyout`` low. The data-phase
+       register loads only while ``ahb_hready`` is high, and AHB-Lite requires the manager to hold the write
+       data through wait states, so the held access cannot change while it is used. Only a manager that breaks
+       the protocol could see a difference. The bench passes on the fault and the payload assertion fails.
+
+The sign-off draws its mutants on a flattened copy of the design in which only the ports and the SRAM macros
+keep their names. The read use assertion in the macro model therefore counts there, while the bind file
+cannot. The table below gives the check's result before and after the read use assertion, on the same draw.
+
+============================== =============== ===============
+Mutants caught                 before          after
+============================== =============== ===============
+all modules (at least 26)      29 of 30        29 of 30
+control logic (at least 14)    17 of 20        18 of 20
+survivors                      18, 94, 95, 98  18, 94, 98
+============================== =============== ===============
+
+The figures are from the sign-off's mutant runs ``mutants_tb`` (before) and ``mutants_b`` (after).
