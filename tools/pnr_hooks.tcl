@@ -30,3 +30,22 @@ proc repair_routed {rounds setup_margin hold_margin rules slew_margin cap_margin
     -extract_args [list -ext_model_file $rules] \
     -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin -case_ports]
 }
+
+# Rounds for slew and load, with no hold repair
+proc repair_routed_limits {rounds setup_margin rules slew_margin cap_margin} {
+  repair_routed_timing -rounds $rounds -setup_margin $setup_margin -skip_hold \
+    -extract_args [list -ext_model_file $rules] \
+    -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin -case_ports]
+}
+
+# Slew, load and fanout repair, ports under case analysis included
+proc repair_limits {slew_margin cap_margin} {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
+}
+
+# Clock trees with no copies of clock-network gates, and no tree padded to
+# meet another
+proc build_clock_trees {root_buffer buffers max_skew max_slew spacing} {
+  clock_tree_synthesis -root_buf $root_buffer -buf_list $buffers -max_skew $max_skew -max_slew $max_slew \
+    -distance_between_buffers $spacing -no_gate_clones -no_tree_balance
+}
