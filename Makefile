@@ -268,14 +268,17 @@ include tools/present.mk
 # ----------------------------------------------------------------------------
 # From a clean checkout this builds the layout through its GDS, runs the
 # sign-off command on it and then the project's own checks of what that
-# command does not measure. Every check runs, whatever the ones before gave.
+# command does not measure, the hand-off views and their checks included.
+# Every check runs, whatever the ones before gave.
 SIGNOFF_CORES ?= 12
-FINAL_CHECKS  := final-cells xprop-sim final-scan final-clocks final-floorplan final-shift-skew check-route
+SIGNOFF_FLAGS ?=
+FINAL_CHECKS  := final-cells xprop-sim final-scan final-clocks final-floorplan final-shift-skew check-route \
+                 final-views
 
 .PHONY: signoff final-checks $(FINAL_CHECKS)
 
 signoff: $(PNR_DIR)/final.gds
-	signoff run signoff/tonale_mss.toml -j $(SIGNOFF_CORES); status=$$?; \
+	signoff run signoff/tonale_mss.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); status=$$?; \
 	  $(MAKE) -k final-checks || status=1; \
 	  echo "make signoff: sign-off command and own checks ended with status $$status"; exit $$status
 
@@ -294,6 +297,9 @@ final-clocks: $(PNR_DIR)/final.done
 final-floorplan: $(PNR_DIR)/final.done
 	CHECK_DEF=$(PNR_DIR)/final.def CHECK_CHAINS=$(PNR_DIR)/scan_chains.txt \
 	  openroad -exit -no_splash scripts/check_floorplan.tcl
+
+final-views: $(PNR_DIR)/final.done
+	$(MAKE) views check-views
 
 final-shift-skew: $(PNR_DIR)/final.done
 	$(MAKE) check-shift-skew CHECK_LAYOUT=$(PNR_DIR)/final.def CHECK_SPEF=$(PNR_DIR)/final_max.spef \

@@ -12,7 +12,8 @@ the testbench run or layout run that covers it. Bench runs are named by their ``
 ===========
 
 The findings of the first review are DR-01 to DR-12. DR-13 to DR-17 are the cases of the second reading, and
-DR-18 was found while the specification was written, and DR-19 and DR-20 came from the testbench.
+DR-18 was found while the specification was written, and DR-19 and DR-20 came from the testbench. DR-21 and
+DR-22 concern the bench's own checks, and DR-23 to DR-27 the closure of the layout.
 
 .. list-table::
    :header-rows: 1
@@ -165,3 +166,54 @@ DR-18 was found while the specification was written, and DR-19 and DR-20 came fr
      - The next burst's addresses follow the previous burst's last address with no gap, and the trigger is
        taken while the tail drains.
      - ``workload``: back-to-back bursts on every channel at 100% throughput.
+   * - DR-21
+     - The bench accepted an ALIGN_INDEX from 10 samples below to 3 above the sample at the ALIGN, while the
+       specification only said that the index may vary by one, so an off-by-one in the capture FIFO's
+       latency would have passed.
+     - medium
+     - Section 3.2 of the specification now gives the window: ``I`` is ``N - 1`` or ``N``, with ``N`` the
+       newest sample at or before the ALIGN's vector edge, at every clock ratio of section 1.1. The bench holds
+       exactly that window. The RTL was not changed.
+     - every run that sends an ALIGN; a copy of the RTL with ``I`` one sample low fails every 10 ns run.
+   * - DR-22
+     - Mutants of the shadow request, the averager's bus grant and the bridge's payload load survived the
+       bench, because the ports, the SRAM contents and the registers come out the same.
+     - low
+     - Assertions on the units' own interfaces: the shadow and bridge handshakes and the bridge's held access
+       (bound into the design), and a check in the SRAM model that no word is read in three consecutive
+       cycles. The capture FIFO synchronizer mutant stays, argued in the Testbench Plan.
+     - ``sim-bench-checks`` (all bench runs with the bound assertions) and the sign-off's mutant check.
+   * - DR-23
+     - The scan-enable tree built at scan stitching was replaced by timing-driven placement with chains of
+       small repeaters, which no repair saw because both modes hold ``scan_en`` constant: 589 scan-enable pins
+       had slews of up to 4.39 ns at ss_100C_1v60 (run 16).
+     - high
+     - After placement the distribution is rebuilt by region from the south port, repaired with ``scan_en``
+       free of case analysis, and then kept as built.
+     - electrical check of run 17.
+   * - DR-24
+     - Three AHB-Lite inputs (``ahb_hsize``) met logic without a port buffer.
+     - low
+     - Every signal port gets a buffer, and the ports that the buffering command leaves out (case analysis)
+       get one by query.
+     - electrical check of run 17 (port buffers).
+   * - DR-25
+     - The tree builder copied the centre buffer of ``clk_vec`` eleven times over the die on one 2.8 mm net,
+       whose slew was 0.97 ns at ss_100C_1v60, and 20 register clock pins had more than 150 ps at tt (run 16).
+     - medium
+     - The trunk ends in a two-level H to the quadrant centres, copies of clock gates are not allowed, and the
+       tree aims at 0.17 ns at ss_100C_1v60.
+     - clock and electrical checks of run 17.
+   * - DR-26
+     - The pin placer chose the order of the ports on each edge, so the order that the chip sees was not
+       written down and could change from run to run.
+     - medium
+     - A committed pin order file, derived in section 6.3 of the Design Plan, from which the pins stage places
+       every port.
+     - the floorplan check, which holds the placed pins to the file.
+   * - DR-27
+     - The first repair round on global routes was kept although it lost setup: it buffered about 4,000 nets
+       for slew on global routes, and their new routes took setup from +0.047 to -0.565 ns (run 17).
+     - medium
+     - Every round that loses setup slack is taken back.
+     - route stage of run 17.

@@ -94,10 +94,13 @@ port.
 2.4 Clock trees
 ---------------
 
-The ``clk_vec`` trunk runs from the west port to the die centre in buffers about 450 um apart, and the tree
-builder balances the registers from its last buffer. Every tree has a buffer at least every 300 um, and the
-router keeps the clock nets above the leaf level on met3 and met4, so that detours round the crowded macro
-gaps do not add skew after the tree is built. In shift mode one tester clock drives all three clock
+The ``clk_vec`` trunk runs from the west port to the die centre in buffers about 450 um apart. From the
+centre a two-level H of the same buffers reaches the four quadrant centres, and each quadrant buffer drives
+the registers of its quadrant, from which the tree builder builds and balances the tree. Every tree has a
+buffer at least every 300 um, and the router keeps the clock nets above the leaf level on met3 and met4, so
+that detours round the crowded macro gaps do not add skew after the tree is built. The tree builder is not
+allowed to copy gates of the clock network: left to itself it copied the centre buffer eleven times over the
+die, on one 2.8 mm net whose slew was twice the limit (run 16). In shift mode one tester clock drives all three clock
 ports, so every path between domains is timed for hold there. The ``clk_smp`` and ``clk_ahb`` trees therefore
 get a chain of buffers at their roots that brings their mean insertion delay to that of ``clk_vec``. This
 costs about twenty buffers and saves hold padding on several thousand shift paths. Functional timing between
@@ -116,6 +119,26 @@ difference to that of ``clk_vec``
 =================================================== ============= =============
 
 The skew target is the 0.3 ns that the budgets of section 4 allow.
+
+The insertion delay is long because of the die. The farthest register lies about 3.6 mm of Manhattan
+distance from the ``clk_vec`` port, which at one buffer every 300 um takes at least twelve stages, and the
+trees of the other clocks are padded to the same mean. Its cost is on-chip variation. With the 5% late and
+5% early derates, a path whose launch and capture clocks part at a point of the tree loses, for setup at
+ss_100C_1v60, a tenth of the insertion below that point. Registers in different halves of the die part at
+the centre buffer, about 1.5 ns into a 6.1 ns tree (run 17), so such a path loses about 0.46 ns, and two
+registers under one leaf buffer lose almost nothing. For hold at ff_n40C_1v95 the same path loses about
+0.15 ns of a 2.4 ns tree. Paths between ``clk_vec`` and ``clk_smp`` or ``clk_ahb`` share no part of a tree.
+In the functional mode they are bounded with ``-ignore_clock_latency`` and do not see it, but in shift mode
+they lose a tenth of the whole insertion, about 0.24 ns for hold at ff_n40C_1v95, which the hold repair pays
+in buffers.
+
+For the chip, the port budgets of section 4 count from the mean arrival of each clock at the block's
+registers, about 6.1 ns after the port at ss_100C_1v60 and 2.4 ns at ff_n40C_1v95 (run 17). The chip's clock
+tree must deliver the block's clock ports that much earlier than the registers that talk to the block, and
+the difference between the corners (3.7 ns) is the block's, not the chip's, so a chip tree balanced at one
+corner is off by part of it at the other. The chip's own variation on that early branch counts as well, 5%
+of it on each side. A tree with less insertion was built and routed globally for comparison (run 17 record);
+the kept tree gave the better setup margin that met the skew targets.
 
 3. Memories
 ===========

@@ -19,7 +19,10 @@ set_placement_padding -masters $tie_master -left $place_padding -right $place_pa
 # Vector clock trunk from the west port to the die centre
 # ----------------------------------------------------------------------------
 # The port net keeps only the first trunk buffer. The last one, at the centre,
-# drives every former load, and the tree is balanced from there.
+# feeds a two-level H whose four ends, at the quadrant centres, drive every
+# former load in their quadrant, and the tree is built and balanced from
+# there. Left to itself, the tree builder copied the centre buffer eleven
+# times over the die, on one 2.8 mm net that broke the slew limit.
 set port [$block findBTerm $trunk_clock]
 set port_net [$port getNet]
 set loads [$port_net getITerms]
@@ -46,16 +49,41 @@ for {set i 1} {$i <= $stages} {incr i} {
   $buffer setPlacementStatus PLACED
   lappend trunk_nets $driven
 }
+set skip_nets [lmap net $trunk_nets {$net getName}]
+set quadrant_nets [dict create]
+foreach side_x {-1 1} {
+  set x [expr {int($centre_x + $side_x * [$die dx] / 4)}]
+  set half [odb::dbInst_create $block $trunk_master ${trunk_clock}_half_$side_x]
+  [$half findITerm A] connect $driven
+  set half_net [odb::dbNet_create $block ${trunk_clock}_half_net_$side_x]
+  $half_net setSigType CLOCK
+  [$half findITerm X] connect $half_net
+  $half setLocation $x [expr {int($centre_y)}]
+  $half setPlacementStatus PLACED
+  lappend skip_nets [$half_net getName]
+
+  foreach side_y {-1 1} {
+    set quadrant [odb::dbInst_create $block $trunk_master ${trunk_clock}_quadrant_${side_x}_$side_y]
+    [$quadrant findITerm A] connect $half_net
+    set quadrant_net [odb::dbNet_create $block ${trunk_clock}_quadrant_net_${side_x}_$side_y]
+    $quadrant_net setSigType CLOCK
+    [$quadrant findITerm X] connect $quadrant_net
+    $quadrant setLocation $x [expr {int($centre_y + $side_y * [$die dy] / 4)}]
+    $quadrant setPlacementStatus PLACED
+    dict set quadrant_nets [list $side_x $side_y] $quadrant_net
+  }
+}
 foreach iterm $loads {
+  set box [[$iterm getInst] getBBox]
+  set side_x [expr {[$box xMin] + [$box xMax] < 2 * $centre_x ? -1 : 1}]
+  set side_y [expr {[$box yMin] + [$box yMax] < 2 * $centre_y ? -1 : 1}]
   $iterm disconnect
-  $iterm connect $driven
+  $iterm connect [dict get $quadrant_nets [list $side_x $side_y]]
 }
 global_connect
 detailed_placement
-foreach net [lrange $trunk_nets 0 end-1] {
-  set_cts_config -skip_nets [$net getName]
-}
-puts [format "cts trunk %s: %d buffers over %.0f um" $trunk_clock $stages $length]
+set_cts_config -skip_nets $skip_nets
+puts [format "cts trunk %s: %d buffers over %.0f um, then 6 in the H" $trunk_clock $stages $length]
 
 # ----------------------------------------------------------------------------
 # Trees
@@ -63,18 +91,28 @@ puts [format "cts trunk %s: %d buffers over %.0f um" $trunk_clock $stages $lengt
 # Clock buffers come from the restricted list, and the skew bound covers the
 # routing reserve as well as the tree. Tree nets are cut every 300 um, since
 # the routed upper levels of run 15 carried 0.4 pF each and their detours
-# took the clk_vec skew from 0.33 to 1.69 ns.
-clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew -distance_between_buffers $tree_spacing
+# took the clk_vec skew from 0.33 to 1.69 ns. Without that cut the skew at
+# global route doubled. The sample and fabric trees are not padded by the
+# builder, which overshot clk_vec by 0.4 ns; their root delay below does it.
+build_clock_trees $clock_root $clock_buffers $clock_max_skew $clock_max_slew $tree_spacing
 
+set trunk_cells [list]
 for {set i 1} {$i <= $stages} {incr i} {
-  set buffer [$block findInst ${trunk_clock}_trunk_$i]
-  if {$buffer eq "NULL" || [[$buffer findITerm X] getNet] eq "NULL"} {
-    error "cts: the tree builder took out trunk buffer $i of $trunk_clock"
+  lappend trunk_cells ${trunk_clock}_trunk_$i
+}
+foreach side_x {-1 1} {
+  lappend trunk_cells ${trunk_clock}_half_$side_x
+  foreach side_y {-1 1} {
+    lappend trunk_cells ${trunk_clock}_quadrant_${side_x}_$side_y
   }
 }
-set centre_net [[[$block findInst ${trunk_clock}_trunk_$stages] findITerm X] getNet]
-puts "cts trunk $trunk_clock kept, centre net with [expr {[llength [$centre_net getITerms]] - 1}] loads"
+foreach name $trunk_cells {
+  set buffer [$block findInst $name]
+  if {$buffer eq "NULL" || [[$buffer findITerm X] getNet] eq "NULL"} {
+    error "cts: the tree builder took out $name"
+  }
+}
+puts "cts trunk and H of $trunk_clock kept: [llength $trunk_cells] buffers"
 
 # ----------------------------------------------------------------------------
 # Root delay of the sample and fabric trees
@@ -153,7 +191,7 @@ puts "cts tree kept as built: $kept drivers of clock nets"
 estimate_parasitics -placement
 report_scenes cts_tree
 
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
+repair_limits $slew_margin $cap_margin
 repair_timing -setup -setup_margin $tree_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -13,6 +13,55 @@ load_extracted eco_start
 report_scenes eco_start
 
 # ----------------------------------------------------------------------------
+# Scan-enable distribution on its routes
+# ----------------------------------------------------------------------------
+# The distribution is kept as built from placement on, but some leaf groups
+# lie on both sides of a macro, and their routes round it took run 17's slew
+# at scan-enable pins to 2 ns. Two rounds repair them with scan_en free in
+# the functional mode, where it then only adds scan-in paths that shift mode
+# already times, and the distribution is kept again.
+proc scan_enable_nets {} {
+  set nets [list]
+  set pending_nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+  while {[llength $pending_nets] > 0} {
+    set net [lindex $pending_nets 0]
+    set pending_nets [lrange $pending_nets 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SCE"} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend pending_nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc keep_scan_enable {keep} {
+  foreach net [scan_enable_nets] {
+    $net setDoNotTouch $keep
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] setDoNotTouch $keep
+      }
+    }
+  }
+}
+
+keep_scan_enable 0
+set_mode func
+unset_case_analysis [get_ports scan_en]
+repair_routed_limits $eco_limit_rounds $eco_setup_margin $rc_max_rules $slew_margin $cap_margin
+set_mode func
+set_case_analysis 0 [get_ports scan_en]
+keep_scan_enable 1
+puts "eco scan enable: [llength [scan_enable_nets]] nets kept"
+
+# ----------------------------------------------------------------------------
 # Timing, slew and load repair
 # ----------------------------------------------------------------------------
 # Each round repairs on the slow extraction, routes the nets it touched and
@@ -66,5 +115,13 @@ foreach {name value} [list \
 }
 close $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# The scan-enable distribution is constant in both modes, so its limits are
+# reported with scan_en free as well.
+set_mode func
+unset_case_analysis [get_ports scan_en]
+puts "eco design rules with scan_en free:"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set_case_analysis 0 [get_ports scan_en]
 
 save_stage eco

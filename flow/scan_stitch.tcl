@@ -302,7 +302,7 @@ foreach iterm [$scan_enable getITerms] {
 set level 0
 set buffer_count 0
 set leaf_master [$db findMaster $scan_leaf_buffer]
-set root_master [$db findMaster $scan_root_buffer]
+set root_master [$db findMaster $scan_level_buffer]
 while {[llength $loads] > $scan_root_loads} {
   set group_size [expr {$level == 0 ? $scan_leaf_loads : $scan_root_loads}]
   set master [expr {$level == 0 ? $leaf_master : $root_master}]

@@ -89,7 +89,8 @@ set lockup_master    sky130_fd_sc_hd__dfrtn_1
 set scan_launch_clock clk_vec
 set tie_master       sky130_fd_sc_hd__conb_1
 set scan_leaf_buffer sky130_fd_sc_hd__buf_4
-set scan_root_buffer sky130_fd_sc_hd__buf_8
+set scan_level_buffer sky130_fd_sc_hd__buf_8
+set scan_root_buffer sky130_fd_sc_hd__buf_12
 set scan_leaf_loads  24
 set scan_root_loads  16
 
@@ -109,7 +110,7 @@ set trunk_buffer     sky130_fd_sc_hd__clkbuf_16
 set trunk_spacing    450.0
 set trunk_clock      clk_vec
 set clock_max_skew   0.15
-set clock_max_slew   0.20
+set clock_max_slew   0.17
 set tree_spacing     300.0
 set balanced_clocks  {clk_smp clk_ahb}
 set balance_buffer   sky130_fd_sc_hd__clkbuf_4
@@ -127,15 +128,22 @@ set supply_layer     met5
 set route_adjustment {met1 0.45 met2 0.35 met3 0.15 met4 0.10}
 set diode_master     sky130_fd_sc_hd__diode_2
 set antenna_margin   30
-set route_repair_rounds 1
+# No repair round on global routes: in run 17 the round buffered about 4,000
+# nets for slew, the new routes overflowed, and setup stood at -0.565 ns
+# against +0.047 ns before it, even with the round taken back. The routed
+# layout is repaired on its extracted parasitics instead.
+set route_repair_rounds 0
 set route_setup_floor -0.10
 set route_hold_floor  -0.05
 
 # ----------------------------------------------------------------------------
 # Repair on the routed layout
 # ----------------------------------------------------------------------------
-set eco_rounds         3
-set eco_setup_margin   0.05
+# A round is kept only while setup keeps this margin. At 0.05 ns run 17 undid
+# the two rounds that cleared its last 33 slew pins, for 0.03 ns of setup.
+set eco_rounds         4
+set eco_limit_rounds   2
+set eco_setup_margin   0.02
 set eco_hold_margin    0.05
 set eco_antenna_rounds 3
 set eco_antenna_margin 15
@@ -157,6 +165,7 @@ set fill_masters     {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+set port_buffer      sky130_fd_sc_hd__buf_4
 set slew_margin      30
 set cap_margin       30
 set setup_margin     0.0

@@ -161,8 +161,8 @@ RTL freeze
 
 The RTL was frozen at commit 6f70710. Its synthesis gives the figures below, and the outline that they
 give at 56% utilization and 3:2 (design plan, section 6.1) is fixed in the floorplan and held by a goal on
-``die_area_um2`` in the specification's limits (4,917,000 to 4,917,600 um2). Later RTL changes need a reason from a report, a review or a
-failing test.
+``die_area_um2`` in the specification's limits (4,917,000 to 4,917,600 um2). Later RTL changes need a
+reason from a report, a review or a failing test.
 
 ================================ ================================
 Figure                           Value
