@@ -9,6 +9,7 @@ load_tree_modes
 set_placement_padding -masters $tie_master -left $place_padding -right $place_padding
 set_layers
 
+
 load_extracted eco_start
 report_scenes eco_start
 
@@ -66,7 +67,20 @@ puts "eco scan enable: [llength [scan_enable_nets]] nets kept"
 # ----------------------------------------------------------------------------
 # Each round repairs on the slow extraction, routes the nets it touched and
 # extracts again. A round that loses is taken back.
+# The sign-off's extraction read up to 2% more slew than this flow's on run
+# 17, where three pins ended 0.001 to 0.009 ns over the 0.5 ns limit, while
+# its setup slack was 0.07 ns better. These rounds work to a slew limit 6%
+# under the constraints'.
+proc set_slew_limit {limit} {
+  foreach mode {func shift} {
+    set_mode $mode
+    set_max_transition $limit [current_design]
+  }
+  set_mode func
+}
+set_slew_limit 0.47
 repair_routed $eco_rounds $eco_setup_margin $eco_hold_margin $rc_max_rules $slew_margin $cap_margin
+set_slew_limit 0.5
 
 # ----------------------------------------------------------------------------
 # Antennas
