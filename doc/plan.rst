@@ -125,18 +125,18 @@ distance from the ``clk_vec`` port, which at one buffer every 300 um takes at le
 trees of the other clocks are padded to the same mean. Its cost is on-chip variation. With the 5% late and
 5% early derates, a path whose launch and capture clocks part at a point of the tree loses, for setup at
 ss_100C_1v60, a tenth of the insertion below that point. Registers in different halves of the die part at
-the centre buffer, about 1.5 ns into a 6.1 ns tree (run 17), so such a path loses about 0.46 ns, and two
-registers under one leaf buffer lose almost nothing. For hold at ff_n40C_1v95 the same path loses about
-0.15 ns of a 2.4 ns tree. Paths between ``clk_vec`` and ``clk_smp`` or ``clk_ahb`` share no part of a tree.
-In the functional mode they are bounded with ``-ignore_clock_latency`` and do not see it, but in shift mode
-they lose a tenth of the whole insertion, about 0.24 ns for hold at ff_n40C_1v95, which the hold repair pays
-in buffers.
+the centre buffer, which the clock leaves about 2.1 ns after the port, in a tree whose registers are reached
+at 6.3 ns on average (run 17, routed), so such a path loses about 0.42 ns, and two registers under one leaf
+buffer lose almost nothing. For hold at ff_n40C_1v95 the same path loses about 0.15 ns of a 2.3 ns tree.
+Paths between ``clk_vec`` and ``clk_smp`` or ``clk_ahb`` share no part of a tree. In the functional mode they
+are bounded with ``-ignore_clock_latency`` and do not see it, but in shift mode they lose a tenth of the
+whole insertion, about 0.23 ns for hold at ff_n40C_1v95, which the hold repair pays in buffers.
 
 For the chip, the port budgets of section 4 count from the mean arrival of each clock at the block's
-registers, about 6.1 ns after the port at ss_100C_1v60 and 2.4 ns at ff_n40C_1v95 (run 17). The chip's clock
-tree must deliver the block's clock ports that much earlier than the registers that talk to the block, and
-the difference between the corners (3.7 ns) is the block's, not the chip's, so a chip tree balanced at one
-corner is off by part of it at the other. The chip's own variation on that early branch counts as well, 5%
+registers, about 6.3 ns after the port at ss_100C_1v60 and 2.3 ns at ff_n40C_1v95 (run 17, routed). The
+chip's clock tree must deliver the block's clock ports that much earlier than the registers that talk to the
+block, and the difference between the corners (4.0 ns) is the block's, not the chip's, so a chip tree
+balanced at one corner is off by part of it at the other. The chip's own variation on that early branch counts as well, 5%
 of it on each side. A tree with less insertion was built and routed globally for comparison (run 17 record);
 the kept tree gave the better setup margin that met the skew targets.
 

@@ -146,6 +146,15 @@ estimated with ideal clocks at placement, extracted after routing.
      - 0
      - 0
      - 1,327,218
+   * - `17_closure <17_closure.rst>`_
+     - five channels, 96,726 cells, RTL freeze, flow 68907e4
+     - final
+     - +0.085 (sign-off; +0.016 in the flow)
+     - 0
+     - +0.052 (sign-off)
+     - 0
+     - 0
+     - 1,332,452 without fill, decap and taps
 
 Placement slack in runs 01 and 03 was estimated from one routing layer's wire
 values, which run 06 found to give about half the capacitance of the kit's
@@ -154,7 +163,9 @@ worst-case extraction rules; the flow has used those rules since.
 Run `10_first_signoff <10_first_signoff.rst>`_ is the first whole sign-off run,
 on the layout of run 09. The second, on run 15, is in that run's record and is
 the first with a DRC result. Run 16 went through the slack, electrical, clock,
-antenna and placement checks only.
+antenna and placement checks only, and run 17 through the slack, electrical, clock
+and antenna checks. The release run rebuilt run 17 from a clean clone and ran the
+whole sign-off on it.
 
 RTL freeze
 ==========
