@@ -8,8 +8,8 @@ channels and ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros inside. The vector
 the converter interface on the east edge, the AHB-Lite subordinate on the north edge and the scan ports on
 the south edge. What the ports do is given in the Tonale-MSS Interface Specification, and the block's own
 floorplan, clocking and budgets in the Tonale-MSS Design Plan. These notes give what the chip must provide
-and respect around the block. Figures come from the routed layout of run 16 unless another run is named,
-and will be updated from the closing run. The block is not signed off yet.
+and respect around the block. Figures come from run 17, the closing layout, made by the flow of commit
+397a6a6, unless another run is named. The block is not signed off yet.
 
 1. Ports
 ========
@@ -66,15 +66,21 @@ and the view check of section 7 compares the two.
 ----------------------------
 
 The budgets leave the block the times below at ss_100C_1v60, with the specification's setup uncertainty of
-0.27 ns. Run 16's worst port slacks under the hand-off constraints at ss are given beside them.
+0.27 ns. Run 17's worst port slacks under the hand-off constraints at ss are given beside them.
 
 ============== ========================= ================== ==================
 Interface      Inside the block          Worst input slack  Worst output slack
 ============== ========================= ================== ==================
-vector bus     9.09 - 5.9 - 0.27 ns      +0.133 ns (setup)  +0.359 ns (setup)
-converter      10.0 - 4.0 - 0.27 ns      +0.570 ns (hold)   +0.254 ns (hold)
-AHB-Lite       20.0 - 10.0 - 0.27 ns     +0.483 ns (hold)   +0.640 ns (setup)
+vector bus     9.09 - 5.9 - 0.27 ns      +0.066 ns (setup)  +0.280 ns (setup)
+converter      10.0 - 4.0 - 0.27 ns      +0.484 ns (hold)   +0.111 ns (setup)
+AHB-Lite       20.0 - 10.0 - 0.27 ns     +0.294 ns (hold)   -0.222 ns (setup)
 ============== ========================= ================== ==================
+
+The AHB-Lite figure is negative only under the hand-off constraints, which drop the credit for the clock
+path shared with the sign-off's reference register (section 7.1). With that credit, 0.311 ns, the layout's
+own timing gives ``ahb_hrdata[9]`` a setup slack of +0.064 ns at ss_100C_1v60 on run 17. A chip that times
+the block from the hand-off constraints will therefore see the read data 0.222 ns late at ss, and must
+either allow for it or apply the same credit.
 
 2. Clocks
 =========
@@ -85,21 +91,21 @@ AHB-Lite       20.0 - 10.0 - 0.27 ns     +0.483 ns (hold)   +0.640 ns (setup)
 The three clocks are mutually asynchronous in functional mode. Each enters on the edge of its interface and
 is buffered inside the block, ``clk_vec`` through a trunk from its pin to the die centre. The chip delivers
 each clock to the pin only. The insertion delays and skews at the block's rising-edge registers are given
-below, as the layout reports them (run 16, with the ``buf_4`` driver on each clock pin).
+below, as the layout reports them (run 17, with the ``buf_4`` driver on each clock pin).
 
 ======== ============ ================= ============ ================= ============
 Clock    Period       Mean insertion,   Skew, ss     Mean insertion,   Skew, ff
                                 ss                      ff
 ======== ============ ================= ============ ================= ============
-clk_vec  9.09 ns      5.992 ns          0.325 ns     2.128 ns          0.140 ns
-clk_smp  10.0 ns      6.168 ns          0.256 ns     2.243 ns          0.099 ns
-clk_ahb  20.0 ns      6.269 ns          0.357 ns     2.241 ns          0.130 ns
+clk_vec  9.09 ns      6.291 ns          0.350 ns     2.258 ns          0.110 ns
+clk_smp  10.0 ns      6.219 ns          0.249 ns     2.244 ns          0.056 ns
+clk_ahb  20.0 ns      6.332 ns          0.222 ns     2.255 ns          0.108 ns
 ======== ============ ================= ============ ================= ============
 
-The design plan holds each tree to 0.30 ns of skew at ss and 0.15 ns at ff. On run 16, ``clk_vec`` and
-``clk_ahb`` miss the ss target by 0.025 and 0.057 ns, and the mean insertions of ``clk_smp`` and ``clk_ahb``
-lie 0.175 and 0.276 ns from that of ``clk_vec`` at ss, against 0.15 ns. The sign-off's port-register skew
-items pass on run 16.
+The design plan holds each tree to 0.30 ns of skew at ss and 0.15 ns at ff. On run 17, ``clk_vec`` misses
+the ss target by 0.050 ns, and every other tree meets its targets. The mean insertions of ``clk_smp`` and
+``clk_ahb`` lie 0.072 and 0.041 ns from that of ``clk_vec`` at ss, within the plan's 0.15 ns. The sign-off's
+port-register skew items passed on run 16 and have not yet been run on run 17.
 
 2.2 What the chip must do
 -------------------------
@@ -108,14 +114,14 @@ Every port budget counts from the mean arrival of its clock at the block's regis
 pin. The sequencer's launch and capture registers for the vector bus must therefore be clocked so that the
 chip's ``clk_vec`` reaches them at the same time as it reaches the block's registers on average, which means
 that the chip's tree must treat the block's ``clk_vec`` pin as a sink with the insertion of the table above
-(5.992 ns at ss, 2.128 ns at ff). The same holds for ``clk_smp`` towards the converter interface cells and for
+(6.291 ns at ss, 2.258 ns at ff). The same holds for ``clk_smp`` towards the converter interface cells and for
 ``clk_ahb`` towards the fabric. An error in that balance comes off the 5.9 ns, 4.0 ns or 10 ns outside the
 block one for one.
 
 In scan shift the tester drives all three clock pins from one 25 MHz clock, and scan chains cross between
 the domains. The block's trees are balanced to each other for this (section 2.1), and every crossing of the
 chains has a lockup flop (section 5). The shift hold check with one clock pin lagging the others by 0.5 ns
-passes on all seven crossings, with a worst hold slack of 19.49 ns (run 16), since each lockup flop gives
+passes on all seven crossings, with a worst hold slack of 19.563 ns (run 17), since each lockup flop gives
 the crossing half a shift period. The chip must deliver the shift clock to the three pins within 0.5 ns of
 each other, the skew that has been checked.
 
@@ -171,13 +177,14 @@ VPWR   0.790% (14.2 mV)   2%                   15
 VGND   0.776% (14.0 mV)   2%                   15
 ====== ================== ==================== ============
 
-The drop has not been measured on run 16 or on the closing layout. In a hierarchy the limit is shared
-between the levels, since their drops add. The chip's grid, from its supply to the block's pins, must stay
-within the remainder, 1.2% a rail with run 15's figures, at the worst of the pins.
+The drop has not yet been measured on run 16 or on run 17, and the figures above will be replaced by those
+of the sign-off run on run 17. In a hierarchy the limit is shared between the levels, since their drops
+add. The chip's grid, from its supply to the block's pins, must stay within the remainder, 1.2% a rail with
+run 15's figures, at the worst of the pins.
 
 The block draws an estimated 213 mW at the workload of the testbench (run 15, typical corner, all three
 clocks at their nominal rates). The figure is an estimate, because the SRAMs have a typical-only Liberty,
-whose power the sign-off takes with 4 mW a macro added.
+whose power the sign-off takes with 4 mW a macro added. The power has not yet been measured on run 17.
 
 5. Scan
 =======
@@ -185,12 +192,17 @@ whose power the sign-off takes with 4 mW a macro added.
 The block has full scan in 16 chains, each from ``scan_in[k]`` to ``scan_out[k]`` on the south edge. Shift
 runs at 25 MHz with ``scan_mode`` and ``scan_en`` high. ``scan_mode`` is static during test and routes each
 reset pin around its synchronizer. ``scan_en`` also opens every clock gate. Chains cross between clock domains
-through lockup flops (``sky130_fd_sc_hd__dfrtn_1``, falling-edge flops), seven in all on run 16. The chain lengths are given below (run 16, lockup flops included).
+through lockup flops (``sky130_fd_sc_hd__dfrtn_1``, falling-edge flops), seven in all on run 17. The
+chains hold 19,265 scan flops and the seven lockup flops. Their lengths are given below (run 17, lockup flops
+included).
 
 ============ ================ ================
 Chains       Flops            Lockup flops
 ============ ================ ================
-0 to 15      1204 to 1206     7, in chains 0, 1 (two), 2, 3, 4 (two)
+0, 2, 3      1205 each        1 each
+1, 4         1206 each        2 each
+5 to 14      1204 each        none
+15           1205             none
 ============ ================ ================
 
 The tester changes every input up to 10 ns after a shift clock edge and strobes every output 10 ns before the
@@ -205,7 +217,7 @@ No chip wire may cross the block on any of these layers. Every signal pin lies o
 30 um from a corner, on met3 on the west and east edges and met2 on the north and south edges, and the chip
 reaches it from outside the outline on the pin's own layer. The SRAMs lie inside the block with their own
 5 um halo, so the chip has no keep-out of its own inside the outline. Outside the outline the chip must leave
-room for the wires into the pins, which the table below counts by edge (run 16).
+room for the wires into the pins, which the table below counts by edge (run 17).
 
 ====== ====== ======================================================
 Edge   Layer  Signal pins
@@ -243,14 +255,15 @@ in one mode from the routed layout and its parasitics, and its port delays hold 
 number, which a comment at its head gives. Inputs take the late insertion for ``-max`` and the early one for
 ``-min``, and time exactly as the sign-off times them. Outputs take the early insertion for ``-max`` and the
 late one for ``-min``, which drops the credit for the clock path that they share with the sign-off's
-reference register, 0.2 to 0.4 ns at ss on run 16. The insertions assumed on run 16 are listed below.
+reference register, 0.311 ns at ss on the worst AHB-Lite output of run 17 (section 1.2). The insertions
+assumed on run 17 are listed below.
 
 ======== ============================ ============================
 Clock    ss_100C_1v60, early / late   ff_n40C_1v95, early / late
 ======== ============================ ============================
-clk_vec  5.421 / 5.992 ns             1.925 / 2.128 ns
-clk_smp  5.581 / 6.168 ns             2.029 / 2.243 ns
-clk_ahb  5.672 / 6.269 ns             2.027 / 2.241 ns
+clk_vec  5.692 / 6.291 ns             2.043 / 2.258 ns
+clk_smp  5.627 / 6.219 ns             2.031 / 2.244 ns
+clk_ahb  5.729 / 6.332 ns             2.040 / 2.255 ns
 ======== ============================ ============================
 
 The timing models are written one corner a session, from constraints without driving cells. They hold the
@@ -275,18 +288,31 @@ and latest clock tree paths under the late derate, and it must lie within half t
 mean register arrival (0.15 ns at ss and 0.075 ns at ff), because the mean of a tree that meets its target
 can never lie further than that from the middle of its extremes.
 
-The results on run 16 are given below.
+The results on run 17 are given below, with the shift hold check of section 2.2.
 
 =================== ================================================================= =========
 Check               Result                                                            Verdict
 =================== ================================================================= =========
-abstract            size as the die, 399 pins as placed, met1 to met4 closed          pass
-model, ss           698 arcs, worst 12.0 ps off (four ``ahb_hrdata`` outputs over     fail
-                    10 ps); insertion 0.046 to 0.073 ns off
-model, ff           698 arcs, worst 4.2 ps off; insertion 0.005 to 0.017 ns off       pass
-pin order           edges and layers as committed, order not (placed before the       fail
-                    committed pin order existed)
+abstract            2714.460 x 1811.520 um as the die, 399 of 399 pins on the edge,   pass
+                    layer and position of the pin order, met1 to met4 closed with
+                    no area open away from the pins
+model, ss           698 arcs compared, 12 over 10 ps, worst 12.4 ps off               fail
+                    (``ahb_hrdata[27]`` setup), insertion 0.030 to 0.067 ns off
+model, ff           698 arcs compared, worst 5.0 ps off, insertion 0.003 to 0.011     pass
+                    ns off
+pin order           399 ports on the committed edges, layers and order                pass
+shift hold          7 crossings, worst hold slack 19.563 ns with 0.5 ns between the   pass
+                    clock pins
 =================== ================================================================= =========
+
+The twelve arcs that miss at ss are the late clock-to-output arcs of eleven ``ahb_hrdata`` bits and of
+``ahb_hresp``, 10.1 to 12.4 ps off, all with the model later than flat timing, so the model is pessimistic
+there. Where the model's tables were compared point by point with flat timing (``ahb_hrdata[24]``,
+``ahb_hrdata[27]`` and ``cnv_dac_data[58]``), the early arcs and the output transitions agree within 1 ps.
+The late arcs lie above the flat late arrivals by an amount that does not change with the load (10 to 11 ps
+on ``ahb_hrdata[27]`` from 0 to 20 fF, 2 to 3 ps on ``cnv_dac_data[58]``), so the load range of the model is
+not the cause. The model's tables are the same with the derates removed, and with gates whose inputs share
+one signal timed input by input. The cause inside the model writer is not known, and the miss stands.
 
 7.3 Estimates
 -------------
