@@ -9,7 +9,9 @@ the converter interface on the east edge, the AHB-Lite subordinate on the north 
 the south edge. What the ports do is given in the Tonale-MSS Interface Specification, and the block's own
 floorplan, clocking and budgets in the Tonale-MSS Design Plan. These notes give what the chip must provide
 and respect around the block. Figures come from run 17, the closing layout, made by the flow of commit
-397a6a6, unless another run is named. The block is not signed off yet.
+397a6a6, unless another run is named. Run 18 is the release run: ``make signoff`` rebuilt run 17 from a
+clean clone of commit 68907e4, whose routed repair works to a tighter slew limit in its last rounds, and the
+sign-off command passed it (SIGNOFF PASS). Its figures differ from run 17's by a few picoseconds.
 
 1. Ports
 ========
@@ -167,24 +169,24 @@ sides.
 4.2 IR drop and power
 ---------------------
 
-The table below gives the block's own static IR drop from the sign-off's IR check on run 15, at the typical
-corner, with ideal supplies at every pin shape, against the specification's 2% per rail.
+The table below gives the block's own static IR drop from the sign-off's IR check on run 18, at the typical
+corner, with ideal supplies at every met5 pin shape, against the specification's 2% per rail.
 
 ====== ================== ==================== ============
 Rail   Drop               Limit                Run
 ====== ================== ==================== ============
-VPWR   0.790% (14.2 mV)   2%                   15
-VGND   0.776% (14.0 mV)   2%                   15
+VPWR   0.859% (15.5 mV)   2%                   18
+VGND   0.837% (15.1 mV)   2%                   18
 ====== ================== ==================== ============
 
-The drop has not yet been measured on run 16 or on run 17, and the figures above will be replaced by those
-of the sign-off run on run 17. In a hierarchy the limit is shared between the levels, since their drops
-add. The chip's grid, from its supply to the block's pins, must stay within the remainder, 1.2% a rail with
-run 15's figures, at the worst of the pins.
+In a hierarchy the limit is shared between the levels, since their drops add. The chip's grid, from its
+supply to the block's pins, must stay within the remainder, 1.1% a rail with run 18's figures, at the worst
+of the pins.
 
-The block draws an estimated 213 mW at the workload of the testbench (run 15, typical corner, all three
-clocks at their nominal rates). The figure is an estimate, because the SRAMs have a typical-only Liberty,
-whose power the sign-off takes with 4 mW a macro added. The power has not yet been measured on run 17.
+The block draws an estimated 220 mW at the workload of the testbench (run 18, tt_025C_1v80, all three
+clocks at their nominal rates, activity from a run without cell delays, so glitch power is left out). The
+figure is an estimate, because the SRAMs have a typical-only Liberty, whose power the sign-off takes with
+4 mW a macro added, and the IR drop rests on the same figures.
 
 5. Scan
 =======
@@ -288,7 +290,10 @@ and latest clock tree paths under the late derate, and it must lie within half t
 mean register arrival (0.15 ns at ss and 0.075 ns at ff), because the mean of a tree that meets its target
 can never lie further than that from the middle of its extremes.
 
-The results on run 17 are given below, with the shift hold check of section 2.2.
+The results on run 17 are given below, with the shift hold check of section 2.2. On run 18 the same checks
+gave the same verdicts: the ss model missed on nine late clock-to-output arcs of ``ahb_hrdata`` and
+``ahb_hresp``, worst 12.3 ps (``ahb_hrdata[27]``), the ff model's worst arc was 5.2 ps off, and the abstract,
+the pin order and the shift hold check passed.
 
 =================== ================================================================= =========
 Check               Result                                                            Verdict
