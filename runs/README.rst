@@ -155,6 +155,15 @@ estimated with ideal clocks at placement, extracted after routing.
      - 0
      - 0
      - 1,332,452 without fill, decap and taps
+   * - `18_release <18_release.rst>`_
+     - five channels, 96,726 cells, RTL freeze, flow 68907e4, clean clone
+     - final, whole sign-off: SIGNOFF PASS
+     - +0.085 (sign-off)
+     - 0
+     - +0.052 (sign-off)
+     - 0
+     - 0 (router and DRC deck)
+     - 1,333,700 (sign-off's cell area)
 
 Placement slack in runs 01 and 03 was estimated from one routing layer's wire
 values, which run 06 found to give about half the capacitance of the kit's
