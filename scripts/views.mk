@@ -103,15 +103,20 @@ define expect_fail
 	fi
 endef
 
+# The small case's die is written here rather than kept as a layout file.
+ABSTRACT_DIE := $(VIEW_SELFTEST)/block.def
+
 check-views-selftest:
 	@rm -rf $(VIEW_SELFTEST)
 	@mkdir -p $(VIEW_SELFTEST)
-	@$(call abstract_check,$(ABSTRACT_CASE)/good.lef,$(ABSTRACT_CASE)/block.def,$(PINS_CASE)/committed_pins.txt) \
+	@printf '%s\n' 'VERSION 5.8 ;' 'DIVIDERCHAR "/" ;' 'BUSBITCHARS "[]" ;' 'DESIGN tonale_mss ;' \
+	  'UNITS DISTANCE MICRONS 1000 ;' 'DIEAREA ( 0 0 ) ( 100000 60000 ) ;' 'END DESIGN' > $(ABSTRACT_DIE)
+	@$(call abstract_check,$(ABSTRACT_CASE)/good.lef,$(ABSTRACT_DIE),$(PINS_CASE)/committed_pins.txt) \
 	  > $(VIEW_SELFTEST)/abstract_good.log 2>&1 || \
 	  { tail -12 $(VIEW_SELFTEST)/abstract_good.log; echo "check-views-selftest: FAIL the good abstract failed"; exit 1; }
-	@$(call expect_fail,$(call abstract_check,$(ABSTRACT_CASE)/moved_pin.lef,$(ABSTRACT_CASE)/block.def,$(PINS_CASE)/committed_pins.txt),$(VIEW_SELFTEST)/abstract_moved.log,the abstract with a moved pin,vec_event\[0\] at 26.420 um on the west edge)
-	@$(call expect_fail,$(call abstract_check,$(ABSTRACT_CASE)/open_met4.lef,$(ABSTRACT_CASE)/block.def,$(PINS_CASE)/committed_pins.txt),$(VIEW_SELFTEST)/abstract_open.log,the abstract with met4 open,obstruction on met4 leaves)
-	@$(call expect_fail,$(call abstract_check,$(ABSTRACT_CASE)/no_such.lef,$(ABSTRACT_CASE)/block.def,$(PINS_CASE)/committed_pins.txt),$(VIEW_SELFTEST)/abstract_missing.log,a missing abstract,cannot read)
+	@$(call expect_fail,$(call abstract_check,$(ABSTRACT_CASE)/moved_pin.lef,$(ABSTRACT_DIE),$(PINS_CASE)/committed_pins.txt),$(VIEW_SELFTEST)/abstract_moved.log,the abstract with a moved pin,vec_event\[0\] at 26.420 um on the west edge)
+	@$(call expect_fail,$(call abstract_check,$(ABSTRACT_CASE)/open_met4.lef,$(ABSTRACT_DIE),$(PINS_CASE)/committed_pins.txt),$(VIEW_SELFTEST)/abstract_open.log,the abstract with met4 open,obstruction on met4 leaves)
+	@$(call expect_fail,$(call abstract_check,$(ABSTRACT_CASE)/no_such.lef,$(ABSTRACT_DIE),$(PINS_CASE)/committed_pins.txt),$(VIEW_SELFTEST)/abstract_missing.log,a missing abstract,cannot read)
 	@CHECK_MODEL=$(VIEW_SELFTEST)/good.lib openroad -exit -no_splash $(MODEL_CASE)/write_model.tcl \
 	  > $(VIEW_SELFTEST)/write_model.log 2>&1 || { tail -12 $(VIEW_SELFTEST)/write_model.log; exit 1; }
 	@tclsh $(MODEL_CASE)/shift_arc.tcl $(VIEW_SELFTEST)/good.lib $(VIEW_SELFTEST)/shifted.lib
