@@ -25,17 +25,15 @@ proc wiring_faults {} {
 # Repair rounds on extracted parasitics of the routed layout. Each round
 # repairs, routes the nets that it touched and extracts again, and a round
 # that loses is taken back.
-proc repair_routed {rounds setup_margin hold_margin rules slew_margin cap_margin} {
+proc repair_routed {rounds setup_margin hold_margin rules slew_margin cap_margin args} {
   repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules] \
-    -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin -case_ports]
+    -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin -case_ports] {*}$args
 }
 
 # Rounds for slew and load, with no hold repair
 proc repair_routed_limits {rounds setup_margin rules slew_margin cap_margin} {
-  repair_routed_timing -rounds $rounds -setup_margin $setup_margin -skip_hold \
-    -extract_args [list -ext_model_file $rules] \
-    -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin -case_ports]
+  repair_routed $rounds $setup_margin 0 $rules $slew_margin $cap_margin -skip_hold
 }
 
 # Slew, load and fanout repair, ports under case analysis included
