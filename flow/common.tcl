@@ -103,6 +103,42 @@ proc load_tree_modes {} {
 }
 
 # ----------------------------------------------------------------------------
+# Scan-enable distribution
+# ----------------------------------------------------------------------------
+# Nets from the scan_en port through its buffers to the scan-enable pins
+proc scan_enable_nets {} {
+  set nets [list]
+  set pending_nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+  while {[llength $pending_nets] > 0} {
+    set net [lindex $pending_nets 0]
+    set pending_nets [lrange $pending_nets 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SCE"} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend pending_nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc keep_scan_enable {keep} {
+  foreach net [scan_enable_nets] {
+    $net setDoNotTouch $keep
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] setDoNotTouch $keep
+      }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
 # met5 carries the grid alone, and clock nets above the leaves stay on met3

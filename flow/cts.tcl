@@ -37,6 +37,7 @@ set stages [expr {max(1, int(ceil($length / $trunk_spacing)))}]
 set trunk_master [$db findMaster $trunk_buffer]
 set driven $port_net
 set trunk_nets [list]
+set trunk_cells [list]
 for {set i 1} {$i <= $stages} {incr i} {
   set x [expr {$start_x + ($centre_x - $start_x) * $i / $stages - [$trunk_master getWidth] / 2}]
   set y [expr {$start_y + ($centre_y - $start_y) * $i / $stages}]
@@ -48,6 +49,7 @@ for {set i 1} {$i <= $stages} {incr i} {
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
   lappend trunk_nets $driven
+  lappend trunk_cells [$buffer getName]
 }
 set skip_nets [lmap net $trunk_nets {$net getName}]
 set quadrant_nets [dict create]
@@ -61,6 +63,7 @@ foreach side_x {-1 1} {
   $half setLocation $x [expr {int($centre_y)}]
   $half setPlacementStatus PLACED
   lappend skip_nets [$half_net getName]
+  lappend trunk_cells [$half getName]
 
   foreach side_y {-1 1} {
     set quadrant [odb::dbInst_create $block $trunk_master ${trunk_clock}_quadrant_${side_x}_$side_y]
@@ -71,6 +74,7 @@ foreach side_x {-1 1} {
     $quadrant setLocation $x [expr {int($centre_y + $side_y * [$die dy] / 4)}]
     $quadrant setPlacementStatus PLACED
     dict set quadrant_nets [list $side_x $side_y] $quadrant_net
+    lappend trunk_cells [$quadrant getName]
   }
 }
 foreach iterm $loads {
@@ -96,16 +100,6 @@ puts [format "cts trunk %s: %d buffers over %.0f um, then 6 in the H" $trunk_clo
 # builder, which overshot clk_vec by 0.4 ns; their root delay below does it.
 build_clock_trees $clock_root $clock_buffers $clock_max_skew $clock_max_slew $tree_spacing
 
-set trunk_cells [list]
-for {set i 1} {$i <= $stages} {incr i} {
-  lappend trunk_cells ${trunk_clock}_trunk_$i
-}
-foreach side_x {-1 1} {
-  lappend trunk_cells ${trunk_clock}_half_$side_x
-  foreach side_y {-1 1} {
-    lappend trunk_cells ${trunk_clock}_quadrant_${side_x}_$side_y
-  }
-}
 foreach name $trunk_cells {
   set buffer [$block findInst $name]
   if {$buffer eq "NULL" || [[$buffer findITerm X] getNet] eq "NULL"} {

@@ -9,7 +9,6 @@ load_tree_modes
 set_placement_padding -masters $tie_master -left $place_padding -right $place_padding
 set_layers
 
-
 load_extracted eco_start
 report_scenes eco_start
 
@@ -21,38 +20,6 @@ report_scenes eco_start
 # at scan-enable pins to 2 ns. Two rounds repair them with scan_en free in
 # the functional mode, where it then only adds scan-in paths that shift mode
 # already times, and the distribution is kept again.
-proc scan_enable_nets {} {
-  set nets [list]
-  set pending_nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
-  while {[llength $pending_nets] > 0} {
-    set net [lindex $pending_nets 0]
-    set pending_nets [lrange $pending_nets 1 end]
-    lappend nets $net
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SCE"} {
-        continue
-      }
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal]} {
-          lappend pending_nets [$output getNet]
-        }
-      }
-    }
-  }
-  return $nets
-}
-
-proc keep_scan_enable {keep} {
-  foreach net [scan_enable_nets] {
-    $net setDoNotTouch $keep
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        [$iterm getInst] setDoNotTouch $keep
-      }
-    }
-  }
-}
-
 keep_scan_enable 0
 set_mode func
 unset_case_analysis [get_ports scan_en]

@@ -9,7 +9,6 @@ estimate_parasitics -placement
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
 # ----------------------------------------------------------------------------
@@ -148,7 +147,6 @@ foreach clock [all_clocks] {
     lappend clock_ports [get_full_name $source]
   }
 }
-set port_master_name $port_buffer
 set added 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -176,27 +174,8 @@ unset_case_analysis [get_ports scan_en]
 repair_limits $slew_margin $cap_margin
 set_case_analysis 0 [get_ports scan_en]
 
-set kept_nets 0
-set pending_nets [list $port_net]
-while {[llength $pending_nets] > 0} {
-  set net [lindex $pending_nets 0]
-  set pending_nets [lrange $pending_nets 1 end]
-  $net setDoNotTouch 1
-  incr kept_nets
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SCE"} {
-      continue
-    }
-    set inst [$iterm getInst]
-    $inst setDoNotTouch 1
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal]} {
-        lappend pending_nets [$output getNet]
-      }
-    }
-  }
-}
-puts "repair scan enable kept as built: $kept_nets nets"
+keep_scan_enable 1
+puts "repair scan enable kept as built: [llength [scan_enable_nets]] nets"
 
 repair_timing -setup -setup_margin $setup_margin
 
