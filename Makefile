@@ -209,7 +209,8 @@ check-route: $(PNR_DIR)/final.done
 
 # The check must pass a clean report, and fail on a negative slack, a router
 # violation, a missing row, an unread row and a missing report. The same slack
-# passes once the pending list names it.
+# passes once the pending list names it. A pending list fails on a row with a
+# key of neither kind (the old own form) and on a row without a reason.
 SELFTEST_DIR = $(BUILD)/check_route_selftest
 CLEAN_ROWS   = sdc:unmatched/func sdc:unmatched/shift macros:illegal cells:excluded grid:unconnected_supply \
                routing:unrouted routing:wiring_faults routing:router_violations antenna:violations \
@@ -228,6 +229,9 @@ check-route-selftest:
 	grep -v 'routing:unrouted' $(SELFTEST_DIR)/clean.rpt > $(SELFTEST_DIR)/missing.rpt
 	sed 's|^\(tonale_mss:routing:unrouted\) .*|\1 some|' $(SELFTEST_DIR)/clean.rpt > $(SELFTEST_DIR)/unread.rpt
 	echo 'tonale_mss:slack:setup/func/ss_100C_1v60  listed for the check of the check' > $(SELFTEST_DIR)/pending
+	echo 'check-clocks/skew/clk_vec/slow  an own row beside it' >> $(SELFTEST_DIR)/pending
+	echo 'own:clock_tree:skew/clk_vec/slow  0.350 ns' > $(SELFTEST_DIR)/old_key
+	echo 'check-clocks/skew/clk_vec/slow' > $(SELFTEST_DIR)/no_reason
 	: > $(SELFTEST_DIR)/empty
 	tclsh flow/check_route.tcl $(SELFTEST_DIR)/clean.rpt $(SELFTEST_DIR)/empty
 	! tclsh flow/check_route.tcl $(SELFTEST_DIR)/slack.rpt $(SELFTEST_DIR)/empty
@@ -235,6 +239,10 @@ check-route-selftest:
 	! tclsh flow/check_route.tcl $(SELFTEST_DIR)/missing.rpt $(SELFTEST_DIR)/empty
 	! tclsh flow/check_route.tcl $(SELFTEST_DIR)/unread.rpt $(SELFTEST_DIR)/empty
 	! tclsh flow/check_route.tcl $(SELFTEST_DIR)/no_such.rpt $(SELFTEST_DIR)/empty
+	! tclsh flow/check_route.tcl $(SELFTEST_DIR)/clean.rpt $(SELFTEST_DIR)/old_key > $(SELFTEST_DIR)/old_key.log
+	grep 'FAIL .*old_key line 1: the key names neither tonale_mss nor an own check' $(SELFTEST_DIR)/old_key.log
+	! tclsh flow/check_route.tcl $(SELFTEST_DIR)/clean.rpt $(SELFTEST_DIR)/no_reason > $(SELFTEST_DIR)/no_reason.log
+	grep 'FAIL .*no_reason line 1: the row has no reason' $(SELFTEST_DIR)/no_reason.log
 	tclsh flow/check_route.tcl $(SELFTEST_DIR)/slack.rpt $(SELFTEST_DIR)/pending
 	@echo "check-route-selftest: the check failed on every bad input and passed the listed one"
 
@@ -250,14 +258,33 @@ check-floorplan: $(PNR_DIR)/repair.done
 	  openroad -exit -no_splash scripts/check_floorplan.tcl
 
 # The check must fail on a small layout that breaks every rule it holds,
-# with an empty pending list.
+# with an empty pending list. A row for the die aspect must turn that miss
+# into a pending one and leave the rest failing.
+FLOORPLAN_CASE := tests/cases/floorplan_broken
+
+define floorplan_broken
+	CHECK_PENDING=$(1) CHECK_DEF=$(FLOORPLAN_CASE)/broken_layout.txt CHECK_CHAINS=$(FLOORPLAN_CASE)/scan_chains.txt \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl
+endef
+
 check-floorplan-selftest:
-	@if CHECK_PENDING=/dev/null CHECK_DEF=tests/cases/floorplan_broken/broken_layout.txt \
-	    CHECK_CHAINS=tests/cases/floorplan_broken/scan_chains.txt \
-	    openroad -exit -no_splash scripts/check_floorplan.tcl; then \
+	@mkdir -p $(CHECKS_DIR)
+	@if $(call floorplan_broken,/dev/null) > $(CHECKS_DIR)/floorplan_broken.log 2>&1; then \
 	  echo "check-floorplan-selftest: the broken case passed"; exit 1; \
-	else \
+	elif grep -q '^MISS die_aspect ' $(CHECKS_DIR)/floorplan_broken.log && \
+	     grep -q '^check_floorplan: 17 miss(es), 0 pending' $(CHECKS_DIR)/floorplan_broken.log; then \
 	  echo "check-floorplan-selftest: the broken case failed, as it must"; \
+	else \
+	  tail -20 $(CHECKS_DIR)/floorplan_broken.log; echo "check-floorplan-selftest: unexpected result"; exit 1; \
+	fi
+	@echo 'check-floorplan/die_aspect  broken on purpose' > $(CHECKS_DIR)/floorplan_pending
+	@if $(call floorplan_broken,$(CHECKS_DIR)/floorplan_pending) > $(CHECKS_DIR)/floorplan_pending.log 2>&1; then \
+	  echo "check-floorplan-selftest: the broken case passed with one row"; exit 1; \
+	elif grep -q '^MISS die_aspect .*(pending)$$' $(CHECKS_DIR)/floorplan_pending.log && \
+	     grep -q '^check_floorplan: 16 miss(es), 1 pending' $(CHECKS_DIR)/floorplan_pending.log; then \
+	  echo "check-floorplan-selftest: the listed die aspect was pending and the rest failed"; \
+	else \
+	  tail -20 $(CHECKS_DIR)/floorplan_pending.log; echo "check-floorplan-selftest: unexpected result"; exit 1; \
 	fi
 include scripts/checks.mk
 include scripts/views.mk
@@ -272,8 +299,8 @@ include tools/present.mk
 # Every check runs, whatever the ones before gave.
 SIGNOFF_CORES ?= 12
 SIGNOFF_FLAGS ?=
-FINAL_CHECKS  := final-cells xprop-sim final-scan final-clocks final-floorplan final-shift-skew check-route \
-                 final-views
+FINAL_CHECKS  := final-cells xprop-sim final-scan final-clocks final-floorplan final-shift-skew \
+                 final-scan-enable check-route final-views
 
 .PHONY: signoff final-checks $(FINAL_CHECKS)
 
@@ -304,6 +331,9 @@ final-views: $(PNR_DIR)/final.done
 final-shift-skew: $(PNR_DIR)/final.done
 	$(MAKE) check-shift-skew CHECK_LAYOUT=$(PNR_DIR)/final.def CHECK_SPEF=$(PNR_DIR)/final_max.spef \
 	  CHECK_SPEF_FAST=$(PNR_DIR)/final_min.spef
+
+final-scan-enable: $(PNR_DIR)/final.done
+	$(MAKE) check-scan-enable CHECK_LAYOUT=$(PNR_DIR)/final.def CHECK_SPEF=$(PNR_DIR)/final_max.spef
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -8,7 +8,10 @@ lassign $argv checks_path pending_path
 # Pending list
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] .. scripts pending.tcl]
-set pending [read_pending $pending_path]
+if {[catch {read_pending $pending_path} pending]} {
+  puts "check_route: FAIL $pending"
+  exit 1
+}
 
 proc pending_reason {key} {
   set pattern [pending_match $::pending $key]

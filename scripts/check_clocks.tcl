@@ -16,15 +16,16 @@ set check_name check-clocks
 source [file join [file dirname [info script]] check_inputs.tcl]
 
 # Targets of the design plan, section on clock trees
-set skew_target    {slow 0.30 fast 0.15}
-set balance_target {slow 0.15 fast 0.15}
+set skew_target      {slow 0.30 fast 0.15}
+set balance_target   {slow 0.15 fast 0.15}
+set insertion_target {slow 4.0}
 set insertion_figures [dict create]
 
 # A figure over its target fails the check unless the pending list names it.
 set misses 0
 set pending_misses 0
 proc judge {name value target} {
-  set key own:clock_tree:$name
+  set key check-clocks/$name
   if {$value <= $target} {
     puts [format "target %-28s %s ns, at most %s: met" $name $value $target]
   } elseif {[pending_row $key] ne ""} {
@@ -98,10 +99,13 @@ foreach corner {slow fast} {
     if {$skew ne ""} {
       judge skew/$clock/$corner $skew [dict get $skew_target $corner]
     }
+    if {$insertion ne "" && [dict exists $insertion_target $corner]} {
+      judge insertion/$clock/$corner $insertion [dict get $insertion_target $corner]
+    }
     dict set insertion_figures [list $clock $corner] $insertion
     set reference [dict get $insertion_figures [list $trunk_clock $corner]]
     if {$clock ne $trunk_clock && $insertion ne "" && $reference ne ""} {
-      judge insertion/$clock/$corner [format %.3f [expr {abs($insertion - $reference)}]] \
+      judge balance/$clock/$corner [format %.3f [expr {abs($insertion - $reference)}]] \
         [dict get $balance_target $corner]
     }
   }
@@ -133,10 +137,7 @@ figure utilization $utilization
 figure standard_cell_area_um2 [format "%.1f" $cell_area]
 figure core_less_sram_area_um2 [expr {$free_area > 0.0 ? [format "%.1f" $free_area] : ""}]
 
-if {$unread > 0} {
-  finish FAIL "$unread figure(s) could not be read"
-}
-if {$misses > 0} {
-  finish FAIL "$misses target(s) missed and not pending"
+if {$unread > 0 || $misses > 0} {
+  finish FAIL "$unread figure(s) could not be read, $misses target(s) missed and not pending"
 }
 finish PASS "every figure read, $pending_misses pending miss(es)"

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] pending.tcl]
+load_pending
 source [file join [file dirname [info script]] read_pin_order.tcl]
 
 # A miss fails the check unless the pending list names its key.
@@ -11,7 +12,7 @@ set pending_misses 0
 proc item {ok name detail} {
   if {$ok} {
     puts [format "%-4s %-26s %s" ok $name $detail]
-  } elseif {[pending_row own:floorplan:$name] ne ""} {
+  } elseif {[pending_row check-floorplan/$name] ne ""} {
     puts [format "%-4s %-26s %s (pending)" MISS $name $detail]
     incr ::pending_misses
   } else {

@@ -1,7 +1,7 @@
 # ============================================================================
 # check_inputs.tcl : verdict, inputs and flow settings for a check
 # ============================================================================
-# Sourced by the clock and shift-skew checks after they set check_name.
+# Sourced by the own timing and view checks after they set check_name.
 
 proc finish {verdict detail} {
   puts "$::check_name: $verdict $detail"
@@ -19,6 +19,7 @@ proc input {name {default ""}} {
 }
 
 source [file join [file dirname [info script]] pending.tcl]
+load_pending
 
 set flow_dir [file join [file dirname [info script]] .. flow]
 if {[catch {source [file join $flow_dir settings.tcl]} message]} {

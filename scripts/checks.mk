@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : scan, four-state, shift skew, clock and pin order checks
+# checks.mk : scan, four-state, shift, clock and pin order checks
 # ============================================================================
 
 include tools/sim.mk
@@ -79,15 +79,17 @@ check-clocks:
 	  exit $$status
 
 # A netlist without a core leaves the utilization unread, which must fail,
-# and a sample clock 0.5 ns late must miss its insertion target. The cases
-# read an empty pending list, so that no row of the real layout hides a miss.
+# a sample clock 0.5 ns late must miss its balance target at both corners,
+# and trees 4.5 ns late their insertion target at ss. The cases read an empty pending list, so that no row of the real
+# layout hides a miss. A row for the late clock must turn both misses into
+# pending ones, and a row of the old own form must fail before any figure.
 check-clocks-selftest:
 	@mkdir -p $(CHECKS_DIR)
 	@if CHECK_PENDING=/dev/null $(call clock_figures,tests/cases/shift_skew/lockup.v,tests/cases/shift_skew/shift.sdc,) \
 	  > $(CHECKS_DIR)/clocks_selftest.log 2>&1; then \
 	  echo "check-clocks-selftest: FAIL a layout without a core passed"; exit 1; \
 	elif grep -q '^figure utilization *unread' $(CHECKS_DIR)/clocks_selftest.log && \
-	     grep -q '^check-clocks: FAIL' $(CHECKS_DIR)/clocks_selftest.log; then \
+	     grep -q '^check-clocks: FAIL 2 figure(s) could not be read, 0 target(s) missed' $(CHECKS_DIR)/clocks_selftest.log; then \
 	  echo "check-clocks-selftest: PASS the unread utilization failed the check"; \
 	else \
 	  tail -12 $(CHECKS_DIR)/clocks_selftest.log; echo "check-clocks-selftest: FAIL unexpected result"; exit 1; \
@@ -95,11 +97,97 @@ check-clocks-selftest:
 	@if CHECK_PENDING=/dev/null $(call clock_figures,tests/cases/shift_skew/lockup.v,tests/cases/clock_targets/skewed.sdc,) \
 	  > $(CHECKS_DIR)/clocks_skewed.log 2>&1; then \
 	  echo "check-clocks-selftest: FAIL a late sample clock passed"; exit 1; \
-	elif grep -q '^target insertion/clk_smp/slow .*: missed$$' $(CHECKS_DIR)/clocks_skewed.log && \
-	     grep -q '^check-clocks: FAIL' $(CHECKS_DIR)/clocks_skewed.log; then \
-	  echo "check-clocks-selftest: PASS the late sample clock missed its insertion target"; \
+	elif grep -q '^target balance/clk_smp/slow .*: missed$$' $(CHECKS_DIR)/clocks_skewed.log && \
+	     grep -q '^check-clocks: FAIL 2 figure(s) could not be read, 2 target(s) missed' $(CHECKS_DIR)/clocks_skewed.log; then \
+	  echo "check-clocks-selftest: PASS the late sample clock missed its balance target"; \
 	else \
 	  tail -12 $(CHECKS_DIR)/clocks_skewed.log; echo "check-clocks-selftest: FAIL unexpected result"; exit 1; \
+	fi
+	@printf '%s\n' '# clock rows' 'check-clocks/balance/clk_smp/*  late on purpose' > $(CHECKS_DIR)/pending_late_clock
+	@if CHECK_PENDING=$(CHECKS_DIR)/pending_late_clock $(call clock_figures,tests/cases/shift_skew/lockup.v,tests/cases/clock_targets/skewed.sdc,) \
+	  > $(CHECKS_DIR)/clocks_skewed_pending.log 2>&1; then \
+	  echo "check-clocks-selftest: FAIL a layout without a core passed"; exit 1; \
+	elif [ $$(grep -c '^target balance/clk_smp/.*: missed, pending$$' $(CHECKS_DIR)/clocks_skewed_pending.log) -eq 2 ] && \
+	     grep -q '^check-clocks: FAIL 2 figure(s) could not be read, 0 target(s) missed' $(CHECKS_DIR)/clocks_skewed_pending.log; then \
+	  echo "check-clocks-selftest: PASS the listed late sample clock was pending at both corners"; \
+	else \
+	  tail -12 $(CHECKS_DIR)/clocks_skewed_pending.log; echo "check-clocks-selftest: FAIL unexpected result"; exit 1; \
+	fi
+	@if CHECK_PENDING=/dev/null $(call clock_figures,tests/cases/shift_skew/lockup.v,tests/cases/clock_targets/late_tree.sdc,) \
+	  > $(CHECKS_DIR)/clocks_late.log 2>&1; then \
+	  echo "check-clocks-selftest: FAIL trees 4.5 ns late passed"; exit 1; \
+	elif [ $$(grep -c '^target insertion/clk_.*/slow .*: missed$$' $(CHECKS_DIR)/clocks_late.log) -eq 3 ] && \
+	     grep -q '^check-clocks: FAIL 2 figure(s) could not be read, 3 target(s) missed' $(CHECKS_DIR)/clocks_late.log; then \
+	  echo "check-clocks-selftest: PASS the late trees missed their insertion target"; \
+	else \
+	  tail -12 $(CHECKS_DIR)/clocks_late.log; echo "check-clocks-selftest: FAIL unexpected result"; exit 1; \
+	fi
+	@printf '%s\n' '# clock rows' 'own:clock_tree:skew/clk_vec/slow  0.350 ns at ss' > $(CHECKS_DIR)/pending_old_key
+	@if CHECK_PENDING=$(CHECKS_DIR)/pending_old_key $(call clock_figures,tests/cases/shift_skew/lockup.v,tests/cases/shift_skew/shift.sdc,) \
+	  > $(CHECKS_DIR)/clocks_bad_pending.log 2>&1; then \
+	  echo "check-clocks-selftest: FAIL a pending list with a bad row passed"; exit 1; \
+	elif grep -q '^pending: FAIL .*pending_old_key line 2: the key names neither' $(CHECKS_DIR)/clocks_bad_pending.log && \
+	     ! grep -q '^figure ' $(CHECKS_DIR)/clocks_bad_pending.log; then \
+	  echo "check-clocks-selftest: PASS the row of the old form failed the pending list"; \
+	else \
+	  tail -12 $(CHECKS_DIR)/clocks_bad_pending.log; echo "check-clocks-selftest: FAIL unexpected result"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Scan-enable arrival in shift
+# ----------------------------------------------------------------------------
+SCAN_ENABLE_CASES := tests/cases/scan_enable
+
+define scan_enable_arrival
+	CHECK_DEF=$(1) CHECK_SDC=$(2) CHECK_SPEF=$(3) CHECK_SRAM_LIB=$(CHECK_SRAM) \
+	  timeout $(CHECK_TIMEOUT) openroad -exit -no_splash -threads $(STA_THREADS) scripts/check_scan_enable.tcl
+endef
+
+.PHONY: check-scan-enable check-scan-enable-selftest
+
+check-scan-enable:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call scan_enable_arrival,$(CHECK_LAYOUT),$(SHIFT_SDC),$(CHECK_SPEF)) > $(CHECKS_DIR)/scan_enable.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(inputs|parasitics|pin|clocks|endpoints|period|scan_flops|clock_gates):? ' $(CHECKS_DIR)/scan_enable.log; \
+	  grep '^check-scan-enable: ' $(CHECKS_DIR)/scan_enable.log || \
+	    { tail -20 $(CHECKS_DIR)/scan_enable.log; echo "check-scan-enable: FAIL (exit $$status)"; }; \
+	  exit $$status
+
+# Four buffers to the SCE pins must pass at the 40 ns shift period and miss
+# the capture edge at 1.2 ns. An AND gate on the way and a parasitics file
+# that does not exist must each fail before any figure.
+check-scan-enable-selftest:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call scan_enable_arrival,$(SCAN_ENABLE_CASES)/enable_chain.v,tests/cases/shift_skew/shift.sdc,) \
+	  > $(CHECKS_DIR)/scan_enable_good.log 2>&1 || \
+	  { tail -12 $(CHECKS_DIR)/scan_enable_good.log; echo "check-scan-enable-selftest: FAIL the 40 ns case failed"; exit 1; }
+	@if $(call scan_enable_arrival,$(SCAN_ENABLE_CASES)/enable_chain.v,$(SCAN_ENABLE_CASES)/short_period.sdc,) \
+	  > $(CHECKS_DIR)/scan_enable_short.log 2>&1; then \
+	  echo "check-scan-enable-selftest: FAIL the 1.2 ns case passed"; exit 1; \
+	elif grep -q '^scan_flops: 1 SCE pin(s) settle after the capture edge' $(CHECKS_DIR)/scan_enable_short.log && \
+	     grep -q '^check-scan-enable: FAIL 2 SCE pin(s) beyond the bound' $(CHECKS_DIR)/scan_enable_short.log; then \
+	  echo "check-scan-enable-selftest: PASS the 1.2 ns case missed the capture edge"; \
+	else \
+	  tail -12 $(CHECKS_DIR)/scan_enable_short.log; echo "check-scan-enable-selftest: FAIL unexpected result"; exit 1; \
+	fi
+	@if $(call scan_enable_arrival,$(SCAN_ENABLE_CASES)/enable_chain.v,tests/cases/shift_skew/shift.sdc,$(SCAN_ENABLE_CASES)/no_such.spef) \
+	  > $(CHECKS_DIR)/scan_enable_missing.log 2>&1; then \
+	  echo "check-scan-enable-selftest: FAIL a missing parasitics file passed"; exit 1; \
+	elif grep -q '^check-scan-enable: FAIL cannot read .*no_such.spef' $(CHECKS_DIR)/scan_enable_missing.log && \
+	     ! grep -q '^scan_flops ' $(CHECKS_DIR)/scan_enable_missing.log; then \
+	  echo "check-scan-enable-selftest: PASS the missing parasitics file failed"; \
+	else \
+	  tail -12 $(CHECKS_DIR)/scan_enable_missing.log; echo "check-scan-enable-selftest: FAIL unexpected result"; exit 1; \
+	fi
+	@if $(call scan_enable_arrival,$(SCAN_ENABLE_CASES)/enable_logic.v,tests/cases/shift_skew/shift.sdc,) \
+	  > $(CHECKS_DIR)/scan_enable_logic.log 2>&1; then \
+	  echo "check-scan-enable-selftest: FAIL scan_en through an AND gate passed"; exit 1; \
+	elif grep -q '^check-scan-enable: FAIL scan_en reaches scan_en_gate (sky130_fd_sc_hd__and2_1)' $(CHECKS_DIR)/scan_enable_logic.log && \
+	     ! grep -q '^scan_flops ' $(CHECKS_DIR)/scan_enable_logic.log; then \
+	  echo "check-scan-enable-selftest: PASS scan_en through an AND gate failed"; \
+	else \
+	  tail -12 $(CHECKS_DIR)/scan_enable_logic.log; echo "check-scan-enable-selftest: FAIL unexpected result"; exit 1; \
 	fi
 
 # ----------------------------------------------------------------------------

@@ -15,14 +15,19 @@ VIEW_INSERTION_FAST ?= 0.075
 
 .PHONY: check-views check-views-abstract check-views-models check-views-pins check-views-selftest
 
-# Every check runs, whatever the ones before gave.
+# Every check runs, whatever the ones before gave, and a failed summary names
+# only the parts that failed.
 check-views:
-	@status=0; \
-	  $(MAKE) --no-print-directory check-views-abstract || status=1; \
-	  $(MAKE) --no-print-directory check-views-models || status=1; \
-	  $(MAKE) --no-print-directory check-views-pins || status=1; \
-	  echo "check-views: $$([ $$status -eq 0 ] && echo PASS || echo FAIL) abstract, models and pin order"; \
-	  exit $$status
+	@names() { case $$# in 1) echo "$$1";; 2) echo "$$1 and $$2";; *) echo "$$1, $$2 and $$3";; esac; }; \
+	  failed=(); \
+	  $(MAKE) --no-print-directory check-views-abstract || failed+=(abstract); \
+	  $(MAKE) --no-print-directory check-views-models || failed+=(models); \
+	  $(MAKE) --no-print-directory check-views-pins || failed+=("pin order"); \
+	  if [ $${#failed[@]} -eq 0 ]; then \
+	    echo "check-views: PASS abstract, models and pin order"; \
+	  else \
+	    echo "check-views: FAIL $$(names "$${failed[@]}")"; exit 1; \
+	  fi
 
 # ----------------------------------------------------------------------------
 # Abstract against the die and the pin order
@@ -56,10 +61,10 @@ define model_check
 endef
 
 define report_model_check
-	grep -E '^(inputs|clock|arcs|insertion) ' $(1).flat.log $(1).log | sed 's/^[^:]*://'; \
-	grep -E '^arc ' $(1).log | head -20; \
-	grep '^check-views-model: \(PASS\|FAIL\)' $(1).log || \
-	  { tail -12 $(1).flat.log $(1).log 2>/dev/null; echo "check-views-model: FAIL $(1) (exit $$status)"; }
+	grep -s -E '^(inputs|clock|arcs|insertion) ' $(1).flat.log $(1).log | sed 's/^[^:]*://'; \
+	grep -s -E '^arc ' $(1).log | head -20; \
+	grep -s '^check-views-model: \(PASS\|FAIL\)' $(1).log || \
+	  { tail -n 12 $(1).flat.log $(1).log 2>/dev/null; echo "check-views-model: FAIL $(1) (exit $$status)"; }
 endef
 
 check-views-models:
@@ -121,7 +126,7 @@ check-views-selftest:
 	  > $(VIEW_SELFTEST)/write_model.log 2>&1 || { tail -12 $(VIEW_SELFTEST)/write_model.log; exit 1; }
 	@tclsh $(MODEL_CASE)/shift_arc.tcl $(VIEW_SELFTEST)/good.lib $(VIEW_SELFTEST)/shifted.lib
 	@$(call model_check,slow,$(MODEL_CASE)/block.v,none,$(MODEL_CASE)/block.sdc,$(VIEW_SELFTEST)/good.lib,$(VIEW_SELFTEST)/model_good,$(VIEW_INSERTION_SLOW)) || \
-	  { tail -12 $(VIEW_SELFTEST)/model_good.flat.log $(VIEW_SELFTEST)/model_good.log; \
+	  { tail -n 12 $(VIEW_SELFTEST)/model_good.flat.log $(VIEW_SELFTEST)/model_good.log; \
 	    echo "check-views-selftest: FAIL the good model failed"; exit 1; }
 	@$(call expect_fail,$(call model_check,slow,$(MODEL_CASE)/block.v,none,$(MODEL_CASE)/block.sdc,$(VIEW_SELFTEST)/shifted.lib,$(VIEW_SELFTEST)/model_shifted,$(VIEW_INSERTION_SLOW)),$(VIEW_SELFTEST)/model_shifted.log,the model with a longer setup arc,^arc vec_valid max: .* off by -0.1000 ns)
 	@$(call expect_fail,$(call model_check,slow,$(MODEL_CASE)/block.v,none,$(MODEL_CASE)/block.sdc,$(VIEW_SELFTEST)/no_such.lib,$(VIEW_SELFTEST)/model_missing,$(VIEW_INSERTION_SLOW)),$(VIEW_SELFTEST)/model_missing.log,a missing model,cannot read .*no_such.lib)
