@@ -155,15 +155,73 @@ proc set_layers {} {
 # ----------------------------------------------------------------------------
 # Extracted parasitics, max rules at the slow corner and min at the fast
 # ----------------------------------------------------------------------------
-proc load_extracted {stage} {
+# Stage reports take their wires from OpenROAD's extractor, which the sign-off
+# runs, on a DEF of the stage. On the release layout the router's own
+# extraction read 8% more wire capacitance in all, yet the sign-off read up to
+# 18% more slew on single pins, and single setup paths lay up to 0.16 ns apart.
+# The repair rounds of the routed layout still extract by themselves.
+proc extract_open {stage} {
+  set def $::results/${stage}_extracted.def
+  write_def $def
+
+  set runs [dict create]
   foreach {side rules} [list max $::rc_max_rules min $::rc_min_rules] {
-    extract_parasitics -ext_model_file $rules
-    write_spef $::results/${stage}_$side.spef
+    set script $::results/${stage}_extract_$side.tcl
+    set file [open $script w]
+    puts $file [string map [list @LEFS@ [list $::tech_lef $::cell_lef $::sram_lef] @DEF@ [list $def] \
+      @RULES@ [list $rules] @SPEF@ [list $::results/${stage}_$side.spef]] {
+if {[catch {
+  foreach lef {@LEFS@} {
+    read_lef $lef
   }
+  read_def @DEF@
+  extract_parasitics -ext_model_file @RULES@
+  write_spef @SPEF@
+} message]} {
+  puts "extraction failed: $message"
+  exit 1
+}}]
+    close $file
+    dict set runs $side [open "|openroad -no_splash -no_init -threads 1 -exit $script 2>@1" r]
+  }
+
+  dict for {side channel} $runs {
+    set text [read $channel]
+    if {[catch {close $channel} message]} {
+      puts -nonewline $text
+      error "extraction of $stage at $side failed: $message"
+    }
+    foreach line [split $text "\n"] {
+      if {[string match {*RCX-0045*} $line]} {
+        puts "$stage $side: $line"
+      }
+    }
+  }
+  file delete $def
+}
+
+proc read_extracted {stage} {
   foreach mode {func shift} {
     read_spef -corner ${mode}_slow $::results/${stage}_max.spef
     read_spef -corner ${mode}_fast $::results/${stage}_min.spef
   }
+}
+
+# The SDC picks the register nearest the mean clock arrival as the reference
+# of every port delay when it is read. It is read again once the extracted
+# wires are in, and the wires once more after it, as in the sign-off. Picked
+# before extraction, the reference of the vector bus lay 0.040 ns late at ss
+# on the release layout, and its inputs lost that much setup.
+proc load_extracted {stage} {
+  extract_open $stage
+  read_extracted $stage
+  reload_modes
+  foreach mode {func shift} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
+  read_extracted $stage
 }
 
 # ----------------------------------------------------------------------------

@@ -6,6 +6,15 @@ source [file join [file dirname [info script]] common.tcl]
 read_db $results/route.odb
 load_tree_modes
 
+# The design's slew limit, as the port constraints that the mode
+# constraints source set it.
+set sdc_file [open [file join [file dirname $::env(PNR_SDC)] tonale_mss_ports.sdc]]
+set sdc_text [read $sdc_file]
+close $sdc_file
+if {![regexp -line {^\s*set_max_transition\s+([0-9.]+)\s+\[current_design\]} $sdc_text -> design_slew_limit]} {
+  error "eco: the port constraints set no slew limit on the design"
+}
+
 set_placement_padding -masters $tie_master -left $place_padding -right $place_padding
 set_layers
 
@@ -33,11 +42,10 @@ puts "eco scan enable: [llength [scan_enable_nets]] nets kept"
 # Timing, slew and load repair
 # ----------------------------------------------------------------------------
 # Each round repairs on the slow extraction, routes the nets it touched and
-# extracts again. A round that loses is taken back.
-# The sign-off's extraction read up to 2% more slew than this flow's on run
-# 17, where three pins ended 0.001 to 0.009 ns over the 0.5 ns limit, while
-# its setup slack was 0.07 ns better. These rounds work to a slew limit 6%
-# under the constraints'.
+# extracts again. A round that loses is taken back. The rounds extract with
+# the router's own extractor, not with the one that the reports use, so they
+# work to a share of the design's slew limit (eco_slew_share in the settings
+# gives the figures).
 proc set_slew_limit {limit} {
   foreach mode {func shift} {
     set_mode $mode
@@ -45,9 +53,9 @@ proc set_slew_limit {limit} {
   }
   set_mode func
 }
-set_slew_limit 0.47
+set_slew_limit [expr {$design_slew_limit * $eco_slew_share}]
 repair_routed $eco_rounds $eco_setup_margin $eco_hold_margin $rc_max_rules $slew_margin $cap_margin
-set_slew_limit 0.5
+set_slew_limit $design_slew_limit
 
 # ----------------------------------------------------------------------------
 # Antennas

@@ -25,6 +25,7 @@ global_route_or_stop -guide_file $results/route.guide
 
 estimate_parasitics -global_routing
 report_scenes route_global
+report_clock_figures route_global
 
 # The gate to detailed routing reads timing here, ahead of the antenna
 # repair. Its repeaters leave some nets over the slew limit until the repair

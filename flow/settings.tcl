@@ -104,17 +104,53 @@ set placed_util_max  0.68
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-set clock_buffers    {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_root       sky130_fd_sc_hd__clkbuf_16
-set trunk_buffer     sky130_fd_sc_hd__clkbuf_16
-set trunk_spacing    450.0
-set trunk_clock      clk_vec
-set clock_max_skew   0.15
-set clock_max_slew   0.17
-set tree_spacing     300.0
-set balanced_clocks  {clk_smp clk_ahb}
-set balance_buffer   sky130_fd_sc_hd__clkbuf_4
-set balance_limit    16
+set clock_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root         sky130_fd_sc_hd__clkbuf_16
+set clock_max_skew     0.15
+set clock_max_slew     0.17
+set tree_spacing       600.0
+
+# Distribution to the regions
+set distributed_clocks {clk_vec clk_smp clk_ahb}
+set trunk_clock        clk_vec
+set trunk_buffer       sky130_fd_sc_hd__clkbuf_16
+set trunk_spacing      700.0
+set region_sinks       1000
+set region_gates       12
+set gate_span          700.0
+
+# Estimated loads (pF, pF/um)
+set wire_cap           0.00025
+set pin_cap            0.0075
+set register_pin_cap   0.002
+
+# Clock gates that drive their registers. The slow Liberty gives sdlclkp_4
+# 0.30 ns of output transition at the direct load.
+set gate_direct_load      0.06
+set gate_direct_registers 16
+set gate_buffer_load      0.09
+
+# Branch balance, steps from the slow Liberty into 20 fF
+set balance_rounds     6
+set balance_tolerance  0.16
+set branch_registers   300
+set branch_delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1
+                        sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
+set branch_delay_steps {1.00 0.69 0.54 0.41 0.31}
+set weaker             {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
+set weaker_load        0.12
+
+# Leaf balance: delay d0 + kd * load and slew s0 + ks * load (ns, pF), fitted
+# to the slow Liberty at 0.05 and 0.10 pF with a 0.15 ns input transition
+set leaf_rounds        2
+set leaf_tolerance     0.04
+set leaf_max_slew      0.25
+set leaf_models {
+  sky130_fd_sc_hd__clkbuf_16 {0.243 1.10 0.041 1.40}
+  sky130_fd_sc_hd__clkbuf_8  {0.240 1.86 0.036 2.44}
+  sky130_fd_sc_hd__clkbuf_4  {0.256 3.22 0.035 4.36}
+}
+
 set clock_gate_pattern {*dlclkp*}
 set hold_margin      0.10
 set tree_setup_margin 0.20
@@ -145,6 +181,16 @@ set eco_rounds         4
 set eco_limit_rounds   2
 set eco_setup_margin   0.02
 set eco_hold_margin    0.05
+# The timing rounds work to this share of the design's slew limit, because
+# they time on the router's own extraction. Repaired again from the release
+# 1.0 routed layout, the worst data pin on the sign-off's extraction read
+# 0.488, 0.478, 0.471 and 0.443 ns at shares of 0.94, 0.90, 0.88 and 0.85, and
+# pins left within 10% of the limit up to 1.17 times the repair's slew. A
+# share of 0.85 covers that ratio, but on the first layout of the 1.1 trees it
+# put 1,747 pins over the repair's limit, and the rounds took setup from
+# +0.646 to +0.011 ns. At 0.90 every pin of the release layout stayed under
+# the limit on the sign-off's extraction.
+set eco_slew_share     0.90
 set eco_antenna_rounds 3
 set eco_antenna_margin 15
 

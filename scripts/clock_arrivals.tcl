@@ -44,3 +44,32 @@ proc mean_arrival {times clock scene} {
   set values [dict get $times [list $clock $scene]]
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
+
+# Latest arrival at every register clock pin in one scene, by layout pin name
+proc pin_arrivals {scene_name} {
+  sta::redirect_string_begin
+  report_worst_slack -max
+  sta::redirect_string_end
+
+  set arrivals [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    set latest ""
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop} [$path tag] -> scene] && $scene eq $scene_name} {
+        set arrival [sta::time_sta_ui [$path arrival]]
+        if {$latest eq "" || $arrival > $latest} {
+          set latest $arrival
+        }
+      }
+    }
+    $paths finish
+    if {$latest ne ""} {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict set arrivals [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $latest
+    }
+  }
+  return $arrivals
+}
