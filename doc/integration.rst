@@ -273,6 +273,16 @@ block's 5% OCV derates in their setup and hold arcs, but not in their clock-to-o
 paths, which the chip's own derates must scale as those of any cell. Each model's ports take the chip's
 actual drive.
 
+The model writer places every clock-to-output table of a clocked output off the timer's own arrival by an
+amount that is the same at every point of the table and grows with the clock insertion ahead of the
+launching register. At ss the late tables lie 2 to 14 ps above and the early ones up to 1 ps below. A bare
+chain of clock buffers shows the same behaviour (0 ps behind one buffer, 2.1 ps behind ten and 7.4 ps behind
+forty), so the layout is not the cause. The views script therefore moves each such table onto the timer's
+arrival at its first point (zero clock transition, no load beyond the pin) and stops unless the moved table
+also meets the timer's arrival at its far corner within 2 ps. The 64 tables of ``scan_out`` are left as
+written, because only a path exception bounds those outputs and the timer reports their arrival without the
+clock insertion.
+
 7.2 Checks of the views
 -----------------------
 
@@ -312,12 +322,19 @@ shift hold          7 crossings, worst hold slack 19.563 ns with 0.5 ns between 
 
 The twelve arcs that miss at ss are the late clock-to-output arcs of eleven ``ahb_hrdata`` bits and of
 ``ahb_hresp``, 10.1 to 12.4 ps off, all with the model later than flat timing, so the model is pessimistic
-there. Where the model's tables were compared point by point with flat timing (``ahb_hrdata[24]``,
-``ahb_hrdata[27]`` and ``cnv_dac_data[58]``), the early arcs and the output transitions agree within 1 ps.
-The late arcs lie above the flat late arrivals by an amount that does not change with the load (10 to 11 ps
-on ``ahb_hrdata[27]`` from 0 to 20 fF, 2 to 3 ps on ``cnv_dac_data[58]``), so the load range of the model is
-not the cause. The model's tables are the same with the derates removed, and with gates whose inputs share
-one signal timed input by input. The cause inside the model writer is not known, and the miss stands.
+there. The offset is the writer's, as described in section 7.1. It is the same at every clock transition and
+load of a table (11.2 ps on the late fall arc of ``ahb_hrdata[27]``), and it does not move with the derates,
+the clock uncertainty, case analysis, the port loads and transitions, the number of timer threads or a
+single-corner scene. It does move with the writer's transition index: a maximum transition of 0.8 ns or more
+raised it to 14.7 ps.
+
+With the tables moved, the timing models were written again from the run 18 layout and checked. The ss
+model passed with 698 arcs compared and the largest difference 8.2 ps (``ahb_hrdata[28]`` setup), and the ff
+model passed with the largest difference 3.5 ps (``ahb_hrdata[3]`` setup). The insertions were unchanged. The largest ss
+difference is now on the optimistic side, because the model is earlier than flat timing. Of it, 9.5 ps comes
+from linear interpolation between the late table's load points (4.7 fF and 326 fF) at the 10 fF probe load,
+and the two timers differ by 1.3 ps the other way. A top that loads these outputs far from a load point
+should allow for that error.
 
 7.3 Estimates
 -------------

@@ -137,9 +137,166 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # The constraints are a copy without driving cells, which the model would
 # otherwise count into every arc.
+#
+# The writer's clock-to-output tables miss the timer's own arrivals by an
+# amount that grows with the clock insertion ahead of the register and does
+# not change across the table (late 2 to 14 ps above, early up to 1 ps below,
+# at ss). Each such table is moved onto the timer's arrival at its first
+# point, and the move is checked at the table's far corner.
+proc lib_templates {lines} {
+  set templates [dict create]
+  set name ""
+  foreach line $lines {
+    if {[regexp {lu_table_template\((\S+)\)} $line -> name]} {
+      dict set templates $name [dict create]
+    } elseif {$name ne "" && [regexp {(variable_[12]|index_[12])\s*[:(]\s*"?([^";]+)"?} $line -> key value]} {
+      dict set templates $name $key [string trim $value]
+    } elseif {[regexp {^\s*\}} $line]} {
+      set name ""
+    }
+  }
+  return $templates
+}
+
+# Clock-to-output tables as {line pin clock side edge template values},
+# where line is the first line of the values
+proc output_tables {lines} {
+  set tables [list]
+  set pin ""
+  set group [dict create]
+  set index 0
+  foreach line $lines {
+    if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
+      set group [dict create]
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set group [dict create side max]
+    } elseif {[regexp {related_pin : "(\S+)"} $line -> clock]} {
+      dict set group clock $clock
+    } elseif {[regexp {timing_type : (\S+);} $line -> type]} {
+      dict set group type $type
+    } elseif {[regexp {sdf_cond} $line]} {
+      dict set group side min
+    } elseif {[regexp {^\s*cell_(rise|fall)\((\S+)\)} $line -> edge template]} {
+      dict set group edge $edge
+      dict set group template $template
+    } elseif {[regexp {^\s*values\(} $line] && [dict exists $group edge]} {
+      if {[dict get $group type] eq "rising_edge"} {
+        set rows [list]
+        for {set k $index} {1} {incr k} {
+          regexp {"([^"]*)"} [lindex $lines $k] -> row
+          lappend rows [split $row ","]
+          if {[string match "*);*" [lindex $lines $k]]} {
+            break
+          }
+        }
+        lappend tables [list $index $pin [dict get $group clock] [dict get $group side] \
+          [dict get $group edge] [dict get $group template] $rows]
+      }
+      dict unset group edge
+    }
+    incr index
+  }
+  return $tables
+}
+
+# Arrival at an output timed against a clock, or nothing for an output that
+# only a path exception bounds (scan_out), whose arrival the timer reports
+# without the clock insertion that the model's arc holds
+proc output_arrival {port clock side edge} {
+  set paths [find_timing_paths -from [get_clocks $clock] -${edge}_to [get_ports $port] -path_delay $side \
+    -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $paths] == 0 || [get_property [lindex $paths 0] endpoint_clock] eq ""} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] arrival]
+}
+
 if {$view eq "model"} {
-  write_timing_model -library_name ${top_module}_$corner_name -cell_name $top_module \
-    $views/${top_module}_$corner_name.lib
+  set written $views/${top_module}_$corner_name.lib
+  write_timing_model -library_name ${top_module}_$corner_name -cell_name $top_module $written.raw
+  set raw [open $written.raw]
+  set lines [split [read $raw] "\n"]
+  close $raw
+  set templates [lib_templates $lines]
+  set tables [output_tables $lines]
+  if {[llength $tables] == 0} {
+    error "no clock-to-output table in $written.raw"
+  }
+
+  # Tables hold neither derates nor a clock transition at their first point.
+  unset_timing_derate
+  set_input_transition 0 [all_inputs]
+  set_load 0 [all_outputs]
+  set shifts [list]
+  set largest_shift 0.0
+  set left 0
+  foreach table $tables {
+    lassign $table index pin clock side edge template rows
+    set axes [dict get $templates $template]
+    if {[dict get $axes variable_1] ne "input_net_transition"
+        || [dict get $axes variable_2] ne "total_output_net_capacitance"
+        || [lindex [split [dict get $axes index_1] ","] 0] != 0.0} {
+      error "$pin: table $template is not indexed by clock transition from 0 and load"
+    }
+    set arrival [output_arrival $pin $clock $side $edge]
+    if {$arrival eq ""} {
+      incr left
+      continue
+    }
+    set shift [expr {$arrival - [lindex $rows 0 0]}]
+    set largest_shift [expr {max($largest_shift, abs($shift))}]
+    lappend shifts [list {*}$table $shift]
+  }
+
+  # Far corner of every table, each clock at its own last transition
+  set far_transition [dict create]
+  set far_load [dict create]
+  foreach table $shifts {
+    lassign $table index pin clock side edge template rows shift
+    set axes [dict get $templates $template]
+    if {![dict exists $far_transition $clock]} {
+      dict set far_transition $clock [lindex [split [dict get $axes index_1] ","] end]
+      set_input_transition [dict get $far_transition $clock] [get_ports $clock]
+    }
+    if {![dict exists $far_load $pin]} {
+      set loads [split [dict get $axes index_2] ","]
+      dict set far_load $pin [list [lindex $loads end] [expr {[lindex $loads end] - [lindex $loads 0]}]]
+      set_load [lindex [dict get $far_load $pin] 1] [get_ports $pin]
+    }
+  }
+  set largest_miss 0.0
+  set checked 0
+  foreach table $shifts {
+    lassign $table index pin clock side edge template rows shift
+    set axes [dict get $templates $template]
+    if {[lindex [split [dict get $axes index_1] ","] end] != [dict get $far_transition $clock]
+        || [lindex [split [dict get $axes index_2] ","] end] != [lindex [dict get $far_load $pin] 0]} {
+      continue
+    }
+    set miss [expr {[output_arrival $pin $clock $side $edge] - ([lindex $rows end end] + $shift)}]
+    if {abs($miss) > 0.002} {
+      error [format "%s %s %s from %s: table moved by %.4f ns still misses its far corner by %.4f ns" \
+        $pin $side $edge $clock $shift $miss]
+    }
+    set largest_miss [expr {max($largest_miss, abs($miss))}]
+    incr checked
+  }
+  puts [format "model: %d clock-to-output tables moved, largest move %.4f ns, %d far corners within %.4f ns, %d left as written" \
+    [llength $shifts] $largest_shift $checked $largest_miss $left]
+
+  foreach table $shifts {
+    lassign $table index pin clock side edge template rows shift
+    for {set k 0} {$k < [llength $rows]} {incr k} {
+      set values [lmap value [lindex $rows $k] {format %.5f [expr {$value + $shift}]}]
+      set line [lindex $lines [expr {$index + $k}]]
+      regsub {"[^"]*"} $line "\"[join $values ,]\"" line
+      lset lines [expr {$index + $k}] $line
+    }
+  }
+  set file [open $written w]
+  puts -nonewline $file [join $lines "\n"]
+  close $file
+  file delete $written.raw
   exit 0
 }
 
