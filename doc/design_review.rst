@@ -13,7 +13,9 @@ the testbench run or layout run that covers it. Bench runs are named by their ``
 
 The findings of the first review are DR-01 to DR-12. DR-13 to DR-17 are the cases of the second reading, and
 DR-18 was found while the specification was written, and DR-19 and DR-20 came from the testbench. DR-21 and
-DR-22 concern the bench's own checks, and DR-23 to DR-27 the closure of the layout.
+DR-22 concern the bench's own checks, and DR-23 to DR-27 the closure of the layout. DR-28 to DR-37 came
+from the review of the clock plan of release 1.1 (Design Plan, section 2.4), by a reviewer who worked from the
+requirements and the plan alone.
 
 .. list-table::
    :header-rows: 1
@@ -217,3 +219,68 @@ DR-22 concern the bench's own checks, and DR-23 to DR-27 the closure of the layo
      - medium
      - Every round that loses setup slack is taken back.
      - route stage of run 17.
+   * - DR-28
+     - The plan called the elements at the chain crossings lockup latches, which the cell list excludes.
+     - low
+     - Wording: they are falling-edge lockup flops (``dfrtn``), as built since release 1.0.
+     - excluded-cell count and scan shift simulation on every routed layout.
+   * - DR-29
+     - Shift timing of the functional crossings (about 4,000 endpoints) assumes no skew between the three
+       clock pins, while the integration notes allow the chip 0.5 ns, which only the crossing scan paths were
+       timed with. At ff_n40C_1v95 a direct crossing keeps about 0.05 ns before any pin skew.
+     - high
+     - Open. The plan now says which paths the 0.5 ns covers. Either the shift constraints take the pin skew
+       as clock uncertainty between the clocks and hold repair pays for it, or the notes give the chip the
+       shift hold slack of the routed layout as its limit.
+     - not yet covered; listed in the README's open items.
+   * - DR-30
+     - A tolerance of 0.16 ns with a smallest delay step of 0.31 ns leaves branch means spread over 0.32 ns,
+       more than the 0.30 ns skew target, and the balance runs at ss on estimated wires only.
+     - medium
+     - Open. Pairs of delay cells, a tolerance of 0.08 ns and a final round on routed wires at both corners.
+       The routed skew of ``clk_vec`` at ss stands in the pending list.
+     - clock check of run 20 (0.458 ns at ss after the routed repair).
+   * - DR-31
+     - Where a delay cell stands was not stated; at the root end of a 300 um branch net it would drive
+       82 fF and give more than 1 ns of transition.
+     - medium
+     - Each delay cell stands at the head that it drives.
+     - electrical check of run 20 (clock nets).
+   * - DR-32
+     - The stage table of the insertion floor used a delay fit for a small input transition, so each stage
+       read 0.05 to 0.15 ns fast, and the error below the roots offset it.
+     - low
+     - The table takes each stage's input transition from the stage before, and gives 2.5 to 2.8 ns to the
+       roots' outputs and about 0.8 ns below them.
+     - tree stage of run 19 (stage delays with estimated wires).
+   * - DR-33
+     - SRAM clock pins and clock-gate enables have no target or budget, though an SRAM clock late of the
+       mean comes out of the 2.7 ns read budget.
+     - medium
+     - The sign-off times every SRAM and gate-enable path at ss with the routed clocks, so their budgets are
+       checked there rather than by a clock target.
+     - sign-off slack check of run 20.
+   * - DR-34
+     - The plan gave single figures for what the chip's tree must change, where the targets allow a range,
+       and did not say how the port constraints find the mean arrival.
+     - medium
+     - Section 2.4.5 gives the range and says that the port constraints take the reference register from the
+       routed trees of the same layout when they are read.
+     - port timing of the hand-off constraints in the views of the release run.
+   * - DR-35
+     - The scan-enable bound had no value and no reference edge.
+     - low
+     - The bound is the required time at each scan-enable pin for a change a quarter of the 40 ns shift period
+       after the shift edge at the block's clock pins, and the integration notes give the routed figure.
+     - scan-enable check on every routed layout.
+   * - DR-36
+     - "They now share its distribution stages" read as shared trunk buffers, against "share no buffer".
+     - low
+     - Wording: the other clocks' distribution has the same stages, with buffers of its own.
+     - none needed.
+   * - DR-37
+     - The 1.3 ns register overhead of the 6.5 ns budget does not cover reset flops (1.50 ns for
+       ``sdfrtp_1``).
+     - low
+     - Synthesis aims at 6.0 ns for every path, which covers them, and the sign-off times them.
+     - sign-off slack check of every routed layout.

@@ -58,10 +58,11 @@ the reset synchronizers with their distribution, about 1,500 cells.
 ----------
 
 The three clocks are mutually asynchronous and enter with their interface: ``clk_vec`` on the west edge,
-``clk_smp`` on the east edge and ``clk_ahb`` on the north edge. ``clk_vec`` runs on a trunk from the west edge
-to the die centre and a balanced tree from there. Every SRAM port clock is gated by its select and hangs on
-the register tree. ``clk_smp`` stays mostly in the east column, where the sample-domain halves of the FIFOs
-and the converter registers are placed. ``clk_ahb`` spans the channels.
+``clk_smp`` on the east edge and ``clk_ahb`` on the north edge. Each runs on a trunk from its pin to the die
+centre and is distributed from there to every gap between the macro columns (section 2.4). Every SRAM port
+clock is gated by its select and hangs on the register tree. Most ``clk_smp`` registers lie in the east band,
+where the sample-domain halves of the FIFOs and the converter registers are placed, and ``clk_ahb`` spans the
+channels.
 
 2.2 Crossings
 -------------
@@ -94,25 +95,133 @@ port.
 2.4 Clock trees
 ---------------
 
-The ``clk_vec`` trunk runs from the west port to the die centre in buffers about 450 um apart. From the
-centre a two-level H of the same buffers reaches the four quadrant centres, and each quadrant buffer drives
-the registers of its quadrant, from which the tree builder builds and balances the tree. Every tree has a
-buffer at least every 300 um, and the router keeps the clock nets above the leaf level on met3 and met4, so
-that detours round the crowded macro gaps do not add skew after the tree is built. The tree builder is not
-allowed to copy gates of the clock network: left to itself it copied the centre buffer eleven times over the
-die, on one 2.8 mm net whose slew was twice the limit (run 16). In shift mode one tester clock drives all three clock
-ports, so every path between domains is timed for hold there. The ``clk_smp`` and ``clk_ahb`` trees therefore
-get a chain of buffers at their roots that brings their mean insertion delay to that of ``clk_vec``. This
-costs about twenty buffers and saves hold padding on several thousand shift paths. Functional timing between
-domains ignores clock latency, and every port budget counts from its own clock's mean arrival, so the
-functional mode does not see the added delay.
+Every clock is distributed the same way. Its pin drives a trunk to the die centre, the centre drives a tap at
+each of the four inner gaps between the macro columns, in the band between the SRAM rows, and each tap drives
+the roots of the registers of its part of the gap: the band on either side of the gap, or the strip of the
+gap north or south of the band. The tree builder builds the tree below each root. The clock gates of a part
+hang on roots of their own and drive their registers themselves. Delay cells ahead of the early branches
+then bring the branches of all three clocks to one mean arrival, and the leaf buffers are sized to trim what
+is left.
 
-The trees are held to the targets below, read at the rising-edge flip-flops of each clock. Clock gates and
-SRAM clock pins are left out, since the gates are clocked early on purpose.
+The pins stay where release 1.0 put them. ``clk_vec`` enters on the west edge and ``clk_smp`` on the east
+edge, both at 905.42 um, on the track nearest the middle of the band, so each trunk runs straight along the
+band for 1357 um. ``clk_ahb`` enters on the north edge at 1114.81 um, in the stretch between capture
+columns 1 and 2, and its trunk runs down that gap to the band and 243 um east, 1148 um in all. A pin nearer
+the centre would not save a stage, because a trunk stage reaches 700 um and each trunk needs two either way.
+
+2.4.1 Insertion floor
+~~~~~~~~~~~~~~~~~~~~~
+
+The floor follows from the stages that a clock must pass and the delay of each at ss_100C_1v60. Every stage
+above the region trees is a ``clkbuf_16``, the strongest clock buffer that the cell list keeps. The slow
+Liberty gives it 0.24 ns at no load, 1.1 ns/pF of load, an output transition of 0.04 ns plus 1.4 ns/pF, and
+7.5 fF of input capacitance. The nets above the leaves are routed on met3 and met4. The kit's technology LEF
+gives these layers 0.086 and 0.076 fF/um to the substrate at minimum width, and the kit's worst-case
+extraction rules give about 0.25 fF/um with neighbouring wires (trunk nets of run 20). A stage that drives 700 um
+into one buffer thus sees about 0.18 pF, for 0.46 to 0.51 ns with the transition of the stage before, and a
+transition of 0.30 ns, against the 0.5 ns limit of the constraints. The wire's own delay at 0.19 ohm/um is
+12 to 13 ps.
+
+The table below gives each stage on the way from ``clk_vec``'s pin to its farthest registers, with the
+Liberty delay for its load at the transition that the stage before it gives, and the delay that the tree
+stage read with estimated wires (run 19).
+
+=========================== ============== =================================== ============ ============
+Stage                       Length (um)    Load                                Liberty (ns) Tree (ns)
+=========================== ============== =================================== ============ ============
+pin wire                    10             the first trunk buffer              --           0.05
+trunk buffer at the pin     680            wire and one trunk buffer           0.46         0.37
+trunk buffer half-way       680            wire and two centre buffers         0.51         0.46
+centre, west or east        830 span       wire and the taps of two gaps       0.58         0.52
+tap                         300 to 900     wire and one to seven roots         0.44 to 0.65 0.45 to 0.55
+root                        below 300      wire and the builder's second level 0.50         0.30 to 0.53
+level above the leaves      --             five to ten leaf buffers            0.41         0.3 to 0.4
+leaf                        --             about 20 registers                  0.38         0.3 to 0.4
+=========================== ============== =================================== ============ ============
+
+The stages up to the taps take about 2.0 ns and those up to the roots' outputs 2.5 to 2.8 ns, and none of
+them can go. One trunk stage over the 1357 um to
+the centre would see 0.35 pF and a transition of 0.55 ns, over the limit. The taps are needed because the
+centre cannot reach the registers of four gaps on one net within the limit, and the roots because the parts
+of a gap lie up to 900 um apart. The three taps of a gap stand at one point of the band, so that the centre
+net gains pins and no wire.
+
+The levels below a root follow from its register count. A leaf ``clkbuf_16`` that keeps the builder's
+transition of 0.17 ns drives about 0.09 pF, some 20 to 25 registers with their wire, and each level above the
+leaves fans out eight to ten ways. ``clk_vec`` has 13,953 rising-edge registers and 65 clock gates, ``clk_smp``
+3,209 registers, and ``clk_ahb`` 2,103 registers, 839 of them behind 97 clock gates. The parts hold from 13
+registers (``clk_ahb``, north of gap 3) to 3,117 (``clk_vec``, band at gap 0, where the vector input
+registers lie). A root of 1,000 registers needs 50 leaves and two levels above them. One of 3,000 needs a
+third, so parts over 1,000 registers are halved across their longer side until they fit. The builder puts a
+first buffer of its own beside each root, which drives nothing else, so the root takes over its loads and
+that stage goes as well.
+
+A clock gate stands where a leaf buffer would, one level above its registers. The slow Liberty gives
+``sdlclkp_4`` 0.44 ns into 20 fF and 0.54 ns into 50 fF, against about 0.30 ns for a leaf buffer. Most gates
+hold ten or so registers, but the builder puts two levels below each, and above the gates of a wide part up
+to three more, so that gated registers arrived up to 0.6 ns after the free ones. The gates of a part are
+therefore split into groups of at most 12 within 700 um, each on a root that drives them unbuffered. A gate
+with at most 16 registers within 60 fF of load drives them itself, up to 90 fF through a single
+``clkbuf_16``, and takes the ``_4`` size of its kind, since synthesis sized it for one load. The floor is
+thus 2.5 to 2.8 ns to the roots' outputs and about 0.8 ns below them, 3.3 to 3.6 ns at ss_100C_1v60, and
+1.4 to 1.55 ns at ff_n40C_1v95.
+
+2.4.2 Stages of release 1.0 that are gone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 reached the registers of ``clk_vec`` through 16 to 19 cells and those of ``clk_ahb`` through 22
+to 23, 6.29 and 6.33 ns at ss_100C_1v60. Three causes account for most of the difference.
+
+- The trunk had a buffer every 450 um, so the 1357 um to the centre took three stages, and a two-level H of
+  the same buffers followed to quadrant centres that lie inside the SRAM rows, far from most registers. A
+  buffer every 700 um keeps the transition within the limit, and the taps stand in the band, among the
+  registers.
+- Every tree net was cut every 300 um, which put a repeater of about 0.3 ns on each longer net and four to six
+  stages on the way to the far registers. The new trees cut a net at 600 um, and the distribution nets are
+  not cut at all.
+- The ``clk_smp`` and ``clk_ahb`` trees were padded at their roots by about twenty buffers, up to the mean
+  insertion of ``clk_vec``. Their distribution now has the same stages as that of ``clk_vec``, with buffers
+  of its own, and meets its mean through delay cells at the branches.
+
+2.4.3 Balance between the clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In shift mode one tester clock drives all three clock pins, so every path between domains is timed for hold
+there. The scan flops' hold checks carry no scan-enable condition, so this applies to the FIFO words and
+handshake payloads as much as to the chains. On the release placement, shift timing reaches about 4,000
+functional crossing endpoints: 515 from ``clk_vec`` to ``clk_smp``, 219 from ``clk_vec`` to ``clk_ahb``,
+1,191 from ``clk_smp`` to ``clk_vec`` and 2,078 from ``clk_ahb`` to ``clk_vec`` (run 19). Both options were
+built on that placement with the trees of section 2.4.1 before their balance. With ``clk_smp`` and
+``clk_ahb`` unbalanced, 0.3 to 1.3 ns earlier than ``clk_vec``, shift hold at ff_n40C_1v95 read -0.419 ns
+before repair and the tree stage's hold repair took 1,007 buffers. With the three clocks balanced at their
+roots it took 304. The clocks are therefore balanced to one mean arrival within 0.15 ns. The lockup flops at the
+chain crossings (``dfrtn``, clocked on the falling edge) and the shift hold check with skewed clock pins stay
+as in release 1.0. That check times the crossing scan paths with 0.5 ns between the three clock pins, the
+limit that the integration notes give the chip. Shift timing of the functional crossings assumes no skew
+between the pins.
+
+Balancing works on branches. A branch is the tree below one load of a root, split again at its head while it
+holds more than 300 registers, and the registers that a root or a buffer drives directly form a branch of
+their own. Each round times the trees with estimated wires at ss_100C_1v60 and puts a delay cell ahead of
+every branch whose mean arrival lies more than 0.16 ns before the target. The cells are ``clkdlybuf4s50_1``,
+``clkdlybuf4s25_1``, ``clkdlybuf4s15_1``, ``clkbuf_1`` and ``clkbuf_2``, which give 1.00, 0.69, 0.54, 0.41 and
+0.31 ns into 20 fF at ss. The target is the latest branch's mean in the first round less that tolerance,
+since no branch can be made earlier. Then each leaf buffer takes the size among ``clkbuf_4``, ``clkbuf_8``
+and ``clkbuf_16`` whose delay, by a linear fit of the slow Liberty to its estimated load, brings its
+registers closest to the target within a transition of 0.25 ns.
+
+2.4.4 Targets and variation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trees are held to the targets below, read at the rising-edge flip-flops of each clock on the routed
+layout. Clock gates and SRAM clock pins are left out, since the gates are clocked early on purpose. The
+sign-off times every SRAM and gate-enable path with the routed clocks, so the read budget of section 4 is
+checked there.
 
 =================================================== ============= =============
 Target                                              ss_100C_1v60  ff_n40C_1v95
 =================================================== ============= =============
+mean insertion of each clock                        4.0 ns        --
 skew of each clock                                  0.30 ns       0.15 ns
 mean insertion of ``clk_smp`` and ``clk_ahb``,      0.15 ns       0.15 ns
 difference to that of ``clk_vec``
@@ -120,25 +229,36 @@ difference to that of ``clk_vec``
 
 The skew target is the 0.3 ns that the budgets of section 4 allow.
 
-The insertion delay is long because of the die. The farthest register lies about 3.6 mm of Manhattan
-distance from the ``clk_vec`` port, which at one buffer every 300 um takes at least twelve stages, and the
-trees of the other clocks are padded to the same mean. Its cost is on-chip variation. With the 5% late and
-5% early derates, a path whose launch and capture clocks part at a point of the tree loses, for setup at
-ss_100C_1v60, a tenth of the insertion below that point. Registers in different halves of the die part at
-the centre buffer, which the clock leaves about 2.1 ns after the port, in a tree whose registers are reached
-at 6.3 ns on average (run 17, routed), so such a path loses about 0.42 ns, and two registers under one leaf
-buffer lose almost nothing. For hold at ff_n40C_1v95 the same path loses about 0.15 ns of a 2.3 ns tree.
-Paths between ``clk_vec`` and ``clk_smp`` or ``clk_ahb`` share no part of a tree. In the functional mode they
-are bounded with ``-ignore_clock_latency`` and do not see it, but in shift mode they lose a tenth of the
-whole insertion, about 0.23 ns for hold at ff_n40C_1v95, which the hold repair pays in buffers.
+With the 5% late and 5% early derates, a path whose launch and capture clocks part at a point of the tree
+loses, for setup at ss_100C_1v60, a tenth of the insertion below that point. Registers in different halves
+of the die part at the trunk's half-way buffer, about 0.9 ns after the pin, in trees whose registers are
+reached at about 3.4 ns, so such a path loses about 0.25 ns (0.42 ns in release 1.0). Registers of one part
+lose about 0.1 ns. For hold at ff_n40C_1v95 the same path loses about 0.1 ns of a 1.4 ns tree. Paths between
+clocks share no buffer, so in shift mode they lose a tenth of the whole insertion, about 0.14 ns for hold at
+ff_n40C_1v95 (0.23 ns in release 1.0).
 
-For the chip, the port budgets of section 4 count from the mean arrival of each clock at the block's
-registers, about 6.3 ns after the port at ss_100C_1v60 and 2.3 ns at ff_n40C_1v95 (run 17, routed). The
-chip's clock tree must deliver the block's clock ports that much earlier than the registers that talk to the
-block, and the difference between the corners (4.0 ns) is the block's, not the chip's, so a chip tree
-balanced at one corner is off by part of it at the other. The chip's own variation on that early branch counts as well, 5%
-of it on each side. A tree with less insertion was built and routed globally for comparison (run 17 record);
-the kept tree gave the better setup margin that met the skew targets.
+2.4.5 The chip's clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every port budget of section 4 counts from the mean arrival of its clock at the block's registers. The port
+constraints find that mean when they are read, from the routed trees of the same layout, and take the
+register nearest it as the reference of every port delay. The chip's clock tree must therefore deliver the
+block's clock pins that much earlier than the chip registers that talk to the block. The new trees lower
+that arrival from 6.2 to 6.3 ns to between 3.3 ns and the 4.0 ns target at ss_100C_1v60, and from about
+2.25 ns to about 1.3 to 1.55 ns at ff_n40C_1v95, so a chip tree balanced to release 1.0 must be balanced
+again, and the difference between the corners that the chip's tree has to absorb falls from 4.0 ns to about
+2.0 ns. The integration notes give the figures of each released layout.
+
+2.4.6 Scan enable
+~~~~~~~~~~~~~~~~~
+
+``scan_en`` is held constant in both modes and neither mode times it, but the tester must let it settle
+after the last shift edge before the capture edge. Its distribution runs from the south pin at 1088.13 um to
+19,265 scan flops through up to 21 levels of buffers. The tester changes it up to a quarter of the 40 ns shift
+period after a shift edge at the block's mean clock arrival, and each scan-enable pin must settle by the
+next edge less its setup and the 0.27 ns uncertainty, which leaves about 29 ns. The worst arrival at
+ss_100C_1v60 is checked against that bound on every routed layout, and the integration notes give the
+figure.
 
 3. Memories
 ===========
