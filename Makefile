@@ -246,12 +246,19 @@ check-route-selftest:
 	tclsh flow/check_route.tcl $(SELFTEST_DIR)/slack.rpt $(SELFTEST_DIR)/pending
 	@echo "check-route-selftest: the check failed on every bad input and passed the listed one"
 
-PICTURE_DEF ?= $(PNR_DIR)/repair.def
+# The picture needs the viewer's display settings, so OpenROAD runs with its
+# window offscreen rather than in batch mode. The viewer exits with status 0
+# whatever the script met, so the script's last line in the log decides.
+PICTURE_DEF ?= $(PNR_DIR)/final.def
+PICTURE_OUT ?= runs/layout.png
+PICTURE_LOG ?= $(PNR_DIR)/picture.log
 
-picture: $(PNR_DIR)/repair.done
-	PICTURE_DEF=$(PICTURE_DEF) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl \
-	  > $(PNR_DIR)/picture.log 2>&1 || { tail -20 $(PNR_DIR)/picture.log; exit 1; }
-	@ls -l runs/layout.png
+picture: $(PNR_DIR)/final.done
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE_OUT=$(PICTURE_OUT).new.png QT_QPA_PLATFORM=offscreen \
+	  timeout 600 openroad -gui -no_splash scripts/layout_picture.tcl > $(PICTURE_LOG) 2>&1; \
+	  grep -q '^layout picture: saved ' $(PICTURE_LOG) || { tail -20 $(PICTURE_LOG); exit 1; }
+	mv $(PICTURE_OUT).new.png $(PICTURE_OUT)
+	@ls -l $(PICTURE_OUT)
 
 check-floorplan: $(PNR_DIR)/repair.done
 	CHECK_DEF=$(PNR_DIR)/repair.def CHECK_CHAINS=$(PNR_DIR)/scan_chains.txt \
