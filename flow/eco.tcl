@@ -28,7 +28,25 @@ report_scenes eco_start
 # lie on both sides of a macro, and their routes round it took run 17's slew
 # at scan-enable pins to 2 ns. Two rounds repair them with scan_en free in
 # the functional mode, where it then only adds scan-in paths that shift mode
-# already times, and the distribution is kept again.
+# already times, and the distribution is kept again. Every other net and
+# cell is held meanwhile: on the first layout of the 1.1 trees these rounds
+# also buffered long data nets over the limit, whose new routes took the
+# converter outputs to -2.9 ns, and both rounds were undone.
+proc hold_others {} {
+  set distribution [dict create]
+  foreach net [scan_enable_nets] {
+    dict set distribution [$net getName] 1
+  }
+  set held [list]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && ![dict exists $distribution [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  return $held
+}
+set held [hold_others]
 keep_scan_enable 0
 set_mode func
 unset_case_analysis [get_ports scan_en]
@@ -36,7 +54,10 @@ repair_routed_limits $eco_limit_rounds $eco_setup_margin $rc_max_rules $slew_mar
 set_mode func
 set_case_analysis 0 [get_ports scan_en]
 keep_scan_enable 1
-puts "eco scan enable: [llength [scan_enable_nets]] nets kept"
+foreach net $held {
+  $net setDoNotTouch 0
+}
+puts "eco scan enable: [llength [scan_enable_nets]] nets kept, [llength $held] other nets held meanwhile"
 
 # ----------------------------------------------------------------------------
 # Timing, slew and load repair
