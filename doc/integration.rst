@@ -107,7 +107,7 @@ clk_ahb  20.0 ns      6.332 ns          0.222 ns     2.255 ns          0.108 ns
 The design plan holds each tree to 0.30 ns of skew at ss and 0.15 ns at ff. On run 17, ``clk_vec`` misses
 the ss target by 0.050 ns, and every other tree meets its targets. The mean insertions of ``clk_smp`` and
 ``clk_ahb`` lie 0.072 and 0.041 ns from that of ``clk_vec`` at ss, within the plan's 0.15 ns. The sign-off's
-port-register skew items passed on run 16 and have not yet been run on run 17.
+port-register skew items passed in the release run (run 18), which rebuilt the layout of run 17.
 
 2.2 What the chip must do
 -------------------------
@@ -209,6 +209,14 @@ Chains       Flops            Lockup flops
 
 The tester changes every input up to 10 ns after a shift clock edge and strobes every output 10 ns before the
 next edge, and the shift constraints of the hand-off hold the block to that.
+
+``scan_en`` is held constant in both modes, so neither mode times it, but the tester must let it settle after
+the last shift edge before the capture edge. From the south pin it reaches the 19,265 scan flops and the 162
+clock gates through 8 to 20 levels of buffers. At ss_100C_1v60 its worst arrival is 9.429 ns after the pin
+changes, 23.6% of the 40 ns shift period, and every scan-enable pin settles at least 19.129 ns before its
+bound, the capture edge less the flop's setup and the 0.27 ns uncertainty for a change 10 ns after the shift
+edge (run 18 layout, own scan-enable check). The tester may therefore change ``scan_en`` up to about 29 ns
+after a shift edge reaches the registers and still capture on the next one.
 
 6. Layout at the top
 ====================

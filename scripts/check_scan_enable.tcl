@@ -70,8 +70,9 @@ if {$largest_fanout > 64} {
 # ----------------------------------------------------------------------------
 # Scan-enable pins and their depth
 # ----------------------------------------------------------------------------
-# Buffers and inverters are counted from the port to each SCE pin. Any other
-# load ends the walk and fails the check, as the repair stage allows none.
+# Buffers and inverters are counted from the port to each SCE pin, and the
+# antenna diodes on the way are passed over. Any other load ends the walk and
+# fails the check, as the repair stage allows none.
 set depths [dict create]
 set frontier [list [$port getNet]]
 set level 0
@@ -95,6 +96,9 @@ while {[llength $frontier] > 0} {
         } elseif {[$pin isOutputSignal]} {
           lappend outputs $pin
         }
+      }
+      if {$inputs == 1 && [llength $outputs] == 0 && [[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+        continue
       }
       if {$inputs != 1 || [llength $outputs] != 1} {
         finish FAIL "scan_en reaches [$inst getName] ([[$inst getMaster] getName]) other than through buffers"
