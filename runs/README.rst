@@ -164,6 +164,33 @@ estimated with ideal clocks at placement, extracted after routing.
      - 0
      - 0 (router and DRC deck)
      - 1,333,700 (sign-off's cell area)
+   * - `19_clock_trees <19_clock_trees.rst>`_
+     - the netlist of run 18, placement of release 1.0, seventeen trees
+     - clock trees, five of them routed globally
+     - +0.144 to +0.734 (tree stage)
+     - 0
+     - 97 to 365 hold buffers
+     - not read
+     - not run
+     - not read
+   * - `20_first_routed_tree <20_first_routed_tree.rst>`_
+     - the same, tree P
+     - final
+     - +0.011 (flow)
+     - 0
+     - +0.099 (flow)
+     - 0
+     - 0 (router)
+     - not read
+   * - `21_release_candidate <21_release_candidate.rst>`_
+     - the same, tree Q, flow 19f4fba
+     - final, sign-off slack and electrical: PASS
+     - +0.116 (sign-off), -0.014 (flow)
+     - 0 (sign-off)
+     - +0.068 (sign-off)
+     - 0
+     - 0 (router)
+     - 1,300,091 (standard cells)
 
 Placement slack in runs 01 and 03 was estimated from one routing layer's wire
 values, which run 06 found to give about half the capacitance of the kit's
