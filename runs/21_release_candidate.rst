@@ -19,7 +19,8 @@ views were not run on it.
    SIGNOFF PARTIAL dev19 (not signed off): 2 passed; the other checks not run
 
 The power check gave 212.98 mW at the bench workload (tt_025C_1v80, an estimate, since the SRAMs have a
-typical view only), 47.46 mW of it in the clock network.
+typical view only), 47.46 mW of it in the clock network. The same check on release 1.0, rebuilt from commit
+68907e4, gave 220.04 mW and 53.70 mW.
 
 Setup at ss_100C_1v60 is +0.116 ns against +0.085 ns for release 1.0, and hold at ff_n40C_1v95 +0.068 ns
 against +0.052 ns. The flow's final stage read -0.014 ns, on the converter output ``cnv_dac_data[24]``: on
