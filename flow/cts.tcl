@@ -72,6 +72,24 @@ proc clock_load {net} {
   return $load
 }
 
+# Cells whose inputs a net drives
+proc net_loads {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+}
+
+# A net takes over the loads of a buffer that it drives, and the buffer goes
+proc take_over {net buffer} {
+  set buffer_net [[$buffer findITerm X] getNet]
+  foreach iterm [$buffer_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $buffer_net
+}
+
 proc place_clock_buffer {name input x y} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block $::distribution_master $name]
@@ -236,23 +254,11 @@ foreach name $trunk_cells {
     continue
   }
   set root_net [[[$block findInst $name] findITerm X] getNet]
-  set loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[llength $loads] != 1} {
+  set first [net_loads $root_net]
+  if {[llength $first] != 1 || [lsearch -exact $clock_buffers [[[lindex $first 0] getMaster] getName]] < 0} {
     continue
   }
-  set first [[lindex $loads 0] getInst]
-  if {[lsearch -exact $clock_buffers [[$first getMaster] getName]] < 0} {
-    continue
-  }
-  set first_net [[$first findITerm X] getNet]
-  foreach iterm [$first_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $root_net
-    }
-  }
-  odb::dbInst_destroy $first
-  odb::dbNet_destroy $first_net
+  take_over $root_net [lindex $first 0]
   incr collapsed
 }
 puts "cts region roots that took over the builder's first buffer: $collapsed"
@@ -317,7 +323,7 @@ foreach inst $gates {
   # drives them all, where one clkbuf_16 can.
   set kept ""
   if {$load > $gate_direct_load} {
-    set first [lmap iterm [$gate_net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+    set first [net_loads $gate_net]
     if {$load > $gate_buffer_load || [llength $first] != 1 || [lsearch -exact $buffers [lindex $first 0]] < 0} {
       lappend far_gates $inst
       continue
@@ -346,25 +352,18 @@ foreach inst $gates {
 # first buffer where that only feeds further buffers.
 foreach inst $far_gates {
   set gate_net [[$inst findITerm GCLK] getNet]
-  set first [lmap iterm [$gate_net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+  set first [net_loads $gate_net]
   if {[llength $first] != 1 || [lsearch -exact $clock_buffers [[[lindex $first 0] getMaster] getName]] < 0} {
     continue
   }
   set first_net [[[lindex $first 0] findITerm X] getNet]
-  set below [lmap iterm [$first_net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+  set below [net_loads $first_net]
   set below_buffers [lmap load $below {expr {[lsearch -exact $clock_buffers [[$load getMaster] getName]] >= 0 ? $load : [continue]}}]
   if {[llength $below_buffers] != [llength $below] || [clock_load $first_net] > $gate_direct_load} {
     continue
   }
   $inst swapMaster [$db findMaster [regsub {_[0-9]+$} [[$inst getMaster] getName] _4]]
-  foreach iterm [$first_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $gate_net
-    }
-  }
-  odb::dbInst_destroy [lindex $first 0]
-  odb::dbNet_destroy $first_net
+  take_over $gate_net [lindex $first 0]
   incr shortened_gates
 }
 puts "cts clock gates that drive their registers directly: $direct_gates, through one buffer: $buffered_gates,\
