@@ -28,8 +28,8 @@ report_scenes eco_start
 # lie on both sides of a macro, and their routes round it took run 17's slew
 # at scan-enable pins to 2 ns. Two rounds repair them with scan_en free in
 # the functional mode, where it then only adds scan-in paths that shift mode
-# already times, and the distribution is kept again. Every other net and
-# cell is held meanwhile: on the first layout of the 1.1 trees these rounds
+# already times, and the distribution is kept again. Every other signal net
+# is held meanwhile: on the first layout of the 1.1 trees these rounds
 # also buffered long data nets over the limit, whose new routes took the
 # converter outputs to -2.9 ns, and both rounds were undone.
 proc hold_others {} {
