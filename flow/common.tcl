@@ -200,6 +200,77 @@ if {[catch {
   file delete $def
 }
 
+# ----------------------------------------------------------------------------
+# Worst slack of each mode and corner, timed by OpenROAD one scene a session
+# ----------------------------------------------------------------------------
+# The router's timer takes the reference register of an output port's delay
+# at its early arrival and credits the tree that it shares with the launch
+# register; OpenROAD, which the sign-off runs, takes it at its late arrival.
+# On run 21 the two read the same output 0.10 to 0.36 ns apart (0.194 ns at
+# cnv_dac_data[24]: -0.014 ns here against +0.181 ns in the sign-off), while
+# internal paths agreed within 0.001 ns. The stage's slack rows are therefore
+# read from OpenROAD on the stage's DEF and extracted wires, with one corner
+# and one mode loaded a session, as the sign-off reads them; the router's own
+# figures stay in the stage's slack report beside them.
+proc slack_open {stage def} {
+  set libraries [dict create slow $::slow_lib fast $::fast_lib]
+  set sdcs [dict create func $::env(PNR_SDC) shift $::env(PNR_SDC_SHIFT)]
+  set spefs [dict create slow $::results/${stage}_max.spef fast $::results/${stage}_min.spef]
+  set runs [dict create]
+  foreach mode {func shift} {
+    foreach corner {slow fast} {
+      set script $::results/${stage}_slack_${mode}_$corner.tcl
+      set file [open $script w]
+      puts $file [string map [list @LEFS@ [list $::tech_lef $::cell_lef $::sram_lef] @DEF@ [list $def] \
+        @LIBS@ [list [dict get $libraries $corner] $::env(PNR_SRAM_LIB)] @SDC@ [list [dict get $sdcs $mode]] \
+        @SPEF@ [list [dict get $spefs $corner]] @SCENE@ [list $mode $corner]] {
+if {[catch {
+  foreach library {@LIBS@} {
+    read_liberty $library
+  }
+  foreach lef {@LEFS@} {
+    read_lef $lef
+  }
+  read_def @DEF@
+  read_spef @SPEF@
+  set ::clock_tree_built 1
+  read_sdc @SDC@
+  set_propagated_clock [all_clocks]
+  sta::set_recovery_removal_checks_enabled 1
+  sta::set_gated_clk_checks_enabled 1
+  read_spef @SPEF@
+  puts [format "scene %s %s setup %.4f hold %.4f" @SCENE@ \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+} message]} {
+  puts "timing failed: $message"
+  exit 1
+}}]
+      close $file
+      dict set runs "$mode $corner" [open "|openroad -no_splash -no_init -threads 2 -exit $script 2>@1" r]
+    }
+  }
+
+  set found [dict create]
+  dict for {scene channel} $runs {
+    set text [read $channel]
+    if {[catch {close $channel} message]} {
+      puts -nonewline $text
+      error "timing of $stage in $scene failed: $message"
+    }
+    set lines [regexp -all -inline -line {^scene \S+ \S+ setup \S+ hold \S+$} $text]
+    if {[llength $lines] != 1} {
+      puts -nonewline $text
+      error "timing of $stage in $scene printed [llength $lines] slack lines"
+    }
+    lassign [lindex $lines 0] - mode corner - setup - hold
+    if {![string is double -strict $setup] || ![string is double -strict $hold]} {
+      error "timing of $stage in $scene: unread slack line [lindex $lines 0]"
+    }
+    dict set found $mode $corner [dict create max $setup min $hold]
+  }
+  return $found
+}
+
 proc read_extracted {stage} {
   foreach mode {func shift} {
     read_spef -corner ${mode}_slow $::results/${stage}_max.spef

@@ -210,20 +210,29 @@ write_verilog -include_pwr_gnd $results/final_power.v
 # ----------------------------------------------------------------------------
 # Final timing at both corners in both modes
 # ----------------------------------------------------------------------------
+# The slack rows come from OpenROAD, one scene a session (slack_open in the
+# common procedures says why); the router's own figures go to the slack
+# report beside them.
 load_extracted final
 report_scenes final
+set open_slack [slack_open final $results/final.def]
 
 set corner_names {slow ss_100C_1v60 fast ff_n40C_1v95}
+set report [open $results/final_slack.rpt a]
 foreach mode {func shift} {
   foreach corner {slow fast} {
-    set scene ${mode}_$corner
     set corner_name [dict get $corner_names $corner]
-    set setup [scene_slack $scene max]
-    set hold [scene_slack $scene min]
+    set setup [dict get $open_slack $mode $corner max]
+    set hold [dict get $open_slack $mode $corner min]
+    set line [format "%-14s %-11s OpenROAD setup %8.3f hold %8.3f; router's timer setup %8.3f hold %8.3f" \
+      final ${mode}_$corner $setup $hold [scene_slack ${mode}_$corner max] [scene_slack ${mode}_$corner min]]
+    puts $report $line
+    puts $line
     check_line tonale_mss:slack:setup/$mode/$corner_name [format %.3f $setup]
     check_line tonale_mss:slack:hold/$mode/$corner_name [format %.3f $hold]
   }
 }
+close $report
 
 foreach mode {func shift} {
   set_mode $mode

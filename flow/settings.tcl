@@ -177,6 +177,12 @@ set route_hold_floor  -0.05
 # ----------------------------------------------------------------------------
 # A round is kept only while setup keeps this margin. At 0.05 ns run 17 undid
 # the two rounds that cleared its last 33 slew pins, for 0.03 ns of setup.
+# The rounds time on the router's timer, which reads output ports 0.10 to
+# 0.36 ns worse than the sign-off (the reference register's early arrival with
+# reconvergence credit, against its late arrival), so they keep that much more
+# on the outputs. Internal paths agree within 0.001 ns. The final stage reads
+# its slack rows from OpenROAD as the sign-off does: on run 21 both gave setup
+# +0.116 ns and hold +0.068 ns.
 set eco_rounds         4
 set eco_limit_rounds   2
 set eco_setup_margin   0.02
