@@ -199,6 +199,31 @@ proc output_tables {lines} {
   return $tables
 }
 
+# Clock tree path tables as {line clock kind edge template first}, where
+# line is the line of the values and kind is min or max
+proc tree_tables {lines} {
+  set tables [list]
+  set pin ""
+  set kind ""
+  set index 0
+  foreach line $lines {
+    if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
+      set kind ""
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set kind ""
+    } elseif {[regexp {timing_type : (min|max)_clock_tree_path;} $line -> kind]} {
+    } elseif {$kind ne "" && [regexp {^\s*cell_(rise|fall)\((\S+)\)} $line -> edge template]} {
+    } elseif {$kind ne "" && [regexp {^\s*values\("([^,"]+)} $line -> first]} {
+      if {![string match "*);*" $line]} {
+        error "clock tree path of $pin: values on more than one line"
+      }
+      lappend tables [list $index $pin $kind $edge $template $first]
+    }
+    incr index
+  }
+  return $tables
+}
+
 # Arrival at an output timed against a clock, or nothing for an output that
 # only a path exception bounds (scan_out), whose arrival the timer reports
 # without the clock insertion that the model's arc holds
@@ -246,6 +271,56 @@ if {$view eq "model"} {
     set shift [expr {$arrival - [lindex $rows 0 0]}]
     set largest_shift [expr {max($largest_shift, abs($shift))}]
     lappend shifts [list {*}$table $shift]
+  }
+
+  # The writer's clock tree paths span every clocked pin, clock gates
+  # included, which the trees clock up to 0.7 ns before the registers on
+  # purpose (design plan, clock distribution). A top that balances the block
+  # to the model's insertion would then miss the registers' mean, from which
+  # every port budget counts. The earliest and the latest path are moved
+  # onto the earliest and the latest rising-edge register arrival at their
+  # first point (zero clock transition, no derate), and each fall table by
+  # the same amount as the rise table beside it.
+  set register_arrivals [clock_arrivals $clock_gate_pattern *]
+  set tree_moves [list]
+  set tree_rise [dict create]
+  foreach table [tree_tables $lines] {
+    lassign $table index pin kind edge template first
+    set arrivals [list]
+    dict for {key values} $register_arrivals {
+      if {[lindex $key 0] eq $pin} {
+        lappend arrivals {*}$values
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      error "clock tree path of $pin: no register arrival"
+    }
+    if {[lindex [split [dict get $templates $template index_1] ","] 0] != 0.0} {
+      error "clock tree path of $pin: table $template does not start at a zero transition"
+    }
+    if {$edge eq "rise"} {
+      set target [expr {$kind eq "min" ? [tcl::mathfunc::min {*}$arrivals] : [tcl::mathfunc::max {*}$arrivals]}]
+      dict set tree_rise $pin $kind [expr {$target - $first}]
+    }
+    lappend tree_moves [list $index $pin $kind $edge]
+  }
+  foreach move $tree_moves {
+    lassign $move index pin kind edge
+    if {![dict exists $tree_rise $pin $kind]} {
+      error "clock tree path of $pin: no $kind rise table"
+    }
+    set shift [dict get $tree_rise $pin $kind]
+    set line [lindex $lines $index]
+    regexp {"([^"]*)"} $line -> row
+    set values [lmap value [split $row ","] {format %.5f [expr {$value + $shift}]}]
+    regsub {"[^"]*"} $line "\"[join $values ,]\"" line
+    lset lines $index $line
+    if {$edge eq "rise"} {
+      puts [format "model: %s %s clock tree path moved by %.4f ns onto the registers" $pin $kind $shift]
+    }
+  }
+  if {[llength $tree_moves] == 0} {
+    error "no clock tree path in $written.raw"
   }
 
   # Far corner of every table, each clock at its own last transition
