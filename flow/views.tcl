@@ -378,12 +378,18 @@ if {$view eq "model"} {
 # ----------------------------------------------------------------------------
 # Constraints of one mode with the port delays as numbers
 # ----------------------------------------------------------------------------
-# Port delays count from the clock arrival at a register near the mean of
-# its tree, which the delays below take as a number. Each takes the arrival
-# that the timer pairs with it: the late one for input -max and output -min,
-# the early one for input -min and output -max. Inputs then time exactly as
-# in the sign-off. Outputs lose the credit for the clock path that they share
-# with the reference register, 0.2 to 0.4 ns at ss, and are the safer for it.
+# Port delays count from the mean arrival of the port's clock at the block's
+# registers, as the specification defines the budgets, and the delays below
+# take it as a number: the arrival at a register near the mean, midway
+# between its early and late arrival, as the sign-off's helper measures it.
+# That register only stands for the chip's clock, which the chip balances to
+# the mean and derates in its own tree, so the block's derate stays off it.
+# The sign-off takes that register's late arrival for a -max bound and its
+# early one for a -min bound (seen on run 21 at the -max bound of an output
+# and the -min bound of an input), so these constraints read an output's
+# setup half the register's early-to-late spread worse than the sign-off
+# (0.17 ns at ss on run 21) and an input's hold as much better. The 1.0 views
+# took the early arrival for output -max, a whole spread worse.
 proc reference_arrival {pin side} {
   set vertex [lindex [[get_pins $pin] vertices] 0]
   set paths [$vertex path_iterator rise $side]
@@ -427,16 +433,16 @@ foreach line $lines {
   set early [reference_arrival $pin min]
   set late [reference_arrival $pin max]
   dict set insertion $clock [list $early $late]
-  set arrival [expr {($kind eq "input") == ($bound eq "-max") ? $late : $early}]
+  set arrival [expr {($early + $late) / 2.0}]
   set sign [expr {$kind eq "input" ? 1 : -1}]
   lappend body [format "%s %.4f %s %s %s%s" $command [expr {$delay + $sign * $arrival}] $clock_option \
     $bound $rest $ports]
 }
 
 set file [open $written w]
-puts $file "# $top_module, $mode mode at $corner_name, as the sign-off times it"
-puts $file "# Port delays include the clock insertion at a register near the mean of each"
-puts $file "# tree, early and late:"
+puts $file "# $top_module, $mode mode at $corner_name"
+puts $file "# Port delays include the mean clock insertion, midway between the early and"
+puts $file "# late arrival at a register near the mean of each tree (early, late):"
 dict for {clock times} $insertion {
   puts $file [format "#   %-8s %.3f ns, %.3f ns" $clock {*}$times]
 }
