@@ -333,7 +333,8 @@ final-floorplan: $(PNR_DIR)/final.done
 	  openroad -exit -no_splash scripts/check_floorplan.tcl
 
 final-views: $(PNR_DIR)/final.done
-	$(MAKE) views check-views
+	$(MAKE) views
+	status=0; $(MAKE) check-views || status=1; $(MAKE) port-slack || status=1; exit $$status
 
 final-shift-skew: $(PNR_DIR)/final.done
 	$(MAKE) check-shift-skew CHECK_LAYOUT=$(PNR_DIR)/final.def CHECK_SPEF=$(PNR_DIR)/final_max.spef \

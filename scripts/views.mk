@@ -13,7 +13,7 @@ VIEW_ARC_TOLERANCE  ?= 0.010
 VIEW_INSERTION_SLOW ?= 0.150
 VIEW_INSERTION_FAST ?= 0.075
 
-.PHONY: check-views check-views-abstract check-views-models check-views-pins check-views-selftest
+.PHONY: check-views check-views-abstract check-views-models check-views-pins check-views-selftest port-slack
 
 # Every check runs, whatever the ones before gave, and a failed summary names
 # only the parts that failed.
@@ -80,6 +80,27 @@ check-views-models:
 	  $(call report_model_check,$(VIEW_CHECKS)/model_$$corner); \
 	  [ $$status -eq 0 ] || result=1; \
 	done; exit $$result
+
+# ----------------------------------------------------------------------------
+# Port slack under the hand-off constraints, one mode and corner a session
+# ----------------------------------------------------------------------------
+# A report for the integration notes: it fails only when a session does not
+# print its four figures.
+PORT_LIB_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+port-slack:
+	@mkdir -p $(VIEW_CHECKS)
+	@for mode in func shift; do for name in ss_100C_1v60 ff_n40C_1v95; do \
+	  PORT_NETLIST=$(VIEWS_DIR)/tonale_mss.v PORT_SDC=$(VIEWS_DIR)/tonale_mss_$${mode}_$$name.sdc \
+	  PORT_SPEF=$(VIEWS_DIR)/tonale_mss_$$name.spef PORT_LIB=$(PORT_LIB_DIR)/sky130_fd_sc_hd__$$name.lib \
+	  PORT_SRAM_LIB=$(CHECK_SRAM) PORT_LABEL=$$mode/$$name \
+	    timeout $(VIEW_CHECK_TIME) sta -exit scripts/port_slack.tcl > $(VIEW_CHECKS)/port_slack_$${mode}_$$name.log 2>&1 & \
+	done; done; wait; \
+	status=0; for mode in func shift; do for name in ss_100C_1v60 ff_n40C_1v95; do \
+	  log=$(VIEW_CHECKS)/port_slack_$${mode}_$$name.log; \
+	  if [ $$(grep -c '^port-slack ' $$log) -ne 4 ]; then tail -5 $$log; echo "port-slack: FAIL $$mode/$$name"; status=1; \
+	  else grep '^port-slack ' $$log; fi; \
+	done; done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Pin order as placed against the committed one
