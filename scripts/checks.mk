@@ -14,7 +14,7 @@ STA_THREADS     ?= 4
 CHECK_TIMEOUT   ?= 900
 
 .PHONY: scan-sim scan-sim-selftest xprop-sim xprop-sim-selftest
-.PHONY: check-shift-skew check-shift-skew-selftest check-clocks check-clocks-selftest
+.PHONY: check-shift-skew check-shift-skew-selftest check-clocks check-clocks-selftest crossing-hold
 
 # ----------------------------------------------------------------------------
 # Simulations
@@ -44,6 +44,17 @@ check-shift-skew:
 	  grep '^check-shift-skew: ' $(CHECKS_DIR)/shift_skew.log || \
 	    { tail -20 $(CHECKS_DIR)/shift_skew.log; echo "check-shift-skew: FAIL (exit $$status)"; }; \
 	  exit $$status
+
+# Shift-mode hold of the functional crossings with one clock pin late, a
+# report for the integration notes; it fails only when it cannot run.
+crossing-hold:
+	@mkdir -p $(CHECKS_DIR)
+	@CHECK_DEF=$(CHECK_LAYOUT) CHECK_SDC=$(SHIFT_SDC) CHECK_SPEF=$(CHECK_SPEF) CHECK_SPEF_FAST=$(CHECK_SPEF_FAST) \
+	  CHECK_SRAM_LIB=$(CHECK_SRAM) timeout 3600 openroad -exit -no_splash -threads $(STA_THREADS) \
+	  scripts/crossing_hold.tcl > $(CHECKS_DIR)/crossing_hold.log 2>&1; status=$$?; \
+	  grep '^crossing-hold' $(CHECKS_DIR)/crossing_hold.log; \
+	  grep -q '^crossing-hold: done' $(CHECKS_DIR)/crossing_hold.log || \
+	    { tail -20 $(CHECKS_DIR)/crossing_hold.log; echo "crossing-hold: FAIL (exit $$status)"; exit 1; }
 
 # The chain with its lockup flops must pass and the same chain without them
 # must fail.
