@@ -15,7 +15,8 @@ The findings of the first review are DR-01 to DR-12. DR-13 to DR-17 are the case
 DR-18 was found while the specification was written, and DR-19 and DR-20 came from the testbench. DR-21 and
 DR-22 concern the bench's own checks, and DR-23 to DR-27 the closure of the layout. DR-28 to DR-37 came
 from the review of the clock plan of release 1.1 (Design Plan, section 2.4), by a reviewer who worked from the
-requirements and the plan alone.
+requirements and the plan alone. DR-38 to DR-40 were found on the release 1.1 layout, by comparing the
+flow's timing and the hand-off views with the sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -229,10 +230,14 @@ requirements and the plan alone.
        clock pins, while the integration notes allow the chip 0.5 ns, which only the crossing scan paths were
        timed with. At ff_n40C_1v95 a direct crossing keeps about 0.05 ns before any pin skew.
      - high
-     - Open. The plan now says which paths the 0.5 ns covers. Either the shift constraints take the pin skew
-       as clock uncertainty between the clocks and hold repair pays for it, or the notes give the chip the
-       shift hold slack of the routed layout as its limit.
-     - not yet covered; listed in the README's open items.
+     - Partly fixed. The release layout was measured: its 3,359 register-to-register crossing endpoints
+       outside the chains keep +0.068 ns of hold at ff_n40C_1v95 with no pin skew, and with one pin 0.5 ns
+       late 1,572 of them miss, by up to 0.432 ns. They are not selected while ``scan_en`` is high, so shift
+       holds at 0.5 ns, but they are live in a capture cycle that pulses more than one domain on one edge.
+       The integration notes now give the chip both limits (section 2.2): 0.5 ns in shift, and the layout's
+       0.068 ns at ff for such capture cycles unless the test program captures one domain at a time. Open:
+       hold repair of those endpoints for 0.5 ns (up to 0.43 ns each at ff) was not done in release 1.1.
+     - crossing-hold report (``make crossing-hold``) on the release layout, run 22.
    * - DR-30
      - A tolerance of 0.16 ns with a smallest delay step of 0.31 ns leaves branch means spread over 0.32 ns,
        more than the 0.30 ns skew target, and the balance runs at ss on estimated wires only.
@@ -284,3 +289,32 @@ requirements and the plan alone.
      - low
      - Synthesis aims at 6.0 ns for every path, which covers them, and the sign-off times them.
      - sign-off slack check of every routed layout.
+   * - DR-38
+     - The flow's final stage read an output 0.194 ns worse than the sign-off (``cnv_dac_data[24]``,
+       -0.014 ns against +0.181 ns on run 21), so the route check failed a layout that the sign-off passed.
+       The router's timer takes the reference register of an output delay at its early arrival with credit
+       for the shared clock path; the sign-off takes its late arrival.
+     - medium
+     - The final stage reads its slack rows from OpenROAD, one mode and corner a session, as the sign-off
+       does; the router's figures stay beside them in the stage's slack report.
+     - route check of run 22: setup +0.116 ns and hold +0.068 ns, the sign-off's figures.
+   * - DR-39
+     - The 1.1 trees clock the gates up to 0.7 ns before their registers, and the timing model's earliest
+       clock tree path followed the gates: the model of ``clk_vec`` carried an insertion 0.239 ns below the
+       registers' mean at ss (0.116 ns at ff), against 0.150 and 0.075 ns, so a chip tree balanced to the
+       model would have missed the port budgets' reference by that much.
+     - medium
+     - The views script moves the earliest and latest clock tree paths onto the earliest and latest
+       register arrival; the model then lies 0.077 ns off at ss and 0.001 ns at ff.
+     - model check of the views of run 22.
+   * - DR-40
+     - The hand-off constraints timed each output's setup against the early arrival of the reference
+       register, half its early-to-late spread (0.17 ns at ss) before the mean arrival from which the
+       specification counts the budgets and a whole spread before the sign-off's late arrival, and put the
+       worst output at -0.157 ns at ss on run 21.
+     - medium
+     - The hand-off constraints take the mean arrival for every port delay, midway between the reference
+       register's early and late arrival, since that register stands for the chip's clock, which the chip derates
+       in its own tree. Outputs then read half a spread worse than the sign-off and inputs half a spread
+       better; the integration notes say so.
+     - port-slack report on the views of run 22 (``make port-slack``).

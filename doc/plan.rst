@@ -198,7 +198,14 @@ roots it took 304. The clocks are therefore balanced to one mean arrival within 
 chain crossings (``dfrtn``, clocked on the falling edge) and the shift hold check with skewed clock pins stay
 as in release 1.0. That check times the crossing scan paths with 0.5 ns between the three clock pins, the
 limit that the integration notes give the chip. Shift timing of the functional crossings assumes no skew
-between the pins.
+between the pins. On the release 1.1 layout (run 22) the 3,359 register-to-register crossing endpoints
+outside the chains keep +0.068 ns of hold at ff_n40C_1v95 with the pins together, the worst into
+synchronizer first stages; with one pin 0.5 ns late, 1,572 of them miss, by up to 0.432 ns (crossing-hold
+report). While ``scan_en`` is high the scan flops take their scan data, so shift itself holds at 0.5 ns, but
+a capture cycle that pulses more than one domain on one tester edge makes these paths live. The integration
+notes therefore give the chip 0.5 ns for shift and the layout's 0.068 ns for such capture cycles, or a test
+program that captures one domain at a time. Hold repair of the crossings for 0.5 ns, about 0.43 ns at the
+worst endpoints at ff, was not done in release 1.1.
 
 Balancing works on branches. A branch is the tree below one load of a root, split again at its head while it
 holds more than 300 registers, and the registers that a root or a buffer drives directly form a branch of
@@ -242,7 +249,8 @@ ff_n40C_1v95 (0.23 ns in release 1.0).
 
 Every port budget of section 4 counts from the mean arrival of its clock at the block's registers. The port
 constraints find that mean when they are read, from the routed trees of the same layout, and take the
-register nearest it as the reference of every port delay. The chip's clock tree must therefore deliver the
+register nearest it as the reference of every port delay. The hand-off constraints write that mean as a
+number, midway between the reference register's early and late arrival. The chip's clock tree must therefore deliver the
 block's clock pins that much earlier than the chip registers that talk to the block. The new trees lower
 that arrival from 6.2 to 6.3 ns to between 3.3 ns and the 4.0 ns target at ss_100C_1v60, and from about
 2.25 ns to about 1.3 to 1.55 ns at ff_n40C_1v95, so a chip tree balanced to release 1.0 must be balanced
