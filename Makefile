@@ -214,7 +214,7 @@ check-route: $(PNR_DIR)/final.done
 SELFTEST_DIR = $(BUILD)/check_route_selftest
 CLEAN_ROWS   = sdc:unmatched/func sdc:unmatched/shift macros:illegal cells:excluded grid:unconnected_supply \
                routing:unrouted routing:wiring_faults routing:router_violations antenna:violations \
-               electrical:slew electrical:capacitance electrical:fanout \
+               electrical:slew electrical:capacitance electrical:fanout clocks:pin_slew_tt \
                constrained:check_setup/func constrained:check_setup/shift
 SLACK_ROWS   = setup/func/ss_100C_1v60 hold/func/ff_n40C_1v95 setup/shift/ss_100C_1v60 \
                hold/shift/ff_n40C_1v95

@@ -37,6 +37,7 @@ set required {
   tonale_mss:electrical:slew
   tonale_mss:electrical:capacitance
   tonale_mss:electrical:fanout
+  tonale_mss:clocks:pin_slew_tt
   tonale_mss:constrained:check_setup/func
   tonale_mss:constrained:check_setup/shift
   tonale_mss:slack:setup/func/ss_100C_1v60

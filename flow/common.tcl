@@ -271,6 +271,79 @@ if {[catch {
   return $found
 }
 
+# ----------------------------------------------------------------------------
+# Clock-pin transition at the typical corner
+# ----------------------------------------------------------------------------
+# The register clock pins whose transition at tt exceeds the limit's share,
+# with their drivers, read by OpenROAD on a DEF of the layout and its maximum
+# extraction (clock_pin_slew_limit in the settings says why). Returns the
+# number of pins over and a dict of driver pin to {master slew}, the worst
+# slew of its pins.
+proc clock_pins_over {stage limit} {
+  set def $::results/${stage}_clock_pins.def
+  write_def $def
+  set script $::results/${stage}_clock_pins.tcl
+  set file [open $script w]
+  puts $file [string map [list @LEFS@ [list $::tech_lef $::cell_lef $::sram_lef] @DEF@ [list $def] \
+    @LIBS@ [list $::typical_lib $::env(PNR_SRAM_LIB)] @SDC@ [list $::env(PNR_SDC)] \
+    @SPEF@ [list $::results/${stage}_max.spef] @LIMIT@ $limit] {
+if {[catch {
+  foreach library {@LIBS@} {
+    read_liberty $library
+  }
+  foreach lef {@LEFS@} {
+    read_lef $lef
+  }
+  read_def @DEF@
+  read_spef @SPEF@
+  set ::clock_tree_built 1
+  read_sdc @SDC@
+  set_propagated_clock [all_clocks]
+  read_spef @SPEF@
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    incr count
+    set slew [get_property $pin slew_max]
+    if {$slew <= @LIMIT@} {
+      continue
+    }
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      puts [format "over %s %.4f %s %s" [get_full_name $pin] $slew [get_full_name $driver] \
+        [get_property [get_cells -of_objects $driver] ref_name]]
+    }
+  }
+  puts "clock pins $count"
+} message]} {
+  puts "timing failed: $message"
+  exit 1
+}}]
+  close $file
+  set channel [open "|openroad -no_splash -no_init -threads 4 -exit $script 2>@1" r]
+  set text [read $channel]
+  if {[catch {close $channel} message]} {
+    puts -nonewline $text
+    error "clock-pin transition of $stage failed: $message"
+  }
+  if {![regexp -line {^clock pins (\d+)$} $text -> count] || $count == 0} {
+    puts -nonewline $text
+    error "clock-pin transition of $stage: no clock pin timed"
+  }
+  set drivers [dict create]
+  set pins 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^over (\S+) (\S+) (\S+) (\S+)$} $line -> pin slew driver master]} {
+      incr pins
+      if {![dict exists $drivers $driver] || $slew > [lindex [dict get $drivers $driver] 1]} {
+        dict set drivers $driver [list $master $slew]
+      }
+    }
+  }
+  puts [format "%s clock pins over %.3f ns at tt: %d of %d, %d drivers" $stage $limit $pins $count \
+    [dict size $drivers]]
+  file delete $def
+  return [list $pins $drivers]
+}
+
 proc read_extracted {stage} {
   foreach mode {func shift} {
     read_spef -corner ${mode}_slow $::results/${stage}_max.spef

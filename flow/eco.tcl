@@ -22,6 +22,61 @@ load_extracted eco_start
 report_scenes eco_start
 
 # ----------------------------------------------------------------------------
+# Clock-pin transition at the typical corner
+# ----------------------------------------------------------------------------
+set clock_pin_target [expr {$clock_pin_slew_limit * $clock_pin_slew_share}]
+lassign [clock_pins_over eco_start $clock_pin_target] - over
+set block [ord::get_db_block]
+set db [ord::get_db]
+set resized 0
+set buffered 0
+dict for {driver entry} $over {
+  lassign $entry master slew
+  set inst_name [string range $driver 0 [expr {[string last / $driver] - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "eco clock pins: no instance $inst_name"
+  }
+  set size [lsearch -exact $clock_pin_sizes $master]
+  set steps [expr {int(ceil(log($slew / $clock_pin_target) / log(2.0)))}]
+  if {$size >= 0 && $size < [llength $clock_pin_sizes] - 1} {
+    set chosen [lindex $clock_pin_sizes [expr {min($size + max($steps, 1), [llength $clock_pin_sizes] - 1)}]]
+    # The tree's drivers and nets are kept from the tree stage on, and stay so.
+    $inst setDoNotTouch 0
+    $inst swapMaster [$db findMaster $chosen]
+    $inst setDoNotTouch 1
+    puts [format "eco clock pins: %s %s to %s (%.3f ns)" $inst_name $master $chosen $slew]
+    incr resized
+  } else {
+    set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $driver]]]]
+    $net setDoNotTouch 0
+    $inst setDoNotTouch 0
+    set buffer [insert_buffer -buffer_cell $clock_pin_buffer -net [$net getName] \
+      -buffer_name clock_pin_buffer_$buffered -net_name clock_pin_net_$buffered]
+    $inst setDoNotTouch 1
+    $net setDoNotTouch 1
+    if {[catch {get_full_name $buffer} buffer_name]} {
+      set buffer_name [$buffer getName]
+    }
+    set buffer [$block findInst $buffer_name]
+    set new_net [[$buffer findITerm X] getNet]
+    $new_net setSigType CLOCK
+    $new_net setDoNotTouch 1
+    $buffer setDoNotTouch 1
+    puts [format "eco clock pins: %s behind %s %s (%.3f ns)" $clock_pin_buffer $inst_name $master $slew]
+    incr buffered
+  }
+}
+if {$resized + $buffered > 0} {
+  detailed_placement
+  check_placement -verbose
+  detailed_route -output_drc $results/eco_drc.rpt -verbose 1
+  load_extracted eco_clock
+  lassign [clock_pins_over eco_clock $clock_pin_target] left_pins left
+  puts "eco clock pins: $resized drivers resized, $buffered buffered, $left_pins pins of [dict size $left] drivers still over"
+}
+
+# ----------------------------------------------------------------------------
 # Scan-enable distribution on its routes
 # ----------------------------------------------------------------------------
 # The distribution is kept as built from placement on, but some leaf groups

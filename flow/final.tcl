@@ -260,6 +260,8 @@ foreach scene {func_slow func_fast shift_slow shift_fast} {
   }
 }
 report_clock_figures final
+lassign [clock_pins_over final $clock_pin_slew_limit] pins_over drivers_over
+check_line tonale_mss:clocks:pin_slew_tt $pins_over
 report_clock_skew -digits 3 > $results/final_clock.rpt
 report_clock_latency -digits 3 >> $results/final_clock.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/final_electrical.rpt

@@ -10,6 +10,7 @@ set tech_lef         $kit_dir/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 set cell_lef         $::env(PNR_CELL_LEF)
 set sram_lef         $::env(PNR_SRAM_LEF)
 set slow_lib         $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set typical_lib      $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 set fast_lib         $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set sram_master      sky130_sram_2kbyte_1rw1r_32x512_8
 set site_name        unithd
@@ -197,6 +198,20 @@ set eco_hold_margin    0.05
 # +0.646 to +0.011 ns. At 0.90 every pin of the release layout stayed under
 # the limit on the sign-off's extraction.
 set eco_slew_share     0.90
+# The specification holds every register clock pin to 150 ps of transition at
+# the typical corner, which the tree stage sizes for only at ss (leaf_max_slew).
+# On run 22 the sign-off found 169 of 19,272 pins over it, up to 208 ps: leaf
+# buffers of 13 to 27 registers, four clock gates that drive 11 registers
+# each, and one delay cell that drives 13. Before the timing rounds the routed
+# repair times the clock pins at tt on the maximum extraction, a little above
+# the sign-off's nominal one, and works to this share of the limit: it sizes
+# each such driver up by the ratio of its slew to the limit, and puts a
+# clkbuf_16 behind a driver that is already at its largest size.
+set clock_pin_slew_limit 0.150
+set clock_pin_slew_share 0.95
+set clock_pin_sizes    {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+                        sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_pin_buffer   sky130_fd_sc_hd__clkbuf_16
 set eco_antenna_rounds 3
 set eco_antenna_margin 15
 
