@@ -15,8 +15,8 @@ The findings of the first review are DR-01 to DR-12. DR-13 to DR-17 are the case
 DR-18 was found while the specification was written, and DR-19 and DR-20 came from the testbench. DR-21 and
 DR-22 concern the bench's own checks, and DR-23 to DR-27 the closure of the layout. DR-28 to DR-37 came
 from the review of the clock plan of release 1.1 (Design Plan, section 2.4), by a reviewer who worked from the
-requirements and the plan alone. DR-38 to DR-40 were found on the release 1.1 layout, by comparing the
-flow's timing and the hand-off views with the sign-off's.
+requirements and the plan alone. DR-38 to DR-41 were found on the release 1.1 layout, by comparing the
+flow's timing and the hand-off views with the sign-off's, and by the first whole sign-off of the new trees.
 
 .. list-table::
    :header-rows: 1
@@ -318,3 +318,14 @@ flow's timing and the hand-off views with the sign-off's.
        in its own tree. Outputs then read half a spread worse than the sign-off and inputs half a spread
        better; the integration notes say so.
      - port-slack report on the views of run 22 (``make port-slack``).
+   * - DR-41
+     - The tree stage sizes leaf buffers and gates for a transition of 0.25 ns at ss only, and the
+       specification's 150 ps at the clock pins holds at tt. The first whole sign-off of the 1.1 layout
+       (run 22) found 169 of 19,272 clock pins over it, up to 208 ps, behind leaf buffers of 13 to 27
+       registers, four clock gates driving 11 registers each and one delay cell driving 13.
+     - high
+     - The routed repair times the clock pins at tt before its timing rounds, on the maximum extraction and
+       to 95% of the limit, sizes each driver up by the ratio of its slew to the limit and puts a
+       ``clkbuf_16`` behind a driver that has no larger size; the final stage counts the pins over the limit
+       in a row of the route check.
+     - route check and the sign-off's clock check of run 24.

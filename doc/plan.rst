@@ -215,7 +215,10 @@ every branch whose mean arrival lies more than 0.16 ns before the target. The ce
 0.31 ns into 20 fF at ss. The target is the latest branch's mean in the first round less that tolerance,
 since no branch can be made earlier. Then each leaf buffer takes the size among ``clkbuf_4``, ``clkbuf_8``
 and ``clkbuf_16`` whose delay, by a linear fit of the slow Liberty to its estimated load, brings its
-registers closest to the target within a transition of 0.25 ns.
+registers closest to the target within a transition of 0.25 ns. That bound is at ss and on estimated wires;
+the specification's 150 ps at every clock pin holds at tt, so the routed repair times the clock pins at tt
+before its timing rounds and sizes up, or buffers, each driver whose pins exceed 95% of it (design review
+DR-41).
 
 2.4.4 Targets and variation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
