@@ -231,13 +231,13 @@ flow's timing and the hand-off views with the sign-off's, and by the first whole
        timed with. At ff_n40C_1v95 a direct crossing keeps about 0.05 ns before any pin skew.
      - high
      - Partly fixed. The release layout was measured: its 3,359 register-to-register crossing endpoints
-       outside the chains keep +0.068 ns of hold at ff_n40C_1v95 with no pin skew, and with one pin 0.5 ns
-       late 1,572 of them miss, by up to 0.432 ns. They are not selected while ``scan_en`` is high, so shift
+       outside the chains keep +0.046 ns of hold at ff_n40C_1v95 with no pin skew, and with one pin 0.5 ns
+       late 1,571 of them miss, by up to 0.454 ns. They are not selected while ``scan_en`` is high, so shift
        holds at 0.5 ns, but they are live in a capture cycle that pulses more than one domain on one edge.
        The integration notes now give the chip both limits (section 2.2): 0.5 ns in shift, and the layout's
-       0.068 ns at ff for such capture cycles unless the test program captures one domain at a time. Open:
-       hold repair of those endpoints for 0.5 ns (up to 0.43 ns each at ff) was not done in release 1.1.
-     - crossing-hold report (``make crossing-hold``) on the release layout, run 22.
+       0.046 ns at ff for such capture cycles unless the test program captures one domain at a time. Open:
+       hold repair of those endpoints for 0.5 ns (up to 0.45 ns each at ff) was not done in release 1.1.
+     - crossing-hold report (``make crossing-hold``) on the release layout, run 24 (run 21: +0.068 ns, 1,572 endpoints, 0.432 ns).
    * - DR-30
      - A tolerance of 0.16 ns with a smallest delay step of 0.31 ns leaves branch means spread over 0.32 ns,
        more than the 0.30 ns skew target, and the balance runs at ss on estimated wires only.
@@ -297,7 +297,7 @@ flow's timing and the hand-off views with the sign-off's, and by the first whole
      - medium
      - The final stage reads its slack rows from OpenROAD, one mode and corner a session, as the sign-off
        does; the router's figures stay beside them in the stage's slack report.
-     - route check of run 22: setup +0.116 ns and hold +0.068 ns, the sign-off's figures.
+     - route check of runs 22 and 24: setup and hold equal to the sign-off's (run 22: +0.116 and +0.068 ns).
    * - DR-39
      - The 1.1 trees clock the gates up to 0.7 ns before their registers, and the timing model's earliest
        clock tree path followed the gates: the model of ``clk_vec`` carried an insertion 0.239 ns below the
@@ -306,7 +306,7 @@ flow's timing and the hand-off views with the sign-off's, and by the first whole
      - medium
      - The views script moves the earliest and latest clock tree paths onto the earliest and latest
        register arrival; the model then lies 0.077 ns off at ss and 0.001 ns at ff.
-     - model check of the views of run 22.
+     - model check of the views of run 24.
    * - DR-40
      - The hand-off constraints timed each output's setup against the early arrival of the reference
        register, half its early-to-late spread (0.17 ns at ss) before the mean arrival from which the
@@ -317,7 +317,7 @@ flow's timing and the hand-off views with the sign-off's, and by the first whole
        register's early and late arrival, since that register stands for the chip's clock, which the chip derates
        in its own tree. Outputs then read half a spread worse than the sign-off and inputs half a spread
        better; the integration notes say so.
-     - port-slack report on the views of run 22 (``make port-slack``).
+     - port-slack report on the views of run 24 (``make port-slack``).
    * - DR-41
      - The tree stage sizes leaf buffers and gates for a transition of 0.25 ns at ss only, and the
        specification's 150 ps at the clock pins holds at tt. The first whole sign-off of the 1.1 layout

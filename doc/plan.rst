@@ -198,13 +198,13 @@ roots it took 304. The clocks are therefore balanced to one mean arrival within 
 chain crossings (``dfrtn``, clocked on the falling edge) and the shift hold check with skewed clock pins stay
 as in release 1.0. That check times the crossing scan paths with 0.5 ns between the three clock pins, the
 limit that the integration notes give the chip. Shift timing of the functional crossings assumes no skew
-between the pins. On the release 1.1 layout (run 22) the 3,359 register-to-register crossing endpoints
-outside the chains keep +0.068 ns of hold at ff_n40C_1v95 with the pins together, the worst into
-synchronizer first stages; with one pin 0.5 ns late, 1,572 of them miss, by up to 0.432 ns (crossing-hold
+between the pins. On the release 1.1 layout (run 24) the 3,359 register-to-register crossing endpoints
+outside the chains keep +0.046 ns of hold at ff_n40C_1v95 with the pins together, the worst into
+synchronizer first stages; with one pin 0.5 ns late, 1,571 of them miss, by up to 0.454 ns (crossing-hold
 report). While ``scan_en`` is high the scan flops take their scan data, so shift itself holds at 0.5 ns, but
 a capture cycle that pulses more than one domain on one tester edge makes these paths live. The integration
-notes therefore give the chip 0.5 ns for shift and the layout's 0.068 ns for such capture cycles, or a test
-program that captures one domain at a time. Hold repair of the crossings for 0.5 ns, about 0.43 ns at the
+notes therefore give the chip 0.5 ns for shift and the layout's 0.046 ns for such capture cycles, or a test
+program that captures one domain at a time. Hold repair of the crossings for 0.5 ns, about 0.45 ns at the
 worst endpoints at ff, was not done in release 1.1.
 
 Balancing works on branches. A branch is the tree below one load of a root, split again at its head while it
