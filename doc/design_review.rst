@@ -237,7 +237,7 @@ flow's timing and the hand-off views with the sign-off's, and by the first whole
        The integration notes now give the chip both limits (section 2.2): 0.5 ns in shift, and the layout's
        0.046 ns at ff for such capture cycles unless the test program captures one domain at a time. Open:
        hold repair of those endpoints for 0.5 ns (up to 0.45 ns each at ff) was not done in release 1.1.
-     - crossing-hold report (``make crossing-hold``) on the release layout, run 24 (run 21: +0.068 ns, 1,572 endpoints, 0.432 ns).
+     - crossing-hold report (``make crossing-hold``) on the release layout of runs 23 and 24 (run 21: +0.068 ns, 1,572 endpoints, 0.432 ns).
    * - DR-30
      - A tolerance of 0.16 ns with a smallest delay step of 0.31 ns leaves branch means spread over 0.32 ns,
        more than the 0.30 ns skew target, and the balance runs at ss on estimated wires only.

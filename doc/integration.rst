@@ -8,10 +8,10 @@ channels and ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros inside. The vector
 the converter interface on the east edge, the AHB-Lite subordinate on the north edge and the scan ports on
 the south edge. What the ports do is given in the Tonale-MSS Interface Specification, and the block's own
 floorplan, clocking and budgets in the Tonale-MSS Design Plan. These notes give what the chip must provide
-and respect around the block. Figures come from run 17, the closing layout, made by the flow of commit
-397a6a6, unless another run is named. Run 18 is the release run: ``make signoff`` rebuilt run 17 from a
-clean clone of commit 68907e4, whose routed repair works to a tighter slew limit in its last rounds, and the
-sign-off command passed it (SIGNOFF PASS). Its figures differ from run 17's by a few picoseconds.
+and respect around the block. They describe release 1.1, whose clock distribution is new (Design Plan,
+section 2.4) on the RTL and floorplan of release 1.0. Figures come from run 24, the release run of 1.1:
+``make signoff`` in a clean clone with an empty ``build/``. Where a section changed, it ends with what
+changed for the chip from release 1.0, whose figures came from runs 17 and 18.
 
 1. Ports
 ========
@@ -68,21 +68,33 @@ and the view check of section 7 compares the two.
 ----------------------------
 
 The budgets leave the block the times below at ss_100C_1v60, with the specification's setup uncertainty of
-0.27 ns. Run 17's worst port slacks under the hand-off constraints at ss are given beside them.
+0.27 ns.
 
-============== ========================= ================== ==================
-Interface      Inside the block          Worst input slack  Worst output slack
-============== ========================= ================== ==================
-vector bus     9.09 - 5.9 - 0.27 ns      +0.066 ns (setup)  +0.280 ns (setup)
-converter      10.0 - 4.0 - 0.27 ns      +0.484 ns (hold)   +0.111 ns (setup)
-AHB-Lite       20.0 - 10.0 - 0.27 ns     +0.294 ns (hold)   -0.222 ns (setup)
-============== ========================= ================== ==================
+============== =========================
+Interface      Inside the block
+============== =========================
+vector bus     9.09 - 5.9 - 0.27 ns
+converter      10.0 - 4.0 - 0.27 ns
+AHB-Lite       20.0 - 10.0 - 0.27 ns
+============== =========================
 
-The AHB-Lite figure is negative only under the hand-off constraints, which drop the credit for the clock
-path shared with the sign-off's reference register (section 7.1). With that credit, 0.311 ns, the layout's
-own timing gives ``ahb_hrdata[9]`` a setup slack of +0.064 ns at ss_100C_1v60 on run 17. A chip that times
-the block from the hand-off constraints will therefore see the read data 0.222 ns late at ss, and must
-either allow for it or apply the same credit.
+The worst port slacks of the flat block under the hand-off constraints (section 7.1), in functional mode,
+are given below (run 24, ``make port-slack``). Every one is positive at both corners. The shift mode's
+figures are larger, except the hold figures, which are the same ports' as in functional mode.
+
+=============== ================================== ==================================
+Port, bound     ss_100C_1v60                       ff_n40C_1v95
+=============== ================================== ==================================
+input, setup    +0.714 ns (``vec_event[32]``)      +2.159 ns (``vec_event[32]``)
+input, hold     +0.584 ns (``cnv_adc_data[44]``)   +0.156 ns (``cnv_adc_data[38]``)
+output, setup   +0.038 ns (``cnv_dac_data[24]``)   +2.175 ns (``vec_busy[2]``)
+output, hold    +0.707 ns (``cnv_dac_valid[4]``)   +0.189 ns (``cnv_dac_valid[4]``)
+=============== ================================== ==================================
+
+Change from release 1.0: the hand-off constraints now count every port delay from the mean clock arrival
+(section 7.1). Release 1.0's counted outputs from the early arrival and gave ``ahb_hrdata`` -0.222 ns at ss;
+on the layout of run 21 that rule gave ``cnv_dac_data[24]`` -0.157 ns, the 0.169 ns difference being half
+the early-to-late spread of ``clk_smp`` at the reference register.
 
 2. Clocks
 =========
@@ -91,23 +103,31 @@ either allow for it or apply the same credit.
 ---------------
 
 The three clocks are mutually asynchronous in functional mode. Each enters on the edge of its interface and
-is buffered inside the block, ``clk_vec`` through a trunk from its pin to the die centre. The chip delivers
-each clock to the pin only. The insertion delays and skews at the block's rising-edge registers are given
-below, as the layout reports them (run 17, with the ``buf_4`` driver on each clock pin).
+is buffered inside the block in two trunk stages to the die centre and from there to the regions, with no
+buffer shared between the clocks (Design Plan, section 2.4). The chip delivers each clock to the pin only.
+The insertion delays and skews at the block's rising-edge registers are given below, as the project's clock
+check reads them on the routed layout (run 24, with the ``buf_4`` driver on each clock pin).
 
 ======== ============ ================= ============ ================= ============
 Clock    Period       Mean insertion,   Skew, ss     Mean insertion,   Skew, ff
                                 ss                      ff
 ======== ============ ================= ============ ================= ============
-clk_vec  9.09 ns      6.291 ns          0.350 ns     2.258 ns          0.110 ns
-clk_smp  10.0 ns      6.219 ns          0.249 ns     2.244 ns          0.056 ns
-clk_ahb  20.0 ns      6.332 ns          0.222 ns     2.255 ns          0.108 ns
+clk_vec  9.09 ns      3.538 ns          0.505 ns     1.314 ns          0.178 ns
+clk_smp  10.0 ns      3.544 ns          0.178 ns     1.310 ns          0.106 ns
+clk_ahb  20.0 ns      3.499 ns          0.446 ns     1.283 ns          0.155 ns
 ======== ============ ================= ============ ================= ============
 
-The design plan holds each tree to 0.30 ns of skew at ss and 0.15 ns at ff. On run 17, ``clk_vec`` misses
-the ss target by 0.050 ns, and every other tree meets its targets. The mean insertions of ``clk_smp`` and
-``clk_ahb`` lie 0.072 and 0.041 ns from that of ``clk_vec`` at ss, within the plan's 0.15 ns. The sign-off's
-port-register skew items passed in the release run (run 18), which rebuilt the layout of run 17.
+The design plan holds each tree to 0.30 ns of skew at ss and 0.15 ns at ff. On run 24, ``clk_vec`` and
+``clk_ahb`` miss both (by 0.205 and 0.028 ns, and by 0.146 and 0.005 ns); these are listed as open in the
+project. The latest ``clk_ahb`` registers are those of nine configuration clock gates, which the routed
+repair buffers so that their clock pins meet the specification's 150 ps transition at tt. The mean
+insertions of ``clk_smp`` and ``clk_ahb`` lie 0.006 and 0.039 ns from that of ``clk_vec`` at ss, within the
+plan's 0.15 ns. Every register clock pin has at most 150 ps of transition at tt (sign-off clock check of
+run 24).
+
+Change from release 1.0: the mean insertion fell from 6.22 to 6.33 ns to 3.50 to 3.55 ns at ss, and from
+2.24 to 2.26 ns to 1.28 to 1.31 ns at ff; the skews of ``clk_vec`` and ``clk_ahb`` grew (release 1.0:
+0.350 and 0.222 ns at ss, 0.110 and 0.108 ns at ff).
 
 2.2 What the chip must do
 -------------------------
@@ -116,16 +136,31 @@ Every port budget counts from the mean arrival of its clock at the block's regis
 pin. The sequencer's launch and capture registers for the vector bus must therefore be clocked so that the
 chip's ``clk_vec`` reaches them at the same time as it reaches the block's registers on average, which means
 that the chip's tree must treat the block's ``clk_vec`` pin as a sink with the insertion of the table above
-(6.291 ns at ss, 2.258 ns at ff). The same holds for ``clk_smp`` towards the converter interface cells and for
+(3.538 ns at ss, 1.314 ns at ff). The same holds for ``clk_smp`` towards the converter interface cells and for
 ``clk_ahb`` towards the fabric. An error in that balance comes off the 5.9 ns, 4.0 ns or 10 ns outside the
-block one for one.
+block one for one. The timing models carry the same insertion (section 7.2).
+
+Change from release 1.0: a chip tree balanced to release 1.0 must be balanced again. It must now deliver
+each clock pin about 2.75 ns later relative to its own registers at ss than for release 1.0 (6.291 to
+3.538 ns for ``clk_vec``) and about 0.94 ns later at ff (2.258 to 1.314 ns), and the difference between the
+corners that the chip's tree has to absorb falls from 4.03 to 2.22 ns.
 
 In scan shift the tester drives all three clock pins from one 25 MHz clock, and scan chains cross between
 the domains. The block's trees are balanced to each other for this (section 2.1), and every crossing of the
 chains has a lockup flop (section 5). The shift hold check with one clock pin lagging the others by 0.5 ns
-passes on all seven crossings, with a worst hold slack of 19.563 ns (run 17), since each lockup flop gives
-the crossing half a shift period. The chip must deliver the shift clock to the three pins within 0.5 ns of
-each other, the skew that has been checked.
+passes on all seven crossings, with a worst hold slack of 19.569 ns (run 24), since each lockup flop
+gives the crossing half a shift period. The chip must deliver the shift clock to the three pins within
+0.5 ns of each other, the skew that has been checked for shift.
+
+The scan flops' hold checks carry no scan-enable condition, so the shift mode also times the 3,359
+register-to-register paths that cross between the domains outside the chains. They hold with +0.046 ns at
+ff_n40C_1v95 when the three pins are together, the worst into synchronizer first stages, and with one pin
+0.5 ns late 1,571 of them miss, by up to 0.454 ns (``make crossing-hold`` on the final layout of run 23,
+which run 24 rebuilt bit for bit). While ``scan_en`` is high
+the scan flops do not take these paths, but a capture cycle that pulses more than one domain on one tester
+edge does. For such capture cycles the chip must deliver the three pins within 0.046 ns of each other at
+ff, or the test program must capture one domain at a time, or mask the captures of every crossing endpoint.
+This applied to release 1.0 as well, whose notes gave 0.5 ns without it.
 
 3. Resets
 =========
@@ -169,24 +204,26 @@ sides.
 4.2 IR drop and power
 ---------------------
 
-The table below gives the block's own static IR drop from the sign-off's IR check on run 18, at the typical
+The table below gives the block's own static IR drop from the sign-off's IR check on run 24, at the typical
 corner, with ideal supplies at every met5 pin shape, against the specification's 2% per rail.
 
 ====== ================== ==================== ============
 Rail   Drop               Limit                Run
 ====== ================== ==================== ============
-VPWR   0.859% (15.5 mV)   2%                   18
-VGND   0.837% (15.1 mV)   2%                   18
+VPWR   0.83% (15.0 mV)    2%                   24
+VGND   0.82% (14.7 mV)    2%                   24
 ====== ================== ==================== ============
 
 In a hierarchy the limit is shared between the levels, since their drops add. The chip's grid, from its
-supply to the block's pins, must stay within the remainder, 1.1% a rail with run 18's figures, at the worst
+supply to the block's pins, must stay within the remainder, 1.17% a rail with run 24's figures, at the worst
 of the pins.
 
-The block draws an estimated 220 mW at the workload of the testbench (run 18, tt_025C_1v80, all three
-clocks at their nominal rates, activity from a run without cell delays, so glitch power is left out). The
-figure is an estimate, because the SRAMs have a typical-only Liberty, whose power the sign-off takes with
-4 mW a macro added, and the IR drop rests on the same figures.
+The block draws an estimated 213 mW at the workload of the testbench (run 24, tt_025C_1v80, all three
+clocks at their nominal rates, activity from a run without cell delays, so glitch power is left out), of
+which 47.74 mW is in the clock network. The figure is an estimate, because the SRAMs have a typical-only
+Liberty, whose power the sign-off takes with 4 mW a macro added, and the IR drop rests on the same figures.
+
+Change from release 1.0: 220.04 mW with 53.70 mW in the clock network, and 0.86% and 0.84% of drop.
 
 5. Scan
 =======
@@ -194,9 +231,9 @@ figure is an estimate, because the SRAMs have a typical-only Liberty, whose powe
 The block has full scan in 16 chains, each from ``scan_in[k]`` to ``scan_out[k]`` on the south edge. Shift
 runs at 25 MHz with ``scan_mode`` and ``scan_en`` high. ``scan_mode`` is static during test and routes each
 reset pin around its synchronizer. ``scan_en`` also opens every clock gate. Chains cross between clock domains
-through lockup flops (``sky130_fd_sc_hd__dfrtn_1``, falling-edge flops), seven in all on run 17. The
-chains hold 19,265 scan flops and the seven lockup flops. Their lengths are given below (run 17, lockup flops
-included).
+through lockup flops (``sky130_fd_sc_hd__dfrtn_1``, falling-edge flops), seven in all. The chains hold
+19,265 scan flops and the seven lockup flops. Their lengths are given below (run 24, lockup flops included;
+release 1.1 keeps the placement and the chains of release 1.0).
 
 ============ ================ ================
 Chains       Flops            Lockup flops
@@ -212,10 +249,10 @@ next edge, and the shift constraints of the hand-off hold the block to that.
 
 ``scan_en`` is held constant in both modes, so neither mode times it, but the tester must let it settle after
 the last shift edge before the capture edge. From the south pin it reaches the 19,265 scan flops and the 162
-clock gates through 8 to 20 levels of buffers. At ss_100C_1v60 its worst arrival is 9.429 ns after the pin
-changes, 23.6% of the 40 ns shift period, and every scan-enable pin settles at least 19.129 ns before its
+clock gates through 8 to 19 levels of buffers. At ss_100C_1v60 its worst arrival is 8.541 ns after the pin
+changes, 21.4% of the 40 ns shift period, and every scan-enable pin settles at least 20.342 ns before its
 bound, the capture edge less the flop's setup and the 0.27 ns uncertainty for a change 10 ns after the shift
-edge (run 18 layout, own scan-enable check). The tester may therefore change ``scan_en`` up to about 29 ns
+edge (run 24 layout, own scan-enable check; release 1.0: 9.429 ns and 19.129 ns). The tester may therefore change ``scan_en`` up to about 29 ns
 after a shift edge reaches the registers and still capture on the next one.
 
 6. Layout at the top
@@ -227,7 +264,7 @@ No chip wire may cross the block on any of these layers. Every signal pin lies o
 30 um from a corner, on met3 on the west and east edges and met2 on the north and south edges, and the chip
 reaches it from outside the outline on the pin's own layer. The SRAMs lie inside the block with their own
 5 um halo, so the chip has no keep-out of its own inside the outline. Outside the outline the chip must leave
-room for the wires into the pins, which the table below counts by edge (run 17).
+room for the wires into the pins, which the table below counts by edge (run 24, as in release 1.0).
 
 ====== ====== ======================================================
 Edge   Layer  Signal pins
@@ -262,24 +299,37 @@ tonale_mss_pins.txt                    pin order as placed
 
 The hand-off constraints need no script of the sign-off's installation. Each file is written at one corner
 in one mode from the routed layout and its parasitics, and its port delays hold the clock insertion as a
-number, which a comment at its head gives. Inputs take the late insertion for ``-max`` and the early one for
-``-min``, and time exactly as the sign-off times them. Outputs take the early insertion for ``-max`` and the
-late one for ``-min``, which drops the credit for the clock path that they share with the sign-off's
-reference register, 0.311 ns at ss on the worst AHB-Lite output of run 17 (section 1.2). The insertions
-assumed on run 17 are listed below.
+number, which a comment at its head gives: the mean arrival from which the specification counts every
+budget, midway between the early and the late arrival at the register nearest the mean of the tree. That
+register only stands for the chip's clock, which the chip balances to the mean and derates in its own tree,
+so the block's 5% derate stays off it. The sign-off takes that register's late arrival for a ``-max`` bound
+and its early arrival for a ``-min`` bound, so under the hand-off constraints an output's setup reads half
+the early-to-late spread worse than in the sign-off (0.169 ns at ``cnv_dac_data[24]`` at ss) and an input's
+hold as much better. The insertions of run 24 are listed below.
 
 ======== ============================ ============================
 Clock    ss_100C_1v60, early / late   ff_n40C_1v95, early / late
 ======== ============================ ============================
-clk_vec  5.692 / 6.291 ns             2.043 / 2.258 ns
-clk_smp  5.627 / 6.219 ns             2.031 / 2.244 ns
-clk_ahb  5.729 / 6.332 ns             2.040 / 2.255 ns
+clk_vec  3.201 / 3.538 ns             1.189 / 1.314 ns
+clk_smp  3.207 / 3.545 ns             1.185 / 1.310 ns
+clk_ahb  3.166 / 3.499 ns             1.161 / 1.283 ns
 ======== ============================ ============================
+
+Change from release 1.0: the constraints of 1.0 took the late insertion for inputs' ``-max`` and outputs'
+``-min`` and the early one for the other bounds (5.63 to 6.33 ns at ss).
 
 The timing models are written one corner a session, from constraints without driving cells. They hold the
 block's 5% OCV derates in their setup and hold arcs, but not in their clock-to-output arcs and clock tree
 paths, which the chip's own derates must scale as those of any cell. Each model's ports take the chip's
 actual drive.
+
+The model writer's earliest and latest clock tree paths span every clocked pin, the clock gates included,
+which the 1.1 trees clock up to 0.7 ns before their registers on purpose. Written as they came, the
+``clk_vec`` model of run 21 carried an insertion 0.239 ns below its registers' mean at ss. The views script
+therefore moves the earliest and latest clock tree path of each clock onto its earliest and latest
+rising-edge register arrival (0.586 ns for the earliest path of ``clk_vec`` at ss, 0.219 ns at ff, and at
+most 0.006 ns elsewhere on run 24), so that a chip tree that balances the pin to the model's insertion
+balances it to the registers. This is new in release 1.1.
 
 The model writer places every clock-to-output table of a clocked output off the timer's own arrival by an
 amount that is the same at every point of the table and grows with the clock insertion ahead of the
@@ -308,10 +358,7 @@ and latest clock tree paths under the late derate, and it must lie within half t
 mean register arrival (0.15 ns at ss and 0.075 ns at ff), because the mean of a tree that meets its target
 can never lie further than that from the middle of its extremes.
 
-The results on run 17 are given below, with the shift hold check of section 2.2. On run 18 the same checks
-gave the same verdicts: the ss model missed on nine late clock-to-output arcs of ``ahb_hrdata`` and
-``ahb_hresp``, worst 12.3 ps (``ahb_hrdata[27]``), the ff model's worst arc was 5.2 ps off, and the abstract,
-the pin order and the shift hold check passed.
+The results on run 24 are given below, with the shift hold check of section 2.2.
 
 =================== ================================================================= =========
 Check               Result                                                            Verdict
@@ -319,30 +366,25 @@ Check               Result                                                      
 abstract            2714.460 x 1811.520 um as the die, 399 of 399 pins on the edge,   pass
                     layer and position of the pin order, met1 to met4 closed with
                     no area open away from the pins
-model, ss           698 arcs compared, 12 over 10 ps, worst 12.4 ps off               fail
-                    (``ahb_hrdata[27]`` setup), insertion 0.030 to 0.067 ns off
-model, ff           698 arcs compared, worst 5.0 ps off, insertion 0.003 to 0.011     pass
-                    ns off
+model, ss           698 arcs compared, worst 8.3 ps off (``ahb_hrdata[11]`` setup),   pass
+                    insertion 0.020 to 0.096 ns off
+model, ff           698 arcs compared, worst 3.4 ps off (``ahb_hrdata[27]`` setup),   pass
+                    insertion 0.000 to 0.016 ns off
 pin order           399 ports on the committed edges, layers and order                pass
-shift hold          7 crossings, worst hold slack 19.563 ns with 0.5 ns between the   pass
+shift hold          7 crossings, worst hold slack 19.569 ns with 0.5 ns between the   pass
                     clock pins
 =================== ================================================================= =========
 
-The twelve arcs that miss at ss are the late clock-to-output arcs of eleven ``ahb_hrdata`` bits and of
-``ahb_hresp``, 10.1 to 12.4 ps off, all with the model later than flat timing, so the model is pessimistic
-there. The offset is the writer's, as described in section 7.1. It is the same at every clock transition and
-load of a table (11.2 ps on the late fall arc of ``ahb_hrdata[27]``), and it does not move with the derates,
-the clock uncertainty, case analysis, the port loads and transitions, the number of timer threads or a
-single-corner scene. It does move with the writer's transition index: a maximum transition of 0.8 ns or more
-raised it to 14.7 ps.
+The clock-to-output tables are moved as described in section 7.1, by up to 11.1 ps at ss and 4.2 ps at ff
+on run 24, and each moved table meets the timer's arrival at its far corner. Before that move the ss model
+of release 1.0 missed the tolerance on twelve late arcs of ``ahb_hrdata`` and ``ahb_hresp`` by up to
+12.4 ps, with the model later than flat timing. The remaining differences come mostly from linear
+interpolation between a late table's load points (4.7 fF and 326 fF) at the 10 fF probe load, which put the
+release 1.0 ss model 8.2 ps on the optimistic side at ``ahb_hrdata[28]``; a top that loads these outputs far
+from a load point should allow for that error.
 
-With the tables moved, the timing models were written again from the run 18 layout and checked. The ss
-model passed with 698 arcs compared and the largest difference 8.2 ps (``ahb_hrdata[28]`` setup), and the ff
-model passed with the largest difference 3.5 ps (``ahb_hrdata[3]`` setup). The insertions were unchanged. The largest ss
-difference is now on the optimistic side, because the model is earlier than flat timing. Of it, 9.5 ps comes
-from linear interpolation between the late table's load points (4.7 fF and 326 fF) at the 10 fF probe load,
-and the two timers differ by 1.3 ps the other way. A top that loads these outputs far from a load point
-should allow for that error.
+Change from release 1.0: the ss model now passes its check, and the models' clock tree paths follow the
+registers (section 7.1).
 
 7.3 Estimates
 -------------

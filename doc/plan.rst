@@ -198,7 +198,7 @@ roots it took 304. The clocks are therefore balanced to one mean arrival within 
 chain crossings (``dfrtn``, clocked on the falling edge) and the shift hold check with skewed clock pins stay
 as in release 1.0. That check times the crossing scan paths with 0.5 ns between the three clock pins, the
 limit that the integration notes give the chip. Shift timing of the functional crossings assumes no skew
-between the pins. On the release 1.1 layout (run 24) the 3,359 register-to-register crossing endpoints
+between the pins. On the release 1.1 layout (runs 23 and 24) the 3,359 register-to-register crossing endpoints
 outside the chains keep +0.046 ns of hold at ff_n40C_1v95 with the pins together, the worst into
 synchronizer first stages; with one pin 0.5 ns late, 1,571 of them miss, by up to 0.454 ns (crossing-hold
 report). While ``scan_en`` is high the scan flops take their scan data, so shift itself holds at 0.5 ns, but
