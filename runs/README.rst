@@ -191,6 +191,33 @@ estimated with ideal clocks at placement, extracted after routing.
      - 0
      - 0 (router)
      - 1,300,091 (standard cells)
+   * - `22_clock_pin_transition <22_clock_pin_transition.rst>`_
+     - the same, clean clone of 505a192
+     - whole sign-off: FAIL on the clock-pin transition at tt, stopped in DRC
+     - +0.116 (sign-off and flow)
+     - 0
+     - +0.068
+     - 0
+     - 0 (router)
+     - 1,300,091 (standard cells)
+   * - `22_clock_pin_transition <22_clock_pin_transition.rst>`_ (run 23)
+     - the same, flow 2daf6e3 from run 21's routes
+     - final, sign-off slack, electrical and clocks: PASS
+     - +0.115 (sign-off and flow)
+     - 0
+     - +0.046
+     - 0
+     - 0 (router)
+     - 1,300,387 (standard cells)
+   * - `24_release <24_release.rst>`_
+     - the same, clean clone of d6efa3e
+     - whole sign-off with the record: SIGNOFF PASS; release bars at fb01d45: SIGNOFF PASS
+     - +0.115 (sign-off and flow)
+     - 0
+     - +0.046
+     - 0
+     - 0 (router)
+     - 1,300,387 (standard cells)
 
 Placement slack in runs 01 and 03 was estimated from one routing layer's wire
 values, which run 06 found to give about half the capacitance of the kit's
