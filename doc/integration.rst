@@ -293,7 +293,7 @@ tonale_mss_ss_100C_1v60.spef           parasitics at the slow extraction corner
 tonale_mss_ff_n40C_1v95.spef           parasitics at the fast extraction corner
 tonale_mss_ss_100C_1v60.lib            timing model at ss_100C_1v60
 tonale_mss_ff_n40C_1v95.lib            timing model at ff_n40C_1v95
-tonale_mss_MODE_CORNER.sdc             constraints of func and shift at each corner, as signed off
+tonale_mss_MODE_CORNER.sdc             constraints of func and shift at each corner, port delays as numbers
 tonale_mss_pins.txt                    pin order as placed
 ====================================== ===================================================================
 
