@@ -201,6 +201,28 @@ if {[catch {
 }
 
 # ----------------------------------------------------------------------------
+# Layout, parasitics and constraints in an OpenROAD session of its own
+# ----------------------------------------------------------------------------
+# The lines of a generated script that load one corner's libraries, the
+# stage's DEF and one extraction, and one mode's constraints behind the built
+# tree, as the sign-off loads them: the wires before the constraints, whose
+# port delays find the mean clock arrival on them.
+proc open_timing_load {libraries def spef sdc} {
+  return [string map [list @LEFS@ [list $::tech_lef $::cell_lef $::sram_lef] @DEF@ [list $def] \
+    @LIBS@ [list $libraries] @SPEF@ [list $spef] @SDC@ [list $sdc]] {  foreach library @LIBS@ {
+    read_liberty $library
+  }
+  foreach lef {@LEFS@} {
+    read_lef $lef
+  }
+  read_def @DEF@
+  read_spef @SPEF@
+  set ::clock_tree_built 1
+  read_sdc @SDC@
+  set_propagated_clock [all_clocks]}]
+}
+
+# ----------------------------------------------------------------------------
 # Worst slack of each mode and corner, timed by OpenROAD one scene a session
 # ----------------------------------------------------------------------------
 # The router's timer takes the reference register of an output port's delay
@@ -221,21 +243,12 @@ proc slack_open {stage def} {
     foreach corner {slow fast} {
       set script $::results/${stage}_slack_${mode}_$corner.tcl
       set file [open $script w]
-      puts $file [string map [list @LEFS@ [list $::tech_lef $::cell_lef $::sram_lef] @DEF@ [list $def] \
-        @LIBS@ [list [dict get $libraries $corner] $::env(PNR_SRAM_LIB)] @SDC@ [list [dict get $sdcs $mode]] \
-        @SPEF@ [list [dict get $spefs $corner]] @SCENE@ [list $mode $corner]] {
+      set load [open_timing_load [list [dict get $libraries $corner] $::env(PNR_SRAM_LIB)] $def \
+        [dict get $spefs $corner] [dict get $sdcs $mode]]
+      puts $file [string map [list @LOAD@ $load @SPEF@ [list [dict get $spefs $corner]] \
+        @SCENE@ [list $mode $corner]] {
 if {[catch {
-  foreach library {@LIBS@} {
-    read_liberty $library
-  }
-  foreach lef {@LEFS@} {
-    read_lef $lef
-  }
-  read_def @DEF@
-  read_spef @SPEF@
-  set ::clock_tree_built 1
-  read_sdc @SDC@
-  set_propagated_clock [all_clocks]
+@LOAD@
   sta::set_recovery_removal_checks_enabled 1
   sta::set_gated_clk_checks_enabled 1
   read_spef @SPEF@
@@ -284,21 +297,11 @@ proc clock_pins_over {stage limit} {
   write_def $def
   set script $::results/${stage}_clock_pins.tcl
   set file [open $script w]
-  puts $file [string map [list @LEFS@ [list $::tech_lef $::cell_lef $::sram_lef] @DEF@ [list $def] \
-    @LIBS@ [list $::typical_lib $::env(PNR_SRAM_LIB)] @SDC@ [list $::env(PNR_SDC)] \
-    @SPEF@ [list $::results/${stage}_max.spef] @LIMIT@ $limit] {
+  set spef $::results/${stage}_max.spef
+  set load [open_timing_load [list $::typical_lib $::env(PNR_SRAM_LIB)] $def $spef $::env(PNR_SDC)]
+  puts $file [string map [list @LOAD@ $load @SPEF@ [list $spef] @LIMIT@ $limit] {
 if {[catch {
-  foreach library {@LIBS@} {
-    read_liberty $library
-  }
-  foreach lef {@LEFS@} {
-    read_lef $lef
-  }
-  read_def @DEF@
-  read_spef @SPEF@
-  set ::clock_tree_built 1
-  read_sdc @SDC@
-  set_propagated_clock [all_clocks]
+@LOAD@
   read_spef @SPEF@
   set count 0
   foreach pin [all_registers -clock_pins] {
