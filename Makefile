@@ -70,7 +70,7 @@ $(CELL_LEF_COPY): $(KIT_CELL_LEF)
 	test $$(diff $< $@.tmp | grep -c '^[<>]') -eq 1
 	mv $@.tmp $@
 
-STAGES := floorplan macros pins taps grid scan_swap place_initial scan_stitch place_timing repair \
+STAGES := floorplan macros pins taps grid scan_swap spares place_initial scan_stitch place_timing repair \
           cts route eco final
 
 previous_macros        := floorplan
@@ -78,7 +78,8 @@ previous_pins          := macros
 previous_taps          := pins
 previous_grid          := taps
 previous_scan_swap     := grid
-previous_place_initial := scan_swap
+previous_spares        := scan_swap
+previous_place_initial := spares
 previous_scan_stitch   := place_initial
 previous_place_timing  := scan_stitch
 previous_repair        := place_timing
@@ -279,7 +280,8 @@ check-floorplan-selftest:
 	@if $(call floorplan_broken,/dev/null) > $(CHECKS_DIR)/floorplan_broken.log 2>&1; then \
 	  echo "check-floorplan-selftest: the broken case passed"; exit 1; \
 	elif grep -q '^MISS die_aspect ' $(CHECKS_DIR)/floorplan_broken.log && \
-	     grep -q '^check_floorplan: 17 miss(es), 0 pending' $(CHECKS_DIR)/floorplan_broken.log; then \
+	     grep -q '^MISS chain_spares ' $(CHECKS_DIR)/floorplan_broken.log && \
+	     grep -q '^check_floorplan: 20 miss(es), 0 pending' $(CHECKS_DIR)/floorplan_broken.log; then \
 	  echo "check-floorplan-selftest: the broken case failed, as it must"; \
 	else \
 	  tail -20 $(CHECKS_DIR)/floorplan_broken.log; echo "check-floorplan-selftest: unexpected result"; exit 1; \
@@ -288,13 +290,14 @@ check-floorplan-selftest:
 	@if $(call floorplan_broken,$(CHECKS_DIR)/floorplan_pending) > $(CHECKS_DIR)/floorplan_pending.log 2>&1; then \
 	  echo "check-floorplan-selftest: the broken case passed with one row"; exit 1; \
 	elif grep -q '^MISS die_aspect .*(pending)$$' $(CHECKS_DIR)/floorplan_pending.log && \
-	     grep -q '^check_floorplan: 16 miss(es), 1 pending' $(CHECKS_DIR)/floorplan_pending.log; then \
+	     grep -q '^check_floorplan: 19 miss(es), 1 pending' $(CHECKS_DIR)/floorplan_pending.log; then \
 	  echo "check-floorplan-selftest: the listed die aspect was pending and the rest failed"; \
 	else \
 	  tail -20 $(CHECKS_DIR)/floorplan_pending.log; echo "check-floorplan-selftest: unexpected result"; exit 1; \
 	fi
 include scripts/checks.mk
 include scripts/views.mk
+include scripts/spares.mk
 include tools/present.mk
 
 # ----------------------------------------------------------------------------
@@ -307,7 +310,7 @@ include tools/present.mk
 SIGNOFF_CORES ?= 12
 SIGNOFF_FLAGS ?=
 FINAL_CHECKS  := final-cells xprop-sim final-scan final-clocks final-floorplan final-shift-skew \
-                 final-scan-enable check-route final-views
+                 final-scan-enable check-route final-views final-spares
 
 .PHONY: signoff final-checks $(FINAL_CHECKS)
 

@@ -15,6 +15,15 @@ set die [$block getDieArea]
 # site free on both sides.
 set_placement_padding -masters $tie_master -left $place_padding -right $place_padding
 
+# The tree moves register clock pins onto its nets, and a pin of an instance
+# that may not be touched stops it, so the spare flops are released here and
+# kept again once the tree stands.
+foreach inst [$block getInsts] {
+  if {[string match $spare_prefix* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 0
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Distribution to the regions
 # ----------------------------------------------------------------------------
@@ -621,6 +630,16 @@ foreach net [$block getNets] {
   }
 }
 puts "cts tree kept as built: $kept drivers of clock nets"
+
+# Spare flops keep their size from here on, like the other spares.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match $spare_prefix* [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "cts spare flops kept: $spare_flops"
 
 # ----------------------------------------------------------------------------
 # Timing and hold repair behind the tree

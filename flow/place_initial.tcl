@@ -3,7 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
-read_db $results/scan_swap.odb
+read_db $results/spares.odb
 
 global_placement -density $place_density
 

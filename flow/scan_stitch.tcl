@@ -82,10 +82,62 @@ foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm SCE] eq "NULL"} {
     continue
   }
+  if {[string match $spare_prefix* [$inst getName]]} {
+    continue
+  }
   set domain [clock_source [[$inst findITerm CLK] getNet]]
   dict lappend domains $domain [list [inst_index $inst] $inst]
   incr flop_count
 }
+# ----------------------------------------------------------------------------
+# Spare flops clocked by the domain of the registers around their group
+# ----------------------------------------------------------------------------
+# A spare flop with a constant clock fails the constraint check, and a later
+# move to another domain is no metal-only change, so each group takes the
+# clock that most of its nearest registers have.
+set registers [list]
+dict for {domain flops} $domains {
+  if {![string match unknown* $domain]} {
+    foreach entry $flops {
+      set box [[lindex $entry 1] getBBox]
+      lappend registers [list [$box xMin] [$box yMin] $domain]
+    }
+  }
+}
+set spare_flops [dict create]
+foreach inst [$block getInsts] {
+  if {[string match $spare_prefix* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    regexp "^(${spare_prefix}g\\d+)_" [$inst getName] -> group
+    dict lappend spare_flops $group $inst
+  }
+}
+set domain_file [open $results/spare_domains.txt w]
+puts $domain_file "# group domain x_um y_um, from the $spare_neighbours registers nearest to each group after the first placement"
+dict for {group flops} $spare_flops {
+  set box [[lindex $flops 0] getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
+  set nearest [lrange [lsort -integer -index 0 [lmap register $registers {
+    list [expr {abs([lindex $register 0] - $x) + abs([lindex $register 1] - $y)}] [lindex $register 2]
+  }]] 0 [expr {$spare_neighbours - 1}]]
+  set votes [dict create]
+  foreach entry $nearest {
+    dict incr votes [lindex $entry 1]
+  }
+  set domain [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+  set clock_net [[$block findBTerm $domain] getNet]
+  foreach flop $flops {
+    $flop setDoNotTouch 0
+    [$flop findITerm CLK] connect $clock_net
+    $flop setDoNotTouch 1
+  }
+  puts $domain_file [format "%s %s %.1f %.1f" $group $domain [expr {double($x) / [$block getDbUnitsPerMicron]}] \
+    [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+  dict incr spare_domain_counts $domain
+}
+close $domain_file
+puts "scan_stitch spare groups by domain: [expr {[info exists spare_domain_counts] ? $spare_domain_counts : {none}}]"
+
 dict for {domain flops} $domains {
   set ordered [list]
   foreach entry [lsort -integer -index 0 $flops] {

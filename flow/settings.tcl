@@ -96,6 +96,38 @@ set scan_leaf_loads  24
 set scan_root_loads  16
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# A group is four rows of abutting cells, listed bottom up. A dash is a free
+# site, which keeps other cells off the tie cell for the kit's npc.2 rule.
+set spare_prefix       spare_
+set spare_group_rows {
+  {nand2_0 nand2_4 - tie conb_1 - flop_reset sdfrtp_4}
+  {flop_set sdfstp_2 buf buf_8}
+  {nand2_1 nand2_4 inv_0 inv_4 inv_1 inv_4 nor2 nor2_2 a21oi a21oi_2}
+  {o21ai o21ai_2 mux2 mux2_4 xor2 xor2_2}
+}
+set spare_lattice_row  {diode diode_2 - tie conb_1 - buf buf_4}
+set spare_lattice_lean {diode diode_2 buf buf_4}
+
+# A lattice tie serves its own buffer and one more within reach (um)
+set spare_tie_loads    2
+set spare_tie_share    100.0
+
+# Manhattan reach from any point of the rows (um), less a margin for the
+# shift to free sites
+set spare_group_reach   150.0
+set spare_lattice_reach 50.0
+set spare_reach_margin  2.0
+set spare_search        40.0
+
+# Inputs tied high; every other input is tied low
+set spare_tied_high    {RESET_B SET_B}
+
+# Registers whose clocks decide a group's domain
+set spare_neighbours  24
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 set place_density    0.66

@@ -438,12 +438,21 @@ if {[llength $lengths] > 0} {
   item [expr {$longest <= (1.0 + $scan_balance) * $shortest}] chain_balance "$shortest to $longest flops"
 }
 
+# Spare flops stay off the chains, which keep their balance.
 set outside 0
+set spares_on_chains 0
 foreach inst $cells {
-  if {[$inst findITerm SCD] ne "NULL" && ![dict exists $seen [string map {\\ {}} [$inst getName]]]} {
+  if {[$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  set on_chain [dict exists $seen [string map {\\ {}} [$inst getName]]]
+  if {[string match $spare_prefix* [$inst getName]]} {
+    incr spares_on_chains $on_chain
+  } elseif {!$on_chain} {
     incr outside
   }
 }
 item [expr {$outside == 0}] chain_coverage "$outside scan flops in no chain"
+item [expr {$spares_on_chains == 0}] chain_spares "$spares_on_chains spare flops on a chain"
 
 finish

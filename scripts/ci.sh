@@ -114,6 +114,7 @@ group layout_equivalence step layout_equivalence make equivalence-layout LAYOUT_
 group scan step scan make scan-sim scan-sim-selftest SCAN_LAYOUT=build/pnr/final.odb
 group shift_skew step shift_skew make check-shift-skew check-shift-skew-selftest CHECK_LAYOUT=build/pnr/final.def
 group scan_enable step scan_enable make -o build/pnr/final.done final-scan-enable check-scan-enable-selftest
+group spares step spares make -o build/pnr/final.done final-spares spare-report-selftest
 step clocks     make -o build/pnr/final.done final-clocks check-clocks-selftest
 collect
 
