@@ -8,7 +8,7 @@ of its channels decodes events from the pattern sequencer into trigger positions
 averages ADC samples into a capture buffer and plays an interpolated waveform to its DAC. Two
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros serve each channel. The behaviour at the ports and registers is
 given in the Tonale-MSS Interface Specification. This plan gives the organization, the clocking, the
-floorplan and the budgets, with the main sizes and margins derived.
+floorplan, the budgets and the spare cells, with the main sizes and margins derived.
 
 1. Organization
 ===============
@@ -441,3 +441,281 @@ south  met2  2114.76 to 2232.44    2170.51 to 2176.95    chains 12 to 15
 Buses run from bit 0 upward in every group. The positions hold for the outline and macro placement of
 sections 6.1 and 6.2, and a change to either needs a new pin order file.
 
+7. Spare cells
+==============
+
+From release 1.2 the base layers carry spare cells, so that a fix found after the masks are made can be
+wired in metal and vias alone. Spare groups of 13 cells hold the gates and flip-flops that the common fixes
+need, and every point of the standard-cell region lies within 150 um of one. A finer lattice of single spare
+buffers, each with a spare diode beside it, lets a fix take a signal from a base net close to where that net
+runs. Every spare input other than a flop's clock is tied to a tie cell, that of its own group or lattice
+site or, at a lean lattice site, that of a full site nearby (section 7.3). Every spare output is left open.
+The spare cells are placed and fixed before global placement, so that the placer, the clock tree and the
+repair stages work round them and never move, size or buffer them. Every spare instance name begins with
+``spare_``, followed by ``gNNN_`` in group NNN and ``lNNN_`` at lattice site NNN, and the flow, the checks
+and a fix find the spare cells by that prefix.
+
+Figures marked as measured at placement come from the spares stage of the development layout on the
+release 1.1 floorplan, the reach among them from the project's spare report (``scripts/spare_report.py``)
+on its placement. Distances that follow from the floorplan and the flow's rules are marked as planned. The
+final figures of the release run will replace the measured ones.
+
+7.1 Spare groups
+----------------
+
+A group holds a term of a decode or a compare, an inversion, a select, a qualifying enable, a buffer, and a
+register for one more bit of state that can reset to either value. Its cells are given in the table below,
+with their widths from the kit's LEF. Every cell is 2.72 um tall.
+
+============================== ============ =============================================== ==========
+Instance                       Cell         Inputs                                          Width (um)
+============================== ============ =============================================== ==========
+``spare_gNNN_tie``             ``conb_1``   none (LO drives ``spare_gNNN_lo``, HI drives    1.38
+                                            ``spare_gNNN_hi``)
+``spare_gNNN_nand2_0``, ``_1`` ``nand2_4``  A, B low                                        2 x 4.14
+``spare_gNNN_inv_0``, ``_1``   ``inv_4``    A low                                           2 x 2.30
+``spare_gNNN_nor2``            ``nor2_2``   A, B low                                        2.30
+``spare_gNNN_a21oi``           ``a21oi_2``  A1, A2, B1 low                                  3.22
+``spare_gNNN_o21ai``           ``o21ai_2``  A1, A2, B1 low                                  3.22
+``spare_gNNN_mux2``            ``mux2_4``   A0, A1, S low                                   5.52
+``spare_gNNN_xor2``            ``xor2_2``   A, B low                                        5.98
+``spare_gNNN_buf``             ``buf_8``    A low                                           5.52
+``spare_gNNN_flop_reset``      ``sdfrtp_4`` D, SCD, SCE low, RESET_B high, CLK on the clock 12.88
+                                            of the group's domain
+``spare_gNNN_flop_set``        ``sdfstp_2`` D, SCD, SCE low, SET_B high, CLK on the clock   12.88
+                                            of the group's domain
+group                          13 cells                                                     65.78
+============================== ============ =============================================== ==========
+
+A group covers 178.92 um2. The tie cell keeps a free site (0.46 um) on each side for the kit's npc.2 rule,
+so a group takes 66.70 um of row. Its cells abut in four lines, one in each of four adjacent placement rows,
+given in the table below from the bottom up.
+
+==== ========================================================================== ==========
+Line Cells                                                                      Width (um)
+==== ========================================================================== ==========
+1    ``nand2_0``, free site, ``tie``, free site, ``flop_reset``                 19.32
+2    ``flop_set``, ``buf``                                                      18.40
+3    ``nand2_1``, ``inv_0``, ``inv_1``, ``nor2``, ``a21oi``                     14.26
+4    ``o21ai``, ``mux2``, ``xor2``                                              14.72
+==== ========================================================================== ==========
+
+Each line is placed on the free sites nearest to the group's point (section 7.4). The widest, at 19.32 um,
+fits the narrowest region, the 44.62 um outer channel.
+
+7.2 Drive and reach
+-------------------
+
+A spare output drives a new net of met2 and met3. The reach of a cell is the longest such net, with one 5 fF
+pin at its far end, that its output drives within the 0.5 ns transition limit of the constraints at
+ss_100C_1v60. The wire is taken at 0.25 fF/um, the worst-case extraction figure with neighbouring wires of
+section 2.4.1, so 300 um and a pin make 80 fF. The load at the limit is interpolated in the slow Liberty's
+transition tables on the worst arc and edge of the output. The input transition is taken at the 0.5 ns limit
+itself, so that the reach holds for any legal input. At 0.2 ns the loads are at most 4.6% higher.
+
+The table below gives every drive of the group's kinds that the restricted cell list keeps, and the use of
+each as a spare. It is generated by ``scripts/spare_reach.py``.
+
+.. include:: spare_reach.inc.rst
+   :start-after: .. table: spare drives
+   :end-before: .. table: tap drivers
+
+The gates and the reset flop that drive a fix's sinks directly reach 398 um (``nand2_4``) to 439 um
+(``inv_4``), more than twice the 150 um between a group and the farthest point that it serves. The set flop
+(``sdfstp_2``) reaches 237 um, and the ``buf_8`` 781 um. The series-stack gates reach 73 to 83 um at ``_2``
+and 132 to 164 um at ``_4``, so all but ``nor2_4`` would fall short of 150 um even at ``_4``. They are
+therefore kept at the smaller ``_2`` and drive only inside their group or through its ``buf_8``.
+
+7.3 Buffer lattice
+------------------
+
+A fix also taps base nets, whose drivers a metal-only change cannot size. Each branch adds its wire and the
+pin at its end to the driver's load, so a tap is taken into the nearest lattice buffer, whose ``buf_4``
+input adds 2.41 fF, and that buffer drives the fix's net onward. A lattice site comes in two forms. A full
+site holds a diode, a tie cell and the buffer, and a lean site holds the diode and the buffer only. Their
+cells are given in the table below.
+
+======================= ============ ================================================== ==========
+Instance                Cell         Inputs                                             Width (um)
+======================= ============ ================================================== ==========
+``spare_lNNN_diode``    ``diode_2``  DIODE open, for an antenna fix                     0.92
+``spare_lNNN_tie``      ``conb_1``   none (LO drives ``spare_lNNN_lo``), full site only 1.38
+``spare_lNNN_buf``      ``buf_4``    A low, on ``spare_lNNN_lo`` at a full site and on  2.76
+                                     a full site's low net at a lean one
+full site               3 cells                                                         5.98
+lean site               2 cells                                                         3.68
+======================= ============ ================================================== ==========
+
+The cells of a full site abut in one row as diode, free site, tie, free site and buffer, and cover
+13.76 um2 in 5.98 um of row, while a lean site covers 10.01 um2 in 3.68 um. The buffer of a lean site takes the low net of the nearest full site within 100 um (Manhattan) whose tie cell
+serves only its own buffer so far, so that a lattice tie serves at most two buffers. Where no such site is
+near, the site is a full one. Either line is ordered so that its buffer stands at the end nearer the
+region's side edge, and is placed so that the buffer's centre lands on the lattice point. A site on a side
+edge thus keeps its buffer on the edge and the rest of its line inside the region.
+
+The branch that a driver allows is the load that it drives within the 0.5 ns limit, less its median load in
+release 1.1 and the ``buf_4`` pin, at 0.25 fF/um. The table below gives it for the drivers of the control,
+decode, compare and state nets that fixes are likely to tap (``nand2_1``, ``nor2_1``, ``inv_1``,
+``a21oi_1``, ``o21ai_1``, ``sdfxtp_1`` and ``sdfrtp_1``, since the list keeps no ``o21ai_0``) and for the
+ten commonest logic drivers of the final netlist of release 1.1. Clock cells and tie cells are left out. The
+drivers are the instances of each master whose output is connected, and the median load is taken over
+their nets, as the extracted wire capacitance at the slow corner plus the input capacitance of the sinks
+(run 24). The input transition is again 0.5 ns.
+
+.. include:: spare_reach.inc.rst
+   :start-after: .. table: tap drivers
+
+The drivers fall into two classes. Those without a series stack (the flops, ``nand2_1``, ``inv_1``,
+``mux2_1``, ``buf_1`` and ``buf_2``) allow branches of 64 um (``buf_1``) to 147 um. The single-drive
+series-stack gates (``xnor2_1``, ``xor2_1``, ``a21oi_1``, ``o21ai_1`` and ``nor2_1``) drive only 11.7 to
+15.3 fF within the limit and allow 25 to 35 um. Among them are the compare gates, and they drive 24,073
+nets. Laid out by the rules of section 7.4, a lattice of 25 um reach would need about 2,060 sites and,
+with at best half of them lean, about 24,500 um2. With the groups the spare cells would then take 3.1% of
+the placed cells' area, spares included, against the limit of 2% on the spare area. That limit allows no
+lattice finer than about 42 um. The lattice reach is therefore 50 um, which every driver without a series
+stack takes with at least 14 um to spare at its median load. A tap on a net of a single-drive series-stack
+gate is taken where the net passes within that gate's branch of a lattice site. In the middle band each
+site serves about 4,430 um2, so 28% of the band lies within 25 um of a site and 55% within 35 um
+(planned). Where the net passes no such site, the fix rebuilds the term from the gate's inputs with the
+spare gate of the same kind in a group.
+
+Sites in a checkerboard, with a spacing 2a along the rows, a row spacing q and alternate rows offset by a,
+leave no point farther than (a + q)/2 from a site. In open ground a = q = r gives the reach r with
+2r\ :sup:`2` per site, which is 5,000 um2 at 50 um. Each region puts rows on both of its edges, and the
+narrow ones close up their rows, so they need more sites than their area alone would give (section 7.4).
+
+7.4 Placement
+-------------
+
+The groups and the lattice are placed region by region, since one die-wide grid would leave gap strips
+without a column. The flow takes every run of adjacent placement rows of equal extent as a region. The
+regions of the release 1.1 floorplan are given in the table below.
+
+================= ===== ================================================ ===================== =========
+Region            Count x (um)                                           y (um)                Area (um2)
+================= ===== ================================================ ===================== =========
+middle band       1     10.12 to 2704.34                                 704.48 to 1104.32     1,077,257
+gap strips        8     481.62 to 599.38, 1026.26 to 1143.56,            10.88 to 704.48 and   653,429
+                        1570.44 to 1688.20, 2115.08 to 2232.38           1104.32 to 1800.64
+outer channels    4     10.12 to 54.74, 2659.26 to 2704.34               10.88 to 704.48 and   124,676
+                                                                         1104.32 to 1800.64
+total             13                                                                           1,855,362
+================= ===== ================================================ ===================== =========
+
+Each group and lattice site is laid out on a point of its region and then placed on the nearest free
+sites, at most 40 um along the row from the point, and the stage fails if a unit finds no room. The points
+are therefore laid out for a design reach R that is 2 um short of the target, to leave room for that move:
+148 um for the groups and 48 um for the lattice.
+
+The groups stand at the centres of a grid of nx by ny equal cells over the region. In a region w wide and h
+tall, no point is farther than w/(2nx) + h/(2ny) from a centre, and the flow takes the grid with the fewest
+cells for which that is at most R. The grids are given in the table below.
+
+=============== ============================================================= ========== =================
+Region          Grid (planned)                                                Groups     Farthest (um,
+                                                                              (measured) planned)
+=============== ============================================================= ========== =================
+middle band     17 by 3, groups 158.48 um apart along the band and 133.28 um  51         79.24 + 66.64
+                across, half that from the band's ends and edges                         = 145.88
+gap strip       1 by 4 on the strip's centre line, groups 173.40 to 174.08 um 4 a strip, 58.88 + 87.04
+                apart, half that from the strip's ends                        32         = 145.92
+outer channel   1 by 3 on the channel's centre line, groups 231.20 to 232.11  3 a        22.54 + 116.05
+                um apart, half that from the channel's ends                   channel,   = 138.59
+                                                                              12
+total                                                                         95         145.92
+=============== ============================================================= ========== =================
+
+Measured at placement, the farthest point of the rows from the centre of a complete group is 148.7 um
+away, within the target of 150 um. It lies on the band's north edge, between two groups of the top row
+that were moved about 3 um outward to free sites, more than the 2 um margin.
+
+The lattice of a region has rows on its bottom and top edges and evenly between them. In alternate rows
+there are sites on both side edges with m - 1 between, and then m sites offset by half a spacing, so the
+half spacing is a = w/(2m). For each m the flow takes ceil(h/(2R - a)) row spacings, which gives the row
+spacing q and keeps (a + q)/2 (section 7.3) within R. A region narrower than 2R may instead take a single
+column on its centre line, with ceil(h/(2R - w)) sites q apart and half that from its ends, which leaves
+w/2 + q/2. The flow takes whichever needs the fewest sites. The result is given in the table below.
+
+=============== ============================================================= ========== =================
+Region          Arrangement (planned)                                         Sites      Farthest (um,
+                                                                              (measured) planned)
+=============== ============================================================= ========== =================
+middle band     ten rows 44.43 um apart, on both edges, with 28 and 27 sites  275        (49.89 + 44.43)/2
+                99.79 um apart in turn (m = 27)                                          = 47.16
+gap strip       20 rows 36.51 to 36.65 um apart, with a site on each side     30 a       (58.88 + 36.65)/2
+                edge of the strip and one on its centre line in turn (m = 1)  strip, 240 = 47.76
+outer channel   one column on the channel's centre line, 14 sites 49.54 to    14 a       22.54 + 24.87
+                49.74 um apart, half that from the channel's ends             channel,   = 47.41
+                                                                              56
+total                                                                         571        47.76
+=============== ============================================================= ========== =================
+
+The counts do not merge the sites where two regions meet. Measured at placement, the farthest point of the
+rows from the buffer of a complete lattice site is 49.1 um away, in a gap strip, within the target of
+50 um.
+
+7.5 Count and area
+------------------
+
+The spare cells measured at placement and their area are given in the table below.
+
+============== ============= ======= =============== ==================
+Unit           Count         Cells   Area each (um2) Area (um2)
+============== ============= ======= =============== ==================
+group          95            1,235   178.92          16,998
+full site      286           858     13.76           3,936
+lean site      285           570     10.01           2,853
+total          666           2,663                   23,787
+============== ============= ======= =============== ==================
+
+With the 1,300,387 um2 of placed cells of release 1.1 (run 24), the spare cells take 1.80% of the
+1,324,174 um2 of both together, inside the limit of 0.5 to 2%. They are 2,752 um2 below its top, which
+leaves room for about 200 more full lattice sites. Over the 1,976,622 um2 of core outside the SRAMs they add
+1.20 points of utilization, from 65.79% to 66.99%. The 381 tie cells also keep 762 free sites (953 um2)
+empty.
+
+The spare report on the placement itself reads 2.09%, against the 1,136,874 um2 of cells placed at that
+stage, spares included, which lack the clock tree and the repair's cells. The target is judged on the final
+layout.
+
+7.6 Clocks of the spare flops
+-----------------------------
+
+Each group's two flops are clocked by the domain of the registers around them. After the first placement
+the flow takes, for each group, the clock that most of the 24 registers nearest to it have, and joins both
+flops to that clock before the tree is built. Measured at placement, 71 groups took ``clk_vec``, 15
+``clk_smp`` and 9 ``clk_ahb``. The integration notes list each group's domain. A change of domain is not a
+metal-only fix.
+
+The flops are clocked in the base because the sign-off's constrained check needs a clean check_setup, and
+check_setup reports every register whose clock pin is constant. A fix may also move a sink, with its
+branch, onto the leaf of a spare flop, which adds about 40 fF to that leaf. At tt the typical Liberty gives
+an output transition slope of 0.93 to 0.97 ns/pF for ``clkbuf_16``, about 1.6 ns/pF for ``clkbuf_8`` and
+about 2.8 ns/pF for ``clkbuf_4``, so 40 fF adds 37 to 39 ps, 64 ps and 112 ps. A leaf that carries spare
+flops must therefore keep its clock-pin transition at tt within the specification's 150 ps less what 40 fF
+adds on its buffer, which is 110 ps on a ``clkbuf_16`` and 85 ps on a ``clkbuf_8``. The clock tree stage
+holds every leaf buffer and clock gate that drives a spare flop to a transition limit of its own at tt
+(``spare_leaf_slew_tt``), which must keep to this rule.
+
+7.7 Scan
+--------
+
+The spare flops stay off the 16 chains, which keep their lengths and balance. Their SCE and SCD are tied
+low, the scan stitching leaves out every instance with the ``spare_`` prefix, and the chain coverage check
+leaves them out of its count and fails if one stands on a chain. A fix that puts a spare flop on a chain
+writes its own chain order.
+
+7.8 Fixes
+---------
+
+A fix builds its logic from the nearest complete group, which lies within 150 um of any point. The
+group's ``nand2_4``, ``inv_4`` and ``mux2_4`` and its flops drive the fix's sinks directly, while its
+series-stack gates drive through its ``buf_8``. A base net is tapped by a branch of at most 50 um to the
+nearest lattice buffer (section 7.3), and that buffer, which reaches 435 um, drives the signal to the group.
+A rerouted net that breaks the antenna rule takes the ``diode_2`` of the lattice site nearest the gate that
+it fails at, since a metal-only change can add no diode.
+
+A metal-only change rewrites the masks of ``mcon``, ``met1``, ``via``, ``met2``, ``via2``, ``met3``,
+``via3`` and ``met4``. The base layers, ``li1``, ``via4`` and the ``met5`` grid stay as released. The pins
+of the spare cells are on ``li1`` and are reached through ``mcon``, and the router lays no wire on ``li1``
+(none on the release 1.1 layout, run 24), so ``li1`` needs no change.
