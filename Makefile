@@ -298,6 +298,7 @@ check-floorplan-selftest:
 include scripts/checks.mk
 include scripts/views.mk
 include scripts/spares.mk
+include scripts/change.mk
 include tools/present.mk
 
 # ----------------------------------------------------------------------------

@@ -115,6 +115,7 @@ group scan step scan make scan-sim scan-sim-selftest SCAN_LAYOUT=build/pnr/final
 group shift_skew step shift_skew make check-shift-skew check-shift-skew-selftest CHECK_LAYOUT=build/pnr/final.def
 group scan_enable step scan_enable make -o build/pnr/final.done final-scan-enable check-scan-enable-selftest
 group spares step spares make -o build/pnr/final.done final-spares spare-report-selftest
+group change step change make -o build/pnr/final.done change-selftest
 step clocks     make -o build/pnr/final.done final-clocks check-clocks-selftest
 collect
 
