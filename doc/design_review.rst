@@ -329,3 +329,191 @@ flow's timing and the hand-off views with the sign-off's, and by the first whole
        ``clkbuf_16`` behind a driver that has no larger size; the final stage counts the pins over the limit
        in a row of the route check.
      - route check and the sign-off's clock check of run 24.
+
+2. Release 1.2: spare cells and metal-only changes
+==================================================
+
+R12-01 to R12-06 came from the review of the spare-cell plan of release 1.2, and R12-07 to R12-17 from a
+later review of Design Plan section 7 by a reviewer who had no part in it and worked from the requirements
+and the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12-01
+     - At ss_100C_1v60 and 0.25 fF/um, 300 um of wire and a pin make about 80 fF. ``nor2_2``, ``a21oi_2``,
+       ``o21ai_2`` and ``xor2_2`` reach the 0.5 ns slew limit at about 75 um and their ``_4`` sizes at 140 to
+       170 um, so with only ``_1`` ruled out most groups could not reach the 150 um that they serve. A 150 um
+       branch and a spare pin also add about 46 fF to a tapped base net, which takes a ``nand2_1`` from 0.34
+       to about 0.99 ns.
+     - high
+     - Drives follow from the reach. ``nand2_4``, ``inv_4``, ``mux2_4`` and ``sdfrtp_4`` drive a fix's sinks
+       directly, the ``sdfstp_2`` reaches 237 um, and the series-stack gates stay at ``_2`` and drive inside
+       the group or through its ``buf_8``. Taps are taken into a lattice of ``buf_4`` and ``diode_2`` sites
+       within 50 um of any point. The reach tables of Design Plan sections 7.2 and 7.3 are generated from the
+       slow Liberty by ``scripts/spare_reach.py``.
+     - The reach tables of Design Plan sections 7.2 and 7.3, the spare report of the release run (run 26),
+       and the slew of the trial edit's routed net at ss_100C_1v60 (run 27).
+   * - R12-02
+     - On a square grid of pitch p the farthest point is p away, so a 200 um pitch misses 150 um. A die-wide
+       grid at 200 um leaves gap strips 2 and 3 without a column, with their far ends about 760 um from a
+       group, and at 150 um it puts the gap-1 column 9 um from its strip's edge. The 50 um outer channels,
+       which hold the read-data buffers of the outer channels, were left out.
+     - high
+     - The spares stage finds the regions by query from the placement rows, and lays out the groups of each
+       region on a grid and its lattice in offset rows, within the reach less a 2 um margin (Design Plan,
+       section 7.4). ``make spare-report`` measures both reaches over every row and fails above 150 and
+       50 um. ``make spare-report-selftest`` sees it fail on a copy without the group whose removal leaves
+       the largest hole. The self-test is a CI step, and make signoff runs the report on the final layout.
+     - The spare report of the release run (run 26), and ``make spare-report-selftest`` in CI.
+   * - R12-03
+     - The constrained check needs a clean check_setup, which reports a register whose clock pin is
+       constant, so tied spare clocks fail the sign-off. A fix that moves a flop's clock to a leaf of another
+       domain adds about 40 fF, which takes a trimmed ``clkbuf_16`` leaf to about 0.18 ns at tt against
+       150 ps and moves its 20 registers by up to 0.13 ns at ss against +0.046 ns of hold, with no repair
+       possible in metal.
+     - high
+     - Spare flops are clocked in the base, each group by the clock that most of its 24 nearest registers
+       have after the first placement (``spare_domains.txt``). The tree stage gives each group's flops a
+       ``clkbuf_8`` leaf that drives them alone, fed from the net that feeds the leaf the builder gave them,
+       unless the builder already gave them a net of their own. The final stage checks the leaves that carry
+       spare flops against 120 ps at tt, reports them in ``final_clock_figures.rpt`` and counts their pins
+       over it in the clock-pin row. A change of domain is not a metal-only fix.
+     - The sign-off's constrained, clocks and slack checks on the release run (run 26), and its route
+       check's clock-pin row at tt.
+   * - R12-04
+     - A spare output over 300 um of met3 into an ``inv_1`` gate gives an antenna ratio near 1,900 against
+       400 once the router joins through met4. Global routes of the design have needed 187 to 222 diodes,
+       and a metal-only change can add none, since the free sites are filled.
+     - high
+     - A ``diode_2`` stands beside every lattice buffer. The change stage checks antennas after routing,
+       bridges a violation in metal and fails on any that is left.
+     - The antenna check of the trial's whole sign-off (run 27).
+   * - R12-05
+     - The frozen check starts from the base that make has just rebuilt, so after a tool or kit update that
+       moves one cell it passes against a base that was never released, and masks would be made for it.
+     - high
+     - ``make base-record`` writes ``tools/released_base.txt`` from the release build. It keeps checksums of
+       the final DEF's components and of the GDS base layers, with the versions of the router and KLayout
+       and a checksum of the kit files. The change stage stops unless the rebuilt base matches the record,
+       and ``make change-selftest`` sees it stop on a record with one digit changed.
+     - The base comparison of the trial on a clean-checkout rebuild of the base (run 27), and
+       ``make change-selftest``.
+   * - R12-06
+     - Minor cases. The trial ran only the frozen and equivalence checks, so the routing, antennas, timing,
+       DRC and LVS of the rerouted nets went unchecked. An edit could not move a sink to an existing net.
+       Scan stitching and the chain coverage check took every scan flop, spares included. ``sdfrtp`` resets
+       only to 0. The plan left out the clocked spares' power (about 0.5 mW) and gave the region as
+       1.97 mm2 where about 1.87 mm2 is placeable, and a fixed ``conb_1`` got no placement padding for the
+       kit's npc.2 rule.
+     - low
+     - The trial's configuration gets the whole sign-off. An edit can move a sink to any net. Scan stitching
+       and the chain coverage check leave the ``spare_`` prefix out, and the floorplan check fails on a
+       spare flop on a chain, which its broken case now holds. Every group has an ``sdfstp_2``. The region's
+       area is corrected in Design Plan section 7.4, and the power of the clocked spares is part of the
+       sign-off's power figure. The group and lattice lines keep a free site on each side of every tie cell.
+     - The trial's whole sign-off (run 27), the scan checks and power figure of the release run (run 26),
+       and ``make check-floorplan-selftest``.
+   * - R12-07
+     - A fix adds one ``clk_ahb`` register bit in the middle band. Only 9 groups carry ``clk_ahb`` flops
+       (Design Plan, section 7.6), and their 150 um reach covers at most 37.6% of the band, so for at least
+       62% of it the nearest group is of another domain. The CLK pin is reached through ``mcon`` and met1,
+       so moving it is a metal-only change, which section 7.6 rules out.
+     - high
+     - Not changed. A change of domain stays out of the metal-only fixes, because moving a spare flop's
+       clock onto another domain's leaf needs headroom on that leaf and retimes the hold of its registers,
+       which no metal-only change can repair. A reach for the flops of each domain is not reported, which
+       stays open.
+     - None.
+   * - R12-08
+     - A second fix lands near a group that an earlier fix used, and the 150 um bound holds only for the
+       first. The second-nearest group is up to 370.4 um away at an outer channel corner, 319.0 um in a strip
+       corner and 212.5 um in the band, and the first two lie beyond the set flop's 237 um. After one tap the
+       next lattice buffer can be 91.6 um away, beyond the branches of ``buf_1`` (64 um) and ``sdfxtp_1``
+       (84 um).
+     - medium
+     - Open. The reach of Design Plan section 7.4 is that of the nearest group and lattice site, and no
+       reach to the second-nearest is reported.
+     - None.
+   * - R12-09
+     - A unit may move up to 40 um along its row, but the points keep only 2 um in hand (2.24 um in a
+       strip). A strip site moved 3 um, as two band groups were, leaves a point 50.8 um from its buffer, and
+       a 40 um move leaves 87.8 um, with no check failing on either.
+     - medium
+     - The spare report measures the placed cells over every row and fails above 150 and 50 um, so a unit
+       moved past its margin fails the report. The search limit of the spares stage stays 40 um.
+     - The spare report of the release run (run 26). Its self-test removes a group, and no case with a moved
+       site is run.
+   * - R12-10
+     - At placement the spare cells take 2.09% of the placed cells (Design Plan, section 7.5), and the plan
+       comes within 2% only through the growth of 16.5% that release 1.1 had after placement. If the tree
+       and the repair added 3%, the share would be 2.03%, and the growth at which it reaches 2% is 4.6%.
+     - medium
+     - The spare cells are unchanged. The target is judged on the final layout by the spare report in make
+       signoff, and the figure at placement is given for information only.
+     - The spare report of the release run (run 26).
+   * - R12-11
+     - A rerouted met3 net that fails the antenna rule takes the nearest lattice diode, up to about 52 um
+       from the gate, which adds about 13 fF of wire and 0.98 fF of diode. An ``xor2_1`` net at its median
+       load has 9.6 fF of headroom and a ``buf_4`` net at its 435 um reach has none, so both go over 0.5 ns.
+     - medium
+     - Open. The change stage bridges in metal any violation left after routing, and the diode rule of
+       Design Plan section 7.8 is unchanged, so a fix that takes a diode must first check its driver's
+       headroom.
+     - None.
+   * - R12-12
+     - A sink moved onto a spare flop's leaf is timed at tt. The rule covers ``clkbuf_16`` (110 ps) and
+       ``clkbuf_8`` (85 ps), but leaf sizing may pick ``clkbuf_4``, whose 2.8 to 2.9 ns/pF leave it 35 to
+       38 ps, so one limit cannot serve every size. With 40 fF a ``clkbuf_8`` leaf at 110 ps reaches 174 ps,
+       and a ``clkbuf_4`` leaf at 85 ps reaches 197 ps.
+     - medium
+     - The leaf of each group's spare flops drives them alone (R12-03), so it is light, in place of a limit
+       on a shared leaf. The final stage holds these leaves to 120 ps at tt.
+     - The route check's clock-pin row at tt and the spare leaves of the clock figures of the release run
+       (run 26).
+   * - R12-13
+     - A spare flop is put on a chain. Full scan needs every used flop on a chain, but the chain coverage
+       check fails when a ``spare_`` flop stands on one. The groups hold no falling-edge lockup flop, so a
+       spare can only go between two chain flops of its own domain.
+     - medium
+     - The check fails on a spare flop on a chain by design. A fix that stitches one writes its own chain
+       order (Design Plan, section 7.7), and must then also rename the flop out of the prefix or change the
+       check with that order. The check itself stays open.
+     - ``make check-floorplan-selftest`` (a spare flop on a chain fails).
+   * - R12-14
+     - A tap on a weak driver. The branch is set per master at the median load, so an ``xor2_1`` net above
+       10.6 fF allows none. ``nor3_1`` and ``nor4_1`` drive 7.9 and 4.5 fF at the limit, so a ``nor4_1`` net
+       with one ``inv_1`` sink (2.24 fF) and the ``buf_4`` pin (2.41 fF) is over before any wire. The
+       fallback needs a spare of the same kind, and the groups hold no ``xnor2``, ``nor3`` or ``nor4``.
+     - low
+     - Open. The tap drivers of Design Plan section 7.3 keep one branch per master.
+     - None.
+   * - R12-15
+     - A fix takes the buffer of a full lattice site. ``conb_1`` has no diffusion area in the kit's LEF, so
+       with two ``buf_4`` gates on the tie net 124 um of met3 passes the side-area ratio of 400, and with the
+       lean site's buffer alone only 62 um. If the tie route runs through the taken buffer's pin, cutting it
+       leaves the lean buffer's input floating.
+     - low
+     - Open.
+     - The change stage's antenna check and the antenna check of the trial's sign-off (run 27) cover the
+       trial's nets only.
+   * - R12-16
+     - The reaches assume a 5 fF end pin, but group inputs are larger (``nand2_4`` B 8.84 fF, ``inv_4``
+       8.97 fF, ``xor2_2`` A 9.06 fF). A lattice ``buf_4`` reaches a ``nand2_4`` in 420 um, not 435 um, and
+       only 384 um when it feeds two group inputs.
+     - low
+     - Open. Design Plan section 7.2 gives the reaches to a 5 fF end pin.
+     - None.
+   * - R12-17
+     - Not every spare pin is on li1. RESET_B of ``sdfrtp_4``, SET_B and SCE of ``sdfstp_2`` and B of
+       ``xor2_2`` are met1 pins in cells that have met1 inside, so a fix reaches them without ``mcon`` and
+       must route round the cells' met1.
+     - low
+     - Design Plan section 7.8 lists the met1 pins.
+     - None. The trial edit of run 27 joins inverter pins only.

@@ -693,9 +693,14 @@ branch, onto the leaf of a spare flop, which adds about 40 fF to that leaf. At t
 an output transition slope of 0.93 to 0.97 ns/pF for ``clkbuf_16``, about 1.6 ns/pF for ``clkbuf_8`` and
 about 2.8 ns/pF for ``clkbuf_4``, so 40 fF adds 37 to 39 ps, 64 ps and 112 ps. A leaf that carries spare
 flops must therefore keep its clock-pin transition at tt within the specification's 150 ps less what 40 fF
-adds on its buffer, which is 110 ps on a ``clkbuf_16`` and 85 ps on a ``clkbuf_8``. The clock tree stage
-holds every leaf buffer and clock gate that drives a spare flop to a transition limit of its own at tt
-(``spare_leaf_slew_tt``), which must keep to this rule.
+adds on its buffer, which is 110 ps on a ``clkbuf_16`` and 85 ps on a ``clkbuf_8``. A leaf shared with
+some 20 registers seldom keeps that, so the clock tree stage gives the two flops of each group a
+``clkbuf_8`` leaf of their own beside them, fed from the net that feeds the leaf the tree builder gave
+them, so that they arrive with that leaf's registers. Where the builder already gave the flops a net of
+their own, they keep it. Such a light leaf drives the two clock pins (4.4 fF) and a short wire, about 35 ps
+at tt, and takes a moved sink with 40 fF of branch within 100 ps. The tree stage sizes these leaves to
+``spare_leaf_slew_tt`` (0.110 ns) at tt, and the final stage checks every clock pin on a leaf of spare flops
+against 0.120 ns at tt on the routed layout.
 
 7.7 Scan
 --------
@@ -716,6 +721,8 @@ A rerouted net that breaks the antenna rule takes the ``diode_2`` of the lattice
 it fails at, since a metal-only change can add no diode.
 
 A metal-only change rewrites the masks of ``mcon``, ``met1``, ``via``, ``met2``, ``via2``, ``met3``,
-``via3`` and ``met4``. The base layers, ``li1``, ``via4`` and the ``met5`` grid stay as released. The pins
-of the spare cells are on ``li1`` and are reached through ``mcon``, and the router lays no wire on ``li1``
-(none on the release 1.1 layout, run 24), so ``li1`` needs no change.
+``via3`` and ``met4``. The base layers, ``li1``, ``via4`` and the ``met5`` grid stay as released. Most
+pins of the spare cells are on ``li1`` and are reached through ``mcon``. A few are on ``met1`` inside the
+cell (RESET_B of ``sdfrtp_4``, SET_B and SCE of ``sdfstp_2``, B of ``xor2_2``) and are reached on ``met1``
+directly. The router lays no wire on ``li1`` (none on the release 1.1 layout, run 24), so ``li1`` needs no
+change.
