@@ -129,6 +129,43 @@ foreach {name value} [list \
 }
 close $report
 
+# ----------------------------------------------------------------------------
+# Capture pipelines kept together
+# ----------------------------------------------------------------------------
+# Each channel's capture unit is placed as one group: a net whose pins all lie
+# in one channel's capture FIFO, word register, correction and averager weighs
+# capture_net_weight in global placement. The word register otherwise floats
+# between the FIFO's read mux and the correction, which the SRAM's write port
+# pulls the other way, and on release 1.1 channel 0's pair stood 1.1 mm apart
+# across the band (the worst setup path). The sample input follows the
+# converter pins and is left out. The weights stay on the nets through both
+# placements.
+set weighted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set channels [dict create]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]
+        || ![regexp {^g_channel\\?\[(\d+)\\?\]\.u_channel\.u_capture\.(.*)$} [$inst getName] -> channel rest]
+        || [string match u_input.* $rest]} {
+      set channels {}
+      break
+    }
+    dict set channels $channel 1
+  }
+  if {[dict size $channels] == 1 && [llength [$net getITerms]] > 1} {
+    $net setWeight $capture_net_weight
+    incr weighted
+  }
+}
+if {$weighted == 0} {
+  error "floorplan: no capture unit nets to weight"
+}
+puts "floorplan capture nets weighted $capture_net_weight: $weighted"
+
 if {$die_area > $die_area_limit} {
   puts "Warning: die area [format %.0f $die_area] um2 is over the allotment of $die_area_limit um2"
 }

@@ -35,6 +35,9 @@ set gate_slack [dict create]
 foreach {scene side} {func_slow max shift_slow max func_fast min shift_fast min} {
   dict set gate_slack $scene [scene_slack $scene $side]
 }
+set report_file $results/route_global_paths.rpt
+report_checks -scenes func_slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report_file
+report_checks -scenes func_fast -path_delay min -group_path_count 5 -digits 3 >> $report_file
 
 # ----------------------------------------------------------------------------
 # Antennas

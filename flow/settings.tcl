@@ -131,6 +131,8 @@ set spare_neighbours  24
 # Placement
 # ----------------------------------------------------------------------------
 set place_density    0.66
+# Weight in global placement of the nets inside one channel's capture unit
+set capture_net_weight 4
 set place_padding    1
 set placed_util_max  0.68
 
