@@ -292,28 +292,42 @@ if {[catch {
 # extraction (clock_pin_slew_limit in the settings says why). Returns the
 # number of pins over and a dict of driver pin to {master slew}, the worst
 # slew of its pins.
-proc clock_pins_over {stage limit} {
+proc clock_pins_over {stage limit spare_limit} {
   set def $::results/${stage}_clock_pins.def
   write_def $def
   set script $::results/${stage}_clock_pins.tcl
   set file [open $script w]
   set spef $::results/${stage}_max.spef
   set load [open_timing_load [list $::typical_lib $::env(PNR_SRAM_LIB)] $def $spef $::env(PNR_SDC)]
-  puts $file [string map [list @LOAD@ $load @SPEF@ [list $spef] @LIMIT@ $limit] {
+  puts $file [string map [list @LOAD@ $load @SPEF@ [list $spef] @LIMIT@ $limit @SPARE_LIMIT@ $spare_limit \
+                             @SPARE@ $::spare_prefix] {
 if {[catch {
 @LOAD@
   read_spef @SPEF@
+  set spare_nets [dict create]
+  foreach pin [get_pins -quiet @SPARE@*/CLK] {
+    dict set spare_nets [get_full_name [get_nets -of_objects $pin]] 0.0
+  }
   set count 0
   foreach pin [all_registers -clock_pins] {
     incr count
     set slew [get_property $pin slew_max]
-    if {$slew <= @LIMIT@} {
+    set net [get_full_name [get_nets -of_objects $pin]]
+    set limit @LIMIT@
+    if {[dict exists $spare_nets $net]} {
+      set limit @SPARE_LIMIT@
+      dict set spare_nets $net [expr {max([dict get $spare_nets $net], $slew)}]
+    }
+    if {$slew <= $limit} {
       continue
     }
     foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
       puts [format "over %s %.4f %s %s" [get_full_name $pin] $slew [get_full_name $driver] \
         [get_property [get_cells -of_objects $driver] ref_name]]
     }
+  }
+  dict for {net slew} $spare_nets {
+    puts [format "spare leaf %s %.4f" $net $slew]
   }
   puts "clock pins $count"
 } message]} {
@@ -333,18 +347,23 @@ if {[catch {
   }
   set drivers [dict create]
   set pins 0
+  set spare_leaves 0
+  set spare_worst 0.0
   foreach line [split $text "\n"] {
     if {[regexp {^over (\S+) (\S+) (\S+) (\S+)$} $line -> pin slew driver master]} {
       incr pins
       if {![dict exists $drivers $driver] || $slew > [lindex [dict get $drivers $driver] 1]} {
         dict set drivers $driver [list $master $slew]
       }
+    } elseif {[regexp {^spare leaf (\S+) (\S+)$} $line -> net slew]} {
+      incr spare_leaves
+      set spare_worst [expr {max($spare_worst, $slew)}]
     }
   }
-  puts [format "%s clock pins over %.3f ns at tt: %d of %d, %d drivers" $stage $limit $pins $count \
-    [dict size $drivers]]
+  puts [format "%s clock pins over %.3f ns at tt (%.3f ns on the %d leaves of spare flops, worst %.4f ns):\
+    %d of %d, %d drivers" $stage $limit $spare_limit $spare_leaves $spare_worst $pins $count [dict size $drivers]]
   file delete $def
-  return [list $pins $drivers]
+  return [list $pins $drivers $spare_leaves $spare_worst]
 }
 
 proc read_extracted {stage} {

@@ -25,6 +25,91 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates split by the groups of their registers
+# ----------------------------------------------------------------------------
+# Registers behind one gate can end on both sides of an SRAM, and the branch
+# to the far side then arrives up to 0.7 ns after the mean (the capture
+# buffer's read-data gate of channel 2 on the first layout with spare cells),
+# which no balance ahead of the gate can mend. Where a gate's registers lie
+# further apart than gate_split_span, they are split in two along their
+# longer side, and the far half gets a copy of the gate beside it with the
+# same clock, enable and test enable.
+set split_gates 0
+set split_span [expr {$gate_split_span * $dbu}]
+foreach inst [$block getInsts] {
+  if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gate_net [[$inst findITerm GCLK] getNet]
+  if {$gate_net eq "NULL"} {
+    continue
+  }
+  set sinks [list]
+  foreach iterm [$gate_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list $iterm [$box xMin] [$box yMin]]
+    }
+  }
+  if {[llength $sinks] < 2} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$dx + $dy <= $split_span} {
+    continue
+  }
+  set axis [expr {$dx >= $dy ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set largest_gap 0
+  set cut 1
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+    if {$gap > $largest_gap} {
+      set largest_gap $gap
+      set cut $i
+    }
+  }
+  set gate_box [$inst getBBox]
+  set gate_position [expr {$axis == 1 ? [$gate_box xMin] : [$gate_box yMin]}]
+  set low [lrange $sorted 0 [expr {$cut - 1}]]
+  set high [lrange $sorted $cut end]
+  set near_low [expr {abs($gate_position - [lindex $low end $axis]) <= abs($gate_position - [lindex $high 0 $axis])}]
+  set far [expr {$near_low ? $high : $low}]
+  set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
+  set copy_net [odb::dbNet_create $block [$gate_net getName]_split]
+  $copy_net setSigType [$gate_net getSigType]
+  foreach pin {CLK GATE SCE} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL"} {
+      set kept [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      [$copy findITerm $pin] connect $net
+      $net setDoNotTouch $kept
+    }
+  }
+  [$copy findITerm GCLK] connect $copy_net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $far {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+    incr sum_x [lindex $sink 1]
+    incr sum_y [lindex $sink 2]
+  }
+  $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  incr split_gates
+}
+if {$split_gates > 0} {
+  detailed_placement
+}
+puts "cts clock gates split by the groups of their registers: $split_gates"
+
+# ----------------------------------------------------------------------------
 # Distribution to the regions
 # ----------------------------------------------------------------------------
 # Registers lie in the band between the SRAM rows and in the gaps between the
@@ -272,13 +357,134 @@ foreach name $trunk_cells {
 }
 puts "cts region roots that took over the builder's first buffer: $collapsed"
 
+# Each group's spare flops get a leaf buffer of their own beside them, fed
+# from the net that feeds the leaf the builder gave them, so that they arrive
+# with that leaf's registers and a fix can move a sink with its branch onto
+# the light leaf within the limit at tt. Flops that the builder already gave
+# a net of their own keep it.
+set spare_leaves 0
+set spare_groups [dict create]
+foreach inst [$block getInsts] {
+  if {[string match $spare_prefix* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    regexp "^(${spare_prefix}g\\d+)_" [$inst getName] -> group
+    dict lappend spare_groups $group $inst
+  }
+}
+# A leaf here drives registers only. Where the builder hung the spare flops
+# higher up, the feed is that of the nearest leaf below their driver.
+proc is_leaf {inst} {
+  set net [clock_output $inst]
+  if {$net eq "" || [lsearch -exact $::clock_buffers [[$inst getMaster] getName]] < 0} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isSequential]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+dict for {group flops} $spare_groups {
+  set box [[lindex $flops 0] getBBox]
+  set net [[[lindex $flops 0] findITerm CLK] getNet]
+  set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+  if {$driver eq "" || [lsearch -exact $clock_buffers [[$driver getMaster] getName]] < 0} {
+    error "cts: the spare flops of $group hang on no clock buffer"
+  }
+  set others [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] && ![string match $spare_prefix* [[$iterm getInst] getName]] ? $iterm : [continue]}
+  }]
+  if {[llength $others] == 0} {
+    continue
+  }
+  set leaf ""
+  if {[is_leaf $driver]} {
+    set leaf $driver
+  } else {
+    set nearest ""
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+      set next [list]
+      foreach below $nets {
+        foreach iterm [$below getITerms] {
+          set load [$iterm getInst]
+          if {![$iterm isInputSignal] || [lsearch -exact $clock_buffers [[$load getMaster] getName]] < 0} {
+            continue
+          }
+          if {[is_leaf $load]} {
+            set distance [expr {abs([[$load getBBox] xMin] - [$box xMin]) + abs([[$load getBBox] yMin] - [$box yMin])}]
+            if {$nearest eq "" || $distance < $nearest} {
+              set nearest $distance
+              set leaf $load
+            }
+          } else {
+            lappend next [clock_output $load]
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  if {$leaf eq ""} {
+    error "cts: no leaf below the driver of the spare flops of $group"
+  }
+  set feed [[$leaf findITerm A] getNet]
+  set name clock_leaf_[string range $group [string length $spare_prefix] end]
+  set buffer [odb::dbInst_create $block [$db findMaster $spare_leaf_buffer] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm X] connect $net
+  foreach flop $flops {
+    $flop setDoNotTouch 0
+    [$flop findITerm CLK] disconnect
+    [$flop findITerm CLK] connect $net
+  }
+  $buffer setLocation [$box xMin] [expr {[$box yMin] + 2 * [$box dy]}]
+  $buffer setPlacementStatus PLACED
+  incr spare_leaves
+}
+if {$spare_leaves > 0} {
+  detailed_placement
+}
+puts "cts leaf buffers of their own for spare flops: $spare_leaves"
+
+# Transition at tt of a master into a load, by its fit to the typical Liberty
+proc typical_slew {master load} {
+  if {![dict exists $::leaf_models_tt $master]} {
+    error "cts: no model of the transition at tt for $master"
+  }
+  lassign [dict get $::leaf_models_tt $master] s0 ks
+  return [expr {$s0 + $ks * $load}]
+}
+
+# Load of a clock net on the estimated wires
+proc estimated_load {net} {
+  return [get_property [get_nets [$net getName]] capacitance]
+}
+
+# The limit at tt for a driver of these registers, tighter where one is a
+# spare flop
+proc typical_limit {registers} {
+  set limit $::clock_pin_slew_limit
+  if {[lsearch -glob $registers ${::spare_prefix}*] >= 0} {
+    set limit $::spare_leaf_slew_tt
+  }
+  return [expr {$limit * $::clock_pin_slew_share}]
+}
+
 # Below a clock gate the builder puts two levels of buffers, even for the
 # ten or so registers that most gates have, and the gated registers end half
 # a nanosecond after the free ones. Where the load is small, the gate takes
 # the strongest size of its kind, drives its registers itself, and those
-# buffers go.
+# buffers go. A gate that cannot keep its registers' transition at tt keeps
+# its first buffer instead. That is decided here, ahead of the branch
+# balance, so that the delay cell ahead of the gate is chosen with the
+# buffer's delay already in its branch.
 set direct_gates 0
 set buffered_gates 0
+set typical_gates 0
 set shortened_gates 0
 set far_gates [list]
 set gates [lmap inst [$block getInsts] {expr {[string match $clock_gate_pattern [[$inst getMaster] getName]] ? $inst : [continue]}}]
@@ -331,14 +537,19 @@ foreach inst $gates {
   # Over the gate's own load limit, the first buffer below it stays and
   # drives them all, where one clkbuf_16 can.
   set kept ""
-  if {$load > $gate_direct_load} {
+  set limit [typical_limit [lmap iterm $registers {[$iterm getInst] getName}]]
+  if {$load > $gate_direct_load || [typical_slew $strongest $load] > $limit} {
     set first [net_loads $gate_net]
-    if {$load > $gate_buffer_load || [llength $first] != 1 || [lsearch -exact $buffers [lindex $first 0]] < 0} {
+    if {$load > $gate_buffer_load || [typical_slew $clock_root $load] > $limit
+        || [llength $first] != 1 || [lsearch -exact $buffers [lindex $first 0]] < 0} {
       lappend far_gates $inst
       continue
     }
     set kept [lindex $first 0]
     $kept swapMaster [$db findMaster $clock_root]
+    if {$load <= $gate_direct_load} {
+      incr typical_gates
+    }
   }
   $inst swapMaster [$db findMaster $strongest]
   set driven [expr {$kept eq "" ? $gate_net : [[$kept findITerm X] getNet]}]
@@ -375,8 +586,62 @@ foreach inst $far_gates {
   take_over $gate_net [lindex $first 0]
   incr shortened_gates
 }
-puts "cts clock gates that drive their registers directly: $direct_gates, through one buffer: $buffered_gates,\
-  a level nearer: $shortened_gates"
+puts "cts clock gates that drive their registers directly: $direct_gates, through one buffer: $buffered_gates\
+  ($typical_gates for the transition at tt), a level nearer: $shortened_gates"
+
+# The box of a gate's registers leaves out the detours of their wire, which
+# added up to 45% to the load on the release 1.1 placement, so every gate
+# that drives registers is timed again on the estimated wires. A gate over
+# the limit at tt takes its strongest size, or where that is not enough, a
+# clkbuf_16 at the centre of its registers, still ahead of the balance.
+estimate_parasitics -placement
+set gate_buffers 0
+set gate_resized 0
+foreach inst $gates {
+  set gate_net [[$inst findITerm GCLK] getNet]
+  if {$gate_net eq "NULL"} {
+    continue
+  }
+  set inputs [lmap iterm [$gate_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set others [lmap iterm $inputs {expr {[[[$iterm getInst] getMaster] isSequential]
+                                        && ![[[$iterm getInst] getMaster] isBlock] ? [continue] : $iterm}}]
+  if {[llength $inputs] == 0 || [llength $others] > 0} {
+    continue
+  }
+  set load [estimated_load $gate_net]
+  set limit [typical_limit [lmap iterm $inputs {[$iterm getInst] getName}]]
+  set current [[$inst getMaster] getName]
+  if {[dict exists $leaf_models_tt $current] && [typical_slew $current $load] <= $limit} {
+    continue
+  }
+  set strongest [regsub {_[0-9]+$} $current _4]
+  $inst swapMaster [$db findMaster $strongest]
+  if {[typical_slew $strongest $load] <= $limit} {
+    incr gate_resized
+    continue
+  }
+  set name clock_gate_buffer_[incr gate_buffers]
+  set buffer [odb::dbInst_create $block [$db findMaster $clock_root] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $inputs {
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr {$sum_x + [$box xMin]}]
+    set sum_y [expr {$sum_y + [$box yMin]}]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $gate_net
+  [$buffer findITerm X] connect $net
+  $buffer setLocation [expr {int($sum_x / [llength $inputs])}] [expr {int($sum_y / [llength $inputs])}]
+  $buffer setPlacementStatus PLACED
+}
+if {$gate_buffers > 0} {
+  detailed_placement
+}
+puts "cts clock gates over the transition at tt on estimated wires: $gate_resized resized, $gate_buffers buffered"
 
 # ----------------------------------------------------------------------------
 # Branch balance
@@ -542,7 +807,9 @@ foreach name [lsort -dictionary [dict keys $means]] {
 # Each leaf buffer takes the size of the clock buffer list whose delay, by a
 # linear fit of the slow Liberty to its estimated load, brings the mean
 # arrival of its registers closest to the target, where its slew stays within
-# the tree's limit.
+# the tree's limit at ss and its registers' limit at tt. A leaf over the limit
+# at tt is resized even when its mean lies within the tolerance, and takes the
+# strongest size where none keeps it.
 proc leaf_buffers {} {
   set leaves [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -574,6 +841,8 @@ for {set round 1} {$round <= $leaf_rounds} {incr round} {
   estimate_parasitics -placement
   set arrivals [pin_arrivals func_slow]
   set resized 0
+  set typical_resized 0
+  set typical_over 0
   set worst 0.0
   dict for {name pins} $leaves {
     set values [lmap pin $pins {expr {[dict exists $arrivals $pin] ? [dict get $arrivals $pin] : [continue]}}]
@@ -582,30 +851,47 @@ for {set round 1} {$round <= $leaf_rounds} {incr round} {
     }
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     set worst [expr {max($worst, abs($mean - $target))}]
-    if {abs($mean - $target) < $leaf_tolerance} {
+    set inst [$block findInst $name]
+    set current [[$inst getMaster] getName]
+    set load [clock_load [clock_output $inst]]
+    set typical_load [expr {max($load, [estimated_load [clock_output $inst]])}]
+    set limit [typical_limit $pins]
+    set fits [expr {[typical_slew $current $typical_load] <= $limit}]
+    if {abs($mean - $target) < $leaf_tolerance && $fits} {
       continue
     }
-    set inst [$block findInst $name]
-    set load [clock_load [clock_output $inst]]
-    lassign [dict get $leaf_models [[$inst getMaster] getName]] d0 kd
+    lassign [dict get $leaf_models $current] d0 kd
     set now [expr {$d0 + $kd * $load}]
-    set best [[$inst getMaster] getName]
-    set error [expr {abs($mean - $target)}]
+    set best $current
+    set error [expr {$fits ? abs($mean - $target) : inf}]
+    set strongest $current
     dict for {master model} $leaf_models {
       lassign $model d0 kd s0 ks
       set estimate [expr {$mean - $now + $d0 + $kd * $load}]
-      if {$s0 + $ks * $load <= $leaf_max_slew && abs($estimate - $target) < $error - 0.01} {
+      if {$s0 + $ks * $load <= $leaf_max_slew && [typical_slew $master $typical_load] <= $limit
+          && abs($estimate - $target) < $error - 0.01} {
         set best $master
         set error [expr {abs($estimate - $target)}]
       }
+      if {[typical_slew $master $typical_load] < [typical_slew $strongest $typical_load]} {
+        set strongest $master
+      }
     }
-    if {$best ne [[$inst getMaster] getName]} {
+    if {!$fits && $best eq $current} {
+      set best $strongest
+      incr typical_over
+    }
+    if {$best ne $current} {
       $inst swapMaster [$db findMaster $best]
       incr resized
+      if {!$fits} {
+        incr typical_resized
+      }
     }
   }
-  puts [format "cts leaf round %d: %d leaf buffers, farthest leaf mean %.3f ns from the target, %d resized" \
-    $round [dict size $leaves] $worst $resized]
+  puts [format "cts leaf round %d: %d leaf buffers, farthest leaf mean %.3f ns from the target, %d resized,\
+    %d of them for the transition at tt, %d over it at every size" \
+    $round [dict size $leaves] $worst $resized $typical_resized $typical_over]
   if {$resized == 0} {
     break
   }

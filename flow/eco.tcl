@@ -25,7 +25,8 @@ report_scenes eco_start
 # Clock-pin transition at the typical corner
 # ----------------------------------------------------------------------------
 set clock_pin_target [expr {$clock_pin_slew_limit * $clock_pin_slew_share}]
-lassign [clock_pins_over eco_start $clock_pin_target] - over
+set spare_pin_target [expr {$spare_leaf_slew_tt * $clock_pin_slew_share}]
+lassign [clock_pins_over eco_start $clock_pin_target $spare_pin_target] - over
 set block [ord::get_db_block]
 set db [ord::get_db]
 set resized 0
@@ -47,6 +48,10 @@ dict for {driver entry} $over {
     $inst setDoNotTouch 1
     puts [format "eco clock pins: %s %s to %s (%.3f ns)" $inst_name $master $chosen $slew]
     incr resized
+  } elseif {$slew <= $clock_pin_target} {
+    # Over only the tighter limit of a spare flop's leaf: a buffer here would
+    # add a stage ahead of its registers, so the final check reports it.
+    puts [format "eco clock pins: %s %s left at %.3f ns, over the spare leaves' limit only" $inst_name $master $slew]
   } else {
     set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $driver]]]]
     $net setDoNotTouch 0
@@ -72,7 +77,7 @@ if {$resized + $buffered > 0} {
   check_placement -verbose
   detailed_route -output_drc $results/eco_drc.rpt -verbose 1
   load_extracted eco_clock
-  lassign [clock_pins_over eco_clock $clock_pin_target] left_pins left
+  lassign [clock_pins_over eco_clock $clock_pin_target $spare_pin_target] left_pins left
   puts "eco clock pins: $resized drivers resized, $buffered buffered, $left_pins pins of [dict size $left] drivers still over"
 }
 
@@ -96,7 +101,7 @@ proc hold_others {} {
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && ![dict exists $distribution [$net getName]]} {
       $net setDoNotTouch 1
-      lappend held $net
+      lappend held [$net getName]
     }
   }
   return $held
@@ -109,8 +114,13 @@ repair_routed_limits $eco_limit_rounds $eco_setup_margin $rc_max_rules $slew_mar
 set_mode func
 set_case_analysis 0 [get_ports scan_en]
 keep_scan_enable 1
-foreach net $held {
-  $net setDoNotTouch 0
+# The repair may take out a held net with the buffer that drove it, so
+# each one is found again by name.
+foreach name $held {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 0
+  }
 }
 puts "eco scan enable: [llength [scan_enable_nets]] nets kept, [llength $held] other nets held meanwhile"
 

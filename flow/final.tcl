@@ -260,8 +260,15 @@ foreach scene {func_slow func_fast shift_slow shift_fast} {
   }
 }
 report_clock_figures final
-lassign [clock_pins_over final $clock_pin_slew_limit] pins_over drivers_over
+# Leaves that carry spare flops are held to a tighter limit, so that a fix
+# can move a sink onto one.
+lassign [clock_pins_over final $clock_pin_slew_limit $spare_leaf_slew_limit] pins_over drivers_over \
+  spare_leaves spare_worst
 check_line tonale_mss:clocks:pin_slew_tt $pins_over
+set report [open $results/final_clock_figures.rpt a]
+puts $report [format "final    spare leaves %d, worst clock-pin transition %.4f ns at tt (limit %.3f ns)" \
+  $spare_leaves $spare_worst $spare_leaf_slew_limit]
+close $report
 report_clock_skew -digits 3 > $results/final_clock.rpt
 report_clock_latency -digits 3 >> $results/final_clock.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/final_electrical.rpt

@@ -186,7 +186,26 @@ set leaf_models {
   sky130_fd_sc_hd__clkbuf_4  {0.256 3.22 0.035 4.36}
 }
 
+# Clock-pin transition at tt: slew s0 + ks * load (ns, pF), fitted to the
+# typical Liberty at 0.05 and 0.10 pF with a 0.10 ns input transition. Leaf
+# buffers and the clock gates that drive their registers keep it within the
+# routed round's share of the limit (clock_pin_slew_*). A leaf that carries
+# spare flops keeps it within the tighter limit, so that a sink moved onto it
+# with its branch (about 40 fF, 37 ps on a clkbuf_16) still fits.
+set leaf_models_tt {
+  sky130_fd_sc_hd__clkbuf_16 {0.025 0.93}
+  sky130_fd_sc_hd__clkbuf_8  {0.020 1.61}
+  sky130_fd_sc_hd__clkbuf_4  {0.015 2.87}
+  sky130_fd_sc_hd__sdlclkp_4 {0.020 2.77}
+}
+set spare_leaf_buffer     sky130_fd_sc_hd__clkbuf_8
+set spare_leaf_slew_tt    0.110
+# Checked on the routed layout at tt, as the clock-pin rows are
+set spare_leaf_slew_limit 0.120
+
 set clock_gate_pattern {*dlclkp*}
+# Registers of one gate further apart than this (um) get a copy of the gate
+set gate_split_span    300.0
 set hold_margin      0.10
 set tree_setup_margin 0.20
 
@@ -233,10 +252,11 @@ set eco_hold_margin    0.05
 # the limit on the sign-off's extraction.
 set eco_slew_share     0.90
 # The specification holds every register clock pin to 150 ps of transition at
-# the typical corner, which the tree stage sizes for only at ss (leaf_max_slew).
-# On run 22 the sign-off found 169 of 19,272 pins over it, up to 208 ps: leaf
-# buffers of 13 to 27 registers, four clock gates that drive 11 registers
-# each, and one delay cell that drives 13. Before the timing rounds the routed
+# the typical corner. On run 22, whose tree stage sized for ss alone, the
+# sign-off found 169 of 19,272 pins over it, up to 208 ps: leaf buffers of 13
+# to 27 registers, four clock gates that drive 11 registers each, and one
+# delay cell that drives 13. The tree stage now sizes its leaf buffers and
+# clock gates for it too (leaf_models_tt). Before the timing rounds the routed
 # repair times the clock pins at tt on the maximum extraction, a little above
 # the sign-off's nominal one, and works to this share of the limit: it sizes
 # each such driver up by the ratio of its slew to the limit, and puts a
