@@ -54,3 +54,29 @@ spare-report-selftest:
 	@rm -f $(SPARE_SELFTEST)/hole.def
 	@echo "spare-report-selftest: PASS the layout passed, and failed on the group reach without" \
 	  "$$(awk '$$1 == "removed_group" { print $$2 }' $(SPARE_SELFTEST)/hole_copy.log) and when missing"
+
+# ----------------------------------------------------------------------------
+# Worst paths beside the spare groups
+# ----------------------------------------------------------------------------
+# A report on the views: the ten worst setup paths at ss and hold paths at ff
+# in the functional mode whose endpoint stands within SPARE_NEAR um of a
+# group. SPARE_GROUP_DEF takes the groups from another layout.
+SPARE_NEAR      ?= 50
+SPARE_GROUP_DEF ?= $(PNR_DIR)/final.def
+SPARE_PATHS_DIR ?= $(VIEWS_DIR)/checks
+
+.PHONY: spare-paths
+
+spare-paths:
+	@mkdir -p $(SPARE_PATHS_DIR)
+	@for entry in max:ss_100C_1v60 min:ff_n40C_1v95; do side=$${entry%%:*}; name=$${entry#*:}; \
+	  SPARE_NETLIST=$(VIEWS_DIR)/tonale_mss.v SPARE_DEF=$(PNR_DIR)/final.def SPARE_GROUP_DEF=$(SPARE_GROUP_DEF) \
+	  SPARE_SDC=$(VIEWS_DIR)/tonale_mss_func_$$name.sdc SPARE_SPEF=$(VIEWS_DIR)/tonale_mss_$$name.spef \
+	  SPARE_LIB=$(PORT_LIB_DIR)/sky130_fd_sc_hd__$$name.lib SPARE_SRAM_LIB=$(CHECK_SRAM) SPARE_SIDE=$$side \
+	  SPARE_NEAR=$(SPARE_NEAR) SPARE_LABEL=func/$$name \
+	    sta -exit scripts/spare_paths.tcl > $(SPARE_PATHS_DIR)/spare_paths_$$side.log 2>&1 & \
+	done; wait; \
+	status=0; for side in max min; do \
+	  grep '^spare-paths ' $(SPARE_PATHS_DIR)/spare_paths_$$side.log || status=1; \
+	  grep -q '^spare-paths .* endpoints timed' $(SPARE_PATHS_DIR)/spare_paths_$$side.log || status=1; \
+	done; exit $$status
