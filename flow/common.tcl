@@ -118,7 +118,7 @@ proc scan_enable_nets {} {
         continue
       }
       foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal]} {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend pending_nets [$output getNet]
         }
       }
@@ -364,6 +364,65 @@ if {[catch {
     %d of %d, %d drivers" $stage $limit $spare_limit $spare_leaves $spare_worst $pins $count [dict size $drivers]]
   file delete $def
   return [list $pins $drivers $spare_leaves $spare_worst]
+}
+
+# Tree nets at ss: the clock inputs of the tree's buffers and delay cells and
+# the register clock pins over the limit, with their drivers. The tree's nets
+# are kept from repair, so the routed round sizes their drivers itself.
+proc clock_nets_over_ss {stage limit} {
+  set def $::results/${stage}_clock_nets.def
+  write_def $def
+  set script $::results/${stage}_clock_nets.tcl
+  set file [open $script w]
+  set spef $::results/${stage}_max.spef
+  set load [open_timing_load [list $::slow_lib $::env(PNR_SRAM_LIB)] $def $spef $::env(PNR_SDC)]
+  puts $file [string map [list @LOAD@ $load @SPEF@ [list $spef] @LIMIT@ $limit] {
+if {[catch {
+@LOAD@
+  read_spef @SPEF@
+  set pins [all_registers -clock_pins]
+  foreach cell [get_cells -filter "ref_name =~ *__clkbuf_* || ref_name =~ *__clkdlybuf*"] {
+    lappend pins {*}[get_pins -of_objects $cell -filter "direction == input"]
+  }
+  set count 0
+  foreach pin $pins {
+    incr count
+    set slew [get_property $pin slew_max]
+    if {$slew <= @LIMIT@} {
+      continue
+    }
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      puts [format "over %s %.4f %s %s" [get_full_name $pin] $slew [get_full_name $driver] \
+        [get_property [get_cells -of_objects $driver] ref_name]]
+    }
+  }
+  puts "clock pins $count"
+} message]} {
+  puts "timing failed: $message"
+  exit 1
+}}]
+  close $file
+  set channel [open "|openroad -no_splash -no_init -threads 4 -exit $script 2>@1" r]
+  set text [read $channel]
+  if {[catch {close $channel} message]} {
+    puts -nonewline $text
+    error "clock-net transition of $stage failed: $message"
+  }
+  if {![regexp -line {^clock pins (\d+)$} $text -> count] || $count == 0} {
+    puts -nonewline $text
+    error "clock-net transition of $stage: no clock pin timed"
+  }
+  set drivers [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^over (\S+) (\S+) (\S+) (\S+)$} $line -> pin slew driver master]} {
+      if {![dict exists $drivers $driver] || $slew > [lindex [dict get $drivers $driver] 1]} {
+        dict set drivers $driver [list $master $slew]
+      }
+    }
+  }
+  puts [format "%s tree drivers over %.3f ns at ss: %d" $stage $limit [dict size $drivers]]
+  file delete $def
+  return $drivers
 }
 
 proc read_extracted {stage} {

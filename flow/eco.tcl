@@ -27,8 +27,34 @@ report_scenes eco_start
 set clock_pin_target [expr {$clock_pin_slew_limit * $clock_pin_slew_share}]
 set spare_pin_target [expr {$spare_leaf_slew_tt * $clock_pin_slew_share}]
 lassign [clock_pins_over eco_start $clock_pin_target $spare_pin_target] - over
+
+# A tree driver whose net reaches the slew limit at ss takes the next size of
+# its kind. It is never buffered here, since a stage behind a distribution or
+# inner buffer moves every register below it.
+set clock_net_target [expr {$design_slew_limit * $clock_net_slew_share}]
 set block [ord::get_db_block]
 set db [ord::get_db]
+set resized_ss 0
+dict for {driver entry} [clock_nets_over_ss eco_start $clock_net_target] {
+  lassign $entry master slew
+  set inst [$block findInst [string range $driver 0 [expr {[string last / $driver] - 1}]]]
+  set output [$inst findITerm [string range $driver [expr {[string last / $driver] + 1}] end]]
+  if {[dict exists $over $driver] || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  set size [lsearch -exact $clock_pin_sizes $master]
+  if {$size < 0 || $size == [llength $clock_pin_sizes] - 1} {
+    puts [format "eco clock nets: %s %s left at %.3f ns at ss" $driver $master $slew]
+    continue
+  }
+  set chosen [lindex $clock_pin_sizes [expr {$size + 1}]]
+  $inst setDoNotTouch 0
+  $inst swapMaster [$db findMaster $chosen]
+  $inst setDoNotTouch 1
+  puts [format "eco clock nets: %s %s to %s (%.3f ns at ss)" $driver $master $chosen $slew]
+  incr resized_ss
+}
+
 set resized 0
 set buffered 0
 dict for {driver entry} $over {
@@ -72,7 +98,7 @@ dict for {driver entry} $over {
     incr buffered
   }
 }
-if {$resized + $buffered > 0} {
+if {$resized + $buffered + $resized_ss > 0} {
   detailed_placement
   check_placement -verbose
   detailed_route -output_drc $results/eco_drc.rpt -verbose 1

@@ -31,9 +31,33 @@ report_clock_figures route_global
 # repair. Its repeaters leave some nets over the slew limit until the repair
 # on the routed layout: in run 17 one such net, 0.47 pF behind an inv_8, read
 # -0.565 ns of setup where the routes before gave +0.047 ns.
+#
+# The router's timer reads output ports 0.10 to 0.36 ns worse than OpenROAD
+# and the sign-off (tools/README.rst), so a setup miss at an output port is
+# held to a floor lower by that much, and the rest to the floor itself.
+proc worst_apart {scene side} {
+  set internal ""
+  set outputs ""
+  foreach path [find_timing_paths -scenes $scene -path_delay $side -group_path_count 5000 -endpoint_path_count 1 \
+                  -slack_max 0.0] {
+    set slack [get_property $path slack]
+    set endpoint [get_full_name [get_property $path endpoint]]
+    if {[llength [get_ports -quiet $endpoint]] > 0} {
+      set outputs [expr {$outputs eq "" ? $slack : min($outputs, $slack)}]
+    } else {
+      set internal [expr {$internal eq "" ? $slack : min($internal, $slack)}]
+    }
+  }
+  return [list $internal $outputs]
+}
+
 set gate_slack [dict create]
+set gate_apart [dict create]
 foreach {scene side} {func_slow max shift_slow max func_fast min shift_fast min} {
   dict set gate_slack $scene [scene_slack $scene $side]
+  if {$side eq "max" && [dict get $gate_slack $scene] < $route_setup_floor} {
+    dict set gate_apart $scene [worst_apart $scene $side]
+  }
 }
 set report_file $results/route_global_paths.rpt
 report_checks -scenes func_slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report_file
@@ -111,6 +135,14 @@ foreach {scene side check floor} [list \
   set worst [dict get $gate_slack $scene]
   if {$worst >= $floor} {
     continue
+  }
+  if {$side eq "max"} {
+    lassign [dict get $gate_apart $scene] internal outputs
+    puts [format "route: %s on global routes, registers and macros %s ns, output ports %s ns" $check \
+      [expr {$internal eq "" ? "met" : [format %.3f $internal]}] [expr {$outputs eq "" ? "met" : [format %.3f $outputs]}]]
+    if {($internal eq "" || $internal >= $floor) && ($outputs eq "" || $outputs >= $floor - $route_output_pessimism)} {
+      continue
+    }
   }
   if {[pending_match $pending tonale_mss:slack:$check] ne ""} {
     puts "route: $check [format %.3f $worst] ns is beyond the floor but pending"

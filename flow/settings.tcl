@@ -224,6 +224,7 @@ set antenna_margin   30
 # layout is repaired on its extracted parasitics instead.
 set route_repair_rounds 0
 set route_setup_floor -0.10
+set route_output_pessimism 0.36
 set route_hold_floor  -0.05
 
 # ----------------------------------------------------------------------------
@@ -263,6 +264,8 @@ set eco_slew_share     0.90
 # clkbuf_16 behind a driver that is already at its largest size.
 set clock_pin_slew_limit 0.150
 set clock_pin_slew_share 0.95
+# Tree nets at ss are held to this share of the design's slew limit
+set clock_net_slew_share 0.98
 set clock_pin_sizes    {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
                         sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_pin_buffer   sky130_fd_sc_hd__clkbuf_16
