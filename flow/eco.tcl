@@ -43,7 +43,54 @@ dict for {driver entry} [clock_nets_over_ss eco_start $clock_net_target] {
     continue
   }
   set size [lsearch -exact $clock_pin_sizes $master]
-  if {$size < 0 || $size == [llength $clock_pin_sizes] - 1} {
+  if {$size == [llength $clock_pin_sizes] - 1} {
+    # At its largest size the driver gets a copy beside it that takes the
+    # far half of its loads, so that no stage is added below it.
+    set net [$output getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] < 2} {
+      puts [format "eco clock nets: %s %s left at %.3f ns at ss" $driver $master $slew]
+      continue
+    }
+    set box [$inst getBBox]
+    set sorted [lsort -integer -index 0 [lmap iterm $loads {
+      set load_box [[$iterm getInst] getBBox]
+      list [expr {abs([$load_box xMin] - [$box xMin]) + abs([$load_box yMin] - [$box yMin])}] $iterm
+    }]]
+    set far [lrange $sorted [expr {[llength $sorted] / 2}] end]
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy]
+    set copy_net [odb::dbNet_create $block [$net getName]_copy]
+    $copy_net setSigType CLOCK
+    set feed [[$inst findITerm A] getNet]
+    $feed setDoNotTouch 0
+    [$copy findITerm A] connect $feed
+    $feed setDoNotTouch 1
+    [$copy findITerm X] connect $copy_net
+    $net setDoNotTouch 0
+    set sum_x 0
+    set sum_y 0
+    foreach entry $far {
+      set iterm [lindex $entry 1]
+      set kept [[$iterm getInst] isDoNotTouch]
+      [$iterm getInst] setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $copy_net
+      [$iterm getInst] setDoNotTouch $kept
+      set load_box [[$iterm getInst] getBBox]
+      incr sum_x [$load_box xMin]
+      incr sum_y [$load_box yMin]
+    }
+    $net setDoNotTouch 1
+    $copy_net setDoNotTouch 1
+    $copy setLocation [expr {([$box xMin] + $sum_x / [llength $far]) / 2}] [expr {([$box yMin] + $sum_y / [llength $far]) / 2}]
+    $copy setPlacementStatus PLACED
+    $copy setDoNotTouch 1
+    puts [format "eco clock nets: %s %s copied, the copy takes %d of %d loads (%.3f ns at ss)" $driver $master \
+      [llength $far] [llength $loads] $slew]
+    incr resized_ss
+    continue
+  }
+  if {$size < 0} {
     puts [format "eco clock nets: %s %s left at %.3f ns at ss" $driver $master $slew]
     continue
   }

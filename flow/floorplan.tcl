@@ -133,8 +133,10 @@ close $report
 # Capture pipelines kept together
 # ----------------------------------------------------------------------------
 # Each channel's capture unit is placed as one group: a net whose pins all lie
-# in one channel's capture FIFO, word register, correction and averager weighs
-# capture_net_weight in global placement. The word register otherwise floats
+# in one channel's capture FIFO, word register, correction, averager and
+# capture buffer, its SRAM included, weighs capture_net_weight in global
+# placement. Left out, the SRAM's nets lost to the weighted ones, and on a
+# trial layout the write data of channel 1 reached the SRAM at 1.6 ns. The word register otherwise floats
 # between the FIFO's read mux and the correction, which the SRAM's write port
 # pulls the other way, and on release 1.1 channel 0's pair stood 1.1 mm apart
 # across the band (the worst setup path). The sample input follows the
@@ -148,8 +150,7 @@ foreach net [$block getNets] {
   set channels [dict create]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]
-        || ![regexp {^g_channel\\?\[(\d+)\\?\]\.u_channel\.u_capture\.(.*)$} [$inst getName] -> channel rest]
+    if {![regexp {^g_channel\\?\[(\d+)\\?\]\.u_channel\.u_capture\.(.*)$} [$inst getName] -> channel rest]
         || [string match u_input.* $rest]} {
       set channels {}
       break
