@@ -11,7 +11,8 @@ floorplan, clocking and budgets in the Tonale-MSS Design Plan. These notes give 
 and respect around the block. They describe release 1.1, whose clock distribution is new (Design Plan,
 section 2.4) on the RTL and floorplan of release 1.0. Figures come from run 24, the release run of 1.1:
 ``make signoff`` in a clean clone with an empty ``build/``. Where a section changed, it ends with what
-changed for the chip from release 1.0, whose figures came from runs 17 and 18.
+changed for the chip from release 1.0, whose figures came from runs 17 and 18. Section 8 gives the spare
+cells of release 1.2, with figures from run 26.
 
 1. Ports
 ========
@@ -392,3 +393,245 @@ registers (section 7.1).
 The power and the IR drop rest on the SRAMs' typical-only Liberty and are estimates. The SRAM timing arcs
 in the models come from the same typical view with a 10% derate, so every port path through an SRAM is an
 estimate as well.
+
+8. Spare cells
+==============
+
+From release 1.2 the base layers carry spare cells, so that a fix found after the masks are made can be wired
+in metal and vias alone (Design Plan, section 7). Spare groups of 13 cells hold the gates and flip-flops that
+common fixes need, and a finer lattice of single buffers, each with a diode beside it, lets a fix take a
+signal from a base net close to where that net runs. The spare cells carry no function. Their inputs are tied
+to tie cells and their outputs are left open. They are placed and fixed before global placement, so no later
+stage moves, sizes or buffers them. Spare instance names begin with ``spare_``, followed by ``gNNN_`` in group
+NNN and ``lNNN_`` at lattice site NNN. The figures of this section come from the final layout of run 26, the
+release layout of 1.2 built in a clean clone, and the counts, area and reach among them from the project's
+spare report on that layout. Figures marked as planned follow from the floorplan and the flow's rules.
+
+8.1 Spare groups
+----------------
+
+A group holds the cells in the table below. Inputs tied low are on the net ``spare_gNNN_lo`` and inputs tied
+high on ``spare_gNNN_hi``, both driven by the tie cell of the group.
+
+============================== ============ ===== =====================================================
+Instance                       Cell         Count Inputs in the base
+============================== ============ ===== =====================================================
+``spare_gNNN_nand2_0``, ``_1`` ``nand2_4``  2     A, B low
+``spare_gNNN_inv_0``, ``_1``   ``inv_4``    2     A low
+``spare_gNNN_nor2``            ``nor2_2``   1     A, B low
+``spare_gNNN_a21oi``           ``a21oi_2``  1     A1, A2, B1 low
+``spare_gNNN_o21ai``           ``o21ai_2``  1     A1, A2, B1 low
+``spare_gNNN_mux2``            ``mux2_4``   1     A0, A1, S low
+``spare_gNNN_xor2``            ``xor2_2``   1     A, B low
+``spare_gNNN_buf``             ``buf_8``    1     A low
+``spare_gNNN_flop_reset``      ``sdfrtp_4`` 1     D, SCD, SCE low, RESET_B high, CLK on the group's domain
+``spare_gNNN_flop_set``        ``sdfstp_2`` 1     D, SCD, SCE low, SET_B high, CLK on the group's domain
+``spare_gNNN_tie``             ``conb_1``   1     none
+============================== ============ ===== =====================================================
+
+A group covers 178.92 um2 in four lines of abutting cells on four adjacent rows, at most 19.32 um wide and
+10.88 um tall, with a free site on each side of the tie cell (Design Plan, section 7.1).
+
+The groups are laid out region by region, a region being a run of placement rows of one extent, and each group
+is placed on the free sites nearest to a point of its region's grid. The table below gives the regions, the
+planned grids and the groups of run 26 by the domain of their flops (section 8.2).
+
+=================== ========================== ============================= ====== ======= ======= =======
+Region              Extent (um)                Grid (planned)                Groups clk_vec clk_smp clk_ahb
+=================== ========================== ============================= ====== ======= ======= =======
+middle band         x 10.12 to 2704.34,        3 rows of 17, 158.48 um apart 51     38      7       6
+                    y 704.48 to 1104.32        along the band, 133.28 um
+                                               across
+gap strips, 8       x 481.62 to 599.38,        4 on each strip's centre      32     30      2       0
+                    1026.26 to 1143.56,        line, 173.40 to 174.08 um
+                    1570.44 to 1688.20,        apart
+                    2115.08 to 2232.38,
+                    y 10.88 to 704.48 and
+                    1104.32 to 1800.64
+outer channels, 4   x 10.12 to 54.74 and       3 on each channel's centre    12     12      0       0
+                    2659.26 to 2704.34,        line, 231.20 to 232.11 um
+                    y as the gap strips        apart
+total                                                                        95     80      9       6
+=================== ========================== ============================= ====== ======= ======= =======
+
+The groups are numbered first in the regions south of the band, from west to east (``spare_g000`` to
+``spare_g021``), then in the band, row by row from the south (``spare_g022`` to ``spare_g072``), and last in
+the regions north of it, from west to east (``spare_g073`` to ``spare_g094``). Inside a strip or channel they
+run from south to north, and inside a band row from west to east. Every point of the rows lies within 148.7 um
+of the centre of a complete group (run 26, as at its spares stage), against a target of 150 um, the farthest
+at (168.13, 1102.96) um on the band's north edge.
+
+8.2 Domains of the spare flops
+------------------------------
+
+The two flops of a group are clocked in the base by the domain of the registers around them. After the first
+placement the flow takes, for each group, the clock that most of the 24 registers nearest to the group have,
+and joins both flops to that clock before the tree is built. A change of domain is not a metal-only fix,
+because the flops' clock pins and branch would load a leaf of the other tree that was not sized for them. On
+run 26, 80 groups are on ``clk_vec``. The other 15 are listed in the table below with the lower-left corner of
+their reset flop on the die.
+
+=============== ======= ======================== ======== ========
+Group           Domain  Region                   x (um)   y (um)
+=============== ======= ======================== ======== ========
+``spare_g025``  clk_ahb band, south row          569.0    764.3
+``spare_g031``  clk_smp band, south row          1512.5   764.3
+``spare_g034``  clk_smp band, south row          1984.4   764.3
+``spare_g042``  clk_ahb band, middle row         561.2    897.6
+``spare_g044``  clk_ahb band, middle row         886.4    897.6
+``spare_g048``  clk_smp band, middle row         1521.2   897.6
+``spare_g050``  clk_ahb band, middle row         1829.4   897.6
+``spare_g051``  clk_smp band, middle row         1990.4   897.6
+``spare_g057``  clk_smp band, north row          244.3    1030.9
+``spare_g058``  clk_smp band, north row          403.4    1030.9
+``spare_g059``  clk_ahb band, north row          569.0    1030.9
+``spare_g061``  clk_ahb band, north row          878.1    1030.9
+``spare_g071``  clk_smp band, north row          2453.6   1030.9
+``spare_g082``  clk_smp gap strip, north         1081.5   1534.1
+``spare_g083``  clk_smp gap strip, north         1081.5   1708.2
+=============== ======= ======================== ======== ========
+
+The layout flow writes each group's domain and position to ``build/pnr/spare_domains.txt`` at the scan
+stitching stage.
+
+8.3 Buffer lattice
+------------------
+
+A lattice site holds a ``buf_4`` for a tap and a ``diode_2`` for an antenna fix. A full site also holds a tie
+cell, and a lean site takes the low net of a full site within 100 um, so that a lattice tie serves at most two
+buffers. The cells of a site are given in the table below with their counts on run 26.
+
+=========================== ============ ================================================== =====
+Instance                    Cell         Inputs in the base                                 Count
+=========================== ============ ================================================== =====
+``spare_lNNN_buf``          ``buf_4``    A low, on ``spare_lNNN_lo`` or a full site's net   571
+``spare_lNNN_diode``        ``diode_2``  DIODE open                                         571
+``spare_lNNN_tie``          ``conb_1``   none (LO drives ``spare_lNNN_lo``)                 286
+=========================== ============ ================================================== =====
+
+A full site covers 13.76 um2 and a lean one 10.01 um2 (Design Plan, section 7.3). Each lattice has rows on
+both edges of its region and alternate rows offset by half the spacing along them, and the buffer of each site
+stands on its lattice point. The table below gives the lattice by region.
+
+=============== ======================================================================== =============
+Region          Arrangement (planned)                                                    Sites
+=============== ======================================================================== =============
+middle band     10 rows 44.43 um apart, with 28 and 27 sites 99.79 um apart in turn      275
+gap strip       20 rows 36.51 to 36.65 um apart, with a site on each side edge and one   30 a strip,
+                on the centre line in turn                                               240
+outer channel   one column of 14 sites on the centre line, 49.54 to 49.74 um apart       14 a channel,
+                                                                                         56
+total                                                                                    571
+=============== ======================================================================== =============
+
+No point of the rows lies farther than 49.1 um from the buffer of a complete lattice site (run 26), against a
+target of 50 um, the farthest at (1659.45, 281.52) um in a gap strip.
+
+8.4 Clock leaves of the spare flops
+-----------------------------------
+
+A fix may move a clock sink with its branch, about 40 fF, onto the leaf of a spare flop. The spare flops
+therefore hang on leaves without base registers, which the tree keeps well inside the specification's 150 ps
+at tt. The clock tree stage gives each group's flops a leaf buffer of their own beside them
+(``clock_leaf_gNNN``), fed from the net that feeds the leaf that the tree builder gave them, so that they
+arrive with that leaf's registers. Where the builder already gave spare flops a leaf without base registers,
+they keep it. The tree stage holds each such leaf to 95% of 110 ps at tt on estimated wires, leaving the rest
+to routing, and sizes it for the mean arrival of its branch. The final stage checks the clock pins on the
+leaves of spare flops against 120 ps at tt on the routed layout. The leaves of run 26 are given in the table
+below.
+
+==================================================== ============== ====== ===================================
+Leaf                                                 Buffer         Leaves Groups
+==================================================== ============== ====== ===================================
+own leaf                                             ``clkbuf_8``   68     one each
+own leaf, sized down for the branch's mean arrival   ``clkbuf_4``   15     one each
+the tree builder's, with three spare flops only      ``clkbuf_16``  8      the 12 groups of the outer channels
+==================================================== ============== ====== ===================================
+
+On the 91 leaves the worst clock-pin transition is 0.0675 ns at tt, against the limit of 0.120 ns (run 26,
+final stage). By the flow's fit of the typical Liberty, applied to the extracted load of each leaf of run 26,
+a moved sink may add at least 38 fF of branch and pin to a ``clkbuf_4`` leaf and 72 fF to a ``clkbuf_8`` leaf
+before its clock pins reach the specification's 150 ps at tt.
+
+8.5 Scan
+--------
+
+The spare flops stay off the 16 chains. Their SCE and SCD are tied low, the scan stitching leaves out the
+instances with the ``spare_`` prefix, and the chain coverage check fails if one stands on a chain. The chains
+of run 26 have the lengths and lockup flops of section 5, with no spare flop on them (scan stitching stage). A
+fix that puts a spare flop on a chain writes its own chain order, which the test program must then follow.
+
+8.6 Fixes
+---------
+
+A fix builds its logic from the nearest complete group, which lies within 150 um of any point of the rows. The
+group's ``nand2_4``, ``inv_4`` and ``mux2_4`` and its flops drive the fix's sinks directly. The series-stack
+gates (``nor2_2``, ``a21oi_2``, ``o21ai_2`` and ``xor2_2``) reach only 73 to 83 um within the 0.5 ns
+transition limit at ss_100C_1v60 (Design Plan, section 7.2), so they drive only inside their group or through
+its ``buf_8``.
+
+A metal-only change cannot size the driver of a base net, so a fix taps such a net with a branch of at most
+50 um to the nearest lattice buffer, and that buffer drives the signal onward to the group. A net driven by a
+single-drive series-stack gate (for example ``nor2_1`` or ``a21oi_1``) allows a branch of only 25 to 35 um
+(Design Plan, section 7.3), so it is tapped where it passes that close to a lattice site, or else the fix
+rebuilds the term from the gate's inputs with the group's gate of the same kind. A rerouted net that breaks
+the antenna rule takes the ``diode_2`` of the lattice site nearest the gate that it fails at, since a
+metal-only change can add no diode. A spare flop keeps its group's domain, so a fix that needs a register of
+another domain takes it from a group of that domain (section 8.2).
+
+8.7 Masks of a metal-only change
+--------------------------------
+
+The table below gives the layers that a metal-only change rewrites and those that it keeps. Every cell keeps
+its master and place, fill included.
+
+============================================================================= ==========
+Layers                                                                        Change
+============================================================================= ==========
+diffusion, tap, wells, poly, implants, licon, ``li1``                         kept
+``mcon``, ``met1``, ``via``, ``met2``, ``via2``, ``met3``, ``via3``, ``met4`` rewritten
+``via4``, ``met5`` (the grid)                                                 kept
+============================================================================= ==========
+
+Most spare pins are on ``li1`` and are reached through ``mcon``. RESET_B of ``sdfrtp_4``, SET_B and SCE of
+``sdfstp_2`` and B of ``xor2_2`` are on ``met1`` inside the cell. The router lays no wire on ``li1`` (none in
+the final DEF of run 26), so the ``li1`` of the layout is that of the cells.
+
+8.8 Change flow
+---------------
+
+A change is a script on the released base as make rebuilds it from the frozen RTL and scripts, driven by an
+edit file of connections, in which a spare pin joins a net or a sink pin moves to another net.
+``make change CHANGE_EDIT=FILE`` first sums the components of the rebuilt base's final DEF and its GDS outside
+the metal stack and stops unless they match the released base's checksums, which ``make base-record`` writes
+once from the release build into ``tools/released_base.txt``. It then applies the patches of ``eco/`` to a
+copy of the RTL and testbench and the edit to the base's final database, refuses any edit that would add,
+remove, move or resize a cell, reroutes the nets that the edit touched, and extracts and times the change at
+both corners. ``make change-signoff`` runs the sign-off of the change's own configuration,
+``signoff/tonale_mss_change.toml``, which holds the block's limits unchanged and keeps the base layers, pins,
+pin order and outline of the base, with no cell added, removed, resized or moved. The edit form, the refusals
+and the change folder are given in Tonale-MSS Metal-Only Changes.
+
+8.9 Change from release 1.1
+---------------------------
+
+The table below compares the standard cells of run 26 with those of release 1.1 (run 24). The area leaves out
+the SRAMs and the fill, decap and tap cells, and utilization is that area over the 1,976,622 um2 of core
+outside the SRAMs.
+
+===================================== ===================== =========================
+Figure                                Release 1.1, run 24   Release 1.2, run 26
+===================================== ===================== =========================
+standard-cell area                    1,300,387 um2         1,318,699 um2
+spare cells                           none                  2,663 cells, 23,787 um2
+spare share of the standard cells     none                  1.80% (target 0.5 to 2%)
+leaf buffers of the spare flops       none                  83, 1,049 um2
+utilization                           65.79%                66.71%
+===================================== ===================== =========================
+
+The standard cells grow by 18,311 um2, less than the spare cells alone, as the other cells of run 26 take
+6,524 um2 less than those of run 24. The outline, the pins and their order are those of release 1.1. No spare
+cell connects to a port, so the spares change nothing at the ports and the abstract gains no pin. The pins of
+the final DEF of run 26 are identical to those of the release 1.1 layout. The 190 spare flops are clocked
+registers of the trees, 160 on ``clk_vec``, 18 on ``clk_smp`` and 12 on ``clk_ahb``. The power of the clocked
+spares is given with the power table of run 26.

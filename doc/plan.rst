@@ -696,8 +696,10 @@ flops must therefore keep its clock-pin transition at tt within the specificatio
 adds on its buffer, which is 110 ps on a ``clkbuf_16`` and 85 ps on a ``clkbuf_8``. A leaf shared with
 some 20 registers seldom keeps that, so the clock tree stage gives the two flops of each group a
 ``clkbuf_8`` leaf of their own beside them, fed from the net that feeds the leaf the tree builder gave
-them, so that they arrive with that leaf's registers. Where the builder already gave the flops a net of
-their own, they keep it. Such a light leaf drives the two clock pins (4.4 fF) and a short wire, about 35 ps
+them, so that they arrive with that leaf's registers. The tree stage's leaf balance then sizes it like any
+leaf, and on the release layout (run 26) 68 stayed ``clkbuf_8`` and 15 became ``clkbuf_4``, which take a
+moved sink of about 40 fF before 150 ps at tt, with no margin. Where the builder already gave the flops a
+net of their own (the 12 groups of the outer channels, on 8 ``clkbuf_16`` leaves), they keep it. Such a light leaf drives the two clock pins (4.4 fF) and a short wire, about 35 ps
 at tt, and takes a moved sink with 40 fF of branch within 100 ps. The tree stage sizes these leaves to
 ``spare_leaf_slew_tt`` (0.110 ns) at tt, and the final stage checks every clock pin on a leaf of spare flops
 against 0.120 ns at tt on the routed layout.
