@@ -29,77 +29,95 @@ set spare_pin_target [expr {$spare_leaf_slew_tt * $clock_pin_slew_share}]
 lassign [clock_pins_over eco_start $clock_pin_target $spare_pin_target] - over
 
 # A tree driver whose net reaches the slew limit at ss takes the next size of
-# its kind. It is never buffered here, since a stage behind a distribution or
-# inner buffer moves every register below it.
+# its kind, or at its largest size a copy beside it that takes the far half
+# of its loads. Neither adds a stage below it. A copy loads the net above, so
+# the rounds go on until no tree net is over.
 set clock_net_target [expr {$design_slew_limit * $clock_net_slew_share}]
 set block [ord::get_db_block]
 set db [ord::get_db]
-set resized_ss 0
-dict for {driver entry} [clock_nets_over_ss eco_start $clock_net_target] {
-  lassign $entry master slew
-  set inst [$block findInst [string range $driver 0 [expr {[string last / $driver] - 1}]]]
-  set output [$inst findITerm [string range $driver [expr {[string last / $driver] + 1}] end]]
-  if {[dict exists $over $driver] || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
-    continue
-  }
-  set size [lsearch -exact $clock_pin_sizes $master]
-  if {$size == [llength $clock_pin_sizes] - 1} {
-    # At its largest size the driver gets a copy beside it that takes the
-    # far half of its loads, so that no stage is added below it.
-    set net [$output getNet]
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $loads] < 2} {
+
+proc size_clock_nets {stage} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set changed 0
+  dict for {driver entry} [clock_nets_over_ss $stage $::clock_net_target] {
+    lassign $entry master slew
+    set inst [$block findInst [string range $driver 0 [expr {[string last / $driver] - 1}]]]
+    set output [$inst findITerm [string range $driver [expr {[string last / $driver] + 1}] end]]
+    if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set size [lsearch -exact $::clock_pin_sizes $master]
+    if {$size == [llength $::clock_pin_sizes] - 1} {
+      set net [$output getNet]
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] < 2} {
+        puts [format "eco clock nets: %s %s left at %.3f ns at ss" $driver $master $slew]
+        continue
+      }
+      set box [$inst getBBox]
+      set sorted [lsort -integer -index 0 [lmap iterm $loads {
+        set load_box [[$iterm getInst] getBBox]
+        list [expr {abs([$load_box xMin] - [$box xMin]) + abs([$load_box yMin] - [$box yMin])}] $iterm
+      }]]
+      set far [lrange $sorted [expr {[llength $sorted] / 2}] end]
+      set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy]
+      set copy_net [odb::dbNet_create $block [$net getName]_copy]
+      $copy_net setSigType CLOCK
+      set feed [[$inst findITerm A] getNet]
+      $feed setDoNotTouch 0
+      [$copy findITerm A] connect $feed
+      $feed setDoNotTouch 1
+      [$copy findITerm X] connect $copy_net
+      $net setDoNotTouch 0
+      set sum_x 0
+      set sum_y 0
+      foreach entry $far {
+        set iterm [lindex $entry 1]
+        set kept [[$iterm getInst] isDoNotTouch]
+        [$iterm getInst] setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $copy_net
+        [$iterm getInst] setDoNotTouch $kept
+        set load_box [[$iterm getInst] getBBox]
+        incr sum_x [$load_box xMin]
+        incr sum_y [$load_box yMin]
+      }
+      $net setDoNotTouch 1
+      $copy_net setDoNotTouch 1
+      $copy setLocation [expr {([$box xMin] + $sum_x / [llength $far]) / 2}] \
+        [expr {([$box yMin] + $sum_y / [llength $far]) / 2}]
+      $copy setPlacementStatus PLACED
+      $copy setDoNotTouch 1
+      puts [format "eco clock nets: %s %s copied, the copy takes %d of %d loads (%.3f ns at ss)" $driver $master \
+        [llength $far] [llength $loads] $slew]
+      incr changed
+      continue
+    }
+    if {$size < 0} {
       puts [format "eco clock nets: %s %s left at %.3f ns at ss" $driver $master $slew]
       continue
     }
-    set box [$inst getBBox]
-    set sorted [lsort -integer -index 0 [lmap iterm $loads {
-      set load_box [[$iterm getInst] getBBox]
-      list [expr {abs([$load_box xMin] - [$box xMin]) + abs([$load_box yMin] - [$box yMin])}] $iterm
-    }]]
-    set far [lrange $sorted [expr {[llength $sorted] / 2}] end]
-    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy]
-    set copy_net [odb::dbNet_create $block [$net getName]_copy]
-    $copy_net setSigType CLOCK
-    set feed [[$inst findITerm A] getNet]
-    $feed setDoNotTouch 0
-    [$copy findITerm A] connect $feed
-    $feed setDoNotTouch 1
-    [$copy findITerm X] connect $copy_net
-    $net setDoNotTouch 0
-    set sum_x 0
-    set sum_y 0
-    foreach entry $far {
-      set iterm [lindex $entry 1]
-      set kept [[$iterm getInst] isDoNotTouch]
-      [$iterm getInst] setDoNotTouch 0
-      $iterm disconnect
-      $iterm connect $copy_net
-      [$iterm getInst] setDoNotTouch $kept
-      set load_box [[$iterm getInst] getBBox]
-      incr sum_x [$load_box xMin]
-      incr sum_y [$load_box yMin]
-    }
-    $net setDoNotTouch 1
-    $copy_net setDoNotTouch 1
-    $copy setLocation [expr {([$box xMin] + $sum_x / [llength $far]) / 2}] [expr {([$box yMin] + $sum_y / [llength $far]) / 2}]
-    $copy setPlacementStatus PLACED
-    $copy setDoNotTouch 1
-    puts [format "eco clock nets: %s %s copied, the copy takes %d of %d loads (%.3f ns at ss)" $driver $master \
-      [llength $far] [llength $loads] $slew]
-    incr resized_ss
-    continue
+    set chosen [lindex $::clock_pin_sizes [expr {$size + 1}]]
+    $inst setDoNotTouch 0
+    $inst swapMaster [$db findMaster $chosen]
+    $inst setDoNotTouch 1
+    puts [format "eco clock nets: %s %s to %s (%.3f ns at ss)" $driver $master $chosen $slew]
+    incr changed
   }
-  if {$size < 0} {
-    puts [format "eco clock nets: %s %s left at %.3f ns at ss" $driver $master $slew]
-    continue
+  return $changed
+}
+
+set clock_stage eco_start
+for {set round 1} {$round <= $clock_net_rounds} {incr round} {
+  if {[size_clock_nets $clock_stage] == 0} {
+    break
   }
-  set chosen [lindex $clock_pin_sizes [expr {$size + 1}]]
-  $inst setDoNotTouch 0
-  $inst swapMaster [$db findMaster $chosen]
-  $inst setDoNotTouch 1
-  puts [format "eco clock nets: %s %s to %s (%.3f ns at ss)" $driver $master $chosen $slew]
-  incr resized_ss
+  detailed_placement
+  check_placement -verbose
+  detailed_route -output_drc $results/eco_drc.rpt -verbose 1
+  set clock_stage eco_clock_nets_$round
+  load_extracted $clock_stage
 }
 
 set resized 0
@@ -110,6 +128,10 @@ dict for {driver entry} $over {
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} {
     error "eco clock pins: no instance $inst_name"
+  }
+  if {[[$inst getMaster] getName] ne $master} {
+    puts [format "eco clock pins: %s already sized to %s for the tree nets at ss" $inst_name [[$inst getMaster] getName]]
+    continue
   }
   set size [lsearch -exact $clock_pin_sizes $master]
   set steps [expr {int(ceil(log($slew / $clock_pin_target) / log(2.0)))}]
@@ -145,7 +167,7 @@ dict for {driver entry} $over {
     incr buffered
   }
 }
-if {$resized + $buffered + $resized_ss > 0} {
+if {$resized + $buffered > 0} {
   detailed_placement
   check_placement -verbose
   detailed_route -output_drc $results/eco_drc.rpt -verbose 1

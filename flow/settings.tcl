@@ -266,6 +266,7 @@ set clock_pin_slew_limit 0.150
 set clock_pin_slew_share 0.95
 # Tree nets at ss are held to this share of the design's slew limit
 set clock_net_slew_share 0.98
+set clock_net_rounds     3
 set clock_pin_sizes    {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
                         sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_pin_buffer   sky130_fd_sc_hd__clkbuf_16
