@@ -121,8 +121,10 @@ set spare_lattice_reach 50.0
 set spare_reach_margin  2.0
 set spare_search        40.0
 
-# Inputs tied high; every other input is tied low
-set spare_tied_high    {RESET_B SET_B}
+# Inputs tied high, by pin or by cell and pin; every other input is tied
+# low. B of xor2_2 is a met1 bar over the li1 of A: on one net the router put
+# A's contact beside B's and broke the mcon spacing in 17 groups (run 26).
+set spare_tied_high    {RESET_B SET_B xor2_2/B}
 
 # Registers whose clocks decide a group's domain
 set spare_neighbours  24

@@ -165,7 +165,10 @@ proc tie_inputs {cells prefix {shared_low ""}} {
       if {![$iterm isInputSignal] || $pin eq "CLK"} {
         continue
       }
-      set net [expr {[lsearch -exact $::spare_tied_high $pin] >= 0 ? $high : $low}]
+      set kind [regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] ""]
+      set tied_high [expr {[lsearch -exact $::spare_tied_high $pin] >= 0
+                           || [lsearch -exact $::spare_tied_high $kind/$pin] >= 0}]
+      set net [expr {$tied_high ? $high : $low}]
       if {$net eq ""} {
         error "spares: $prefix has no tie for $pin"
       }

@@ -45,7 +45,7 @@ GROUP_ROLES = {
     "a21oi":      Role(hd("a21oi_2"), ("A1", "A2", "B1"), (), None, ("Y",)),
     "o21ai":      Role(hd("o21ai_2"), ("A1", "A2", "B1"), (), None, ("Y",)),
     "mux2":       Role(hd("mux2_4"), ("A0", "A1", "S"), (), None, ("X",)),
-    "xor2":       Role(hd("xor2_2"), ("A", "B"), (), None, ("X",)),
+    "xor2":       Role(hd("xor2_2"), ("A",), ("B",), None, ("X",)),
     "buf":        Role(hd("buf_8"), ("A",), (), None, ("X",)),
     "flop_reset": Role(hd("sdfrtp_4"), ("D", "SCD", "SCE"), ("RESET_B",), "CLK", ("Q",)),
     "flop_set":   Role(hd("sdfstp_2"), ("D", "SCD", "SCE"), ("SET_B",), "CLK", ("Q",)),
