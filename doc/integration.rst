@@ -422,7 +422,7 @@ Instance                       Cell         Count Inputs in the base
 ``spare_gNNN_a21oi``           ``a21oi_2``  1     A1, A2, B1 low
 ``spare_gNNN_o21ai``           ``o21ai_2``  1     A1, A2, B1 low
 ``spare_gNNN_mux2``            ``mux2_4``   1     A0, A1, S low
-``spare_gNNN_xor2``            ``xor2_2``   1     A, B low
+``spare_gNNN_xor2``            ``xor2_2``   1     A low, B high
 ``spare_gNNN_buf``             ``buf_8``    1     A low
 ``spare_gNNN_flop_reset``      ``sdfrtp_4`` 1     D, SCD, SCE low, RESET_B high, CLK on the group's domain
 ``spare_gNNN_flop_set``        ``sdfstp_2`` 1     D, SCD, SCE low, SET_B high, CLK on the group's domain

@@ -478,7 +478,7 @@ Instance                       Cell         Inputs                              
 ``spare_gNNN_a21oi``           ``a21oi_2``  A1, A2, B1 low                                  3.22
 ``spare_gNNN_o21ai``           ``o21ai_2``  A1, A2, B1 low                                  3.22
 ``spare_gNNN_mux2``            ``mux2_4``   A0, A1, S low                                   5.52
-``spare_gNNN_xor2``            ``xor2_2``   A, B low                                        5.98
+``spare_gNNN_xor2``            ``xor2_2``   A low, B high (section 7.8)                     5.98
 ``spare_gNNN_buf``             ``buf_8``    A low                                           5.52
 ``spare_gNNN_flop_reset``      ``sdfrtp_4`` D, SCD, SCE low, RESET_B high, CLK on the clock 12.88
                                             of the group's domain
@@ -726,5 +726,6 @@ A metal-only change rewrites the masks of ``mcon``, ``met1``, ``via``, ``met2``,
 ``via3`` and ``met4``. The base layers, ``li1``, ``via4`` and the ``met5`` grid stay as released. Most
 pins of the spare cells are on ``li1`` and are reached through ``mcon``. A few are on ``met1`` inside the
 cell (RESET_B of ``sdfrtp_4``, SET_B and SCE of ``sdfstp_2``, B of ``xor2_2``) and are reached on ``met1``
-directly. The router lays no wire on ``li1`` (none on the release 1.1 layout, run 24), so ``li1`` needs no
-change.
+directly. The B bar of ``xor2_2`` runs over the ``li1`` of A, so the two are tied to different nets: on one
+net the router placed A's contact beside B's and broke the ``mcon`` spacing in 17 groups (run 26). The
+router lays no wire on ``li1`` (none on the release 1.1 layout, run 24), so ``li1`` needs no change.

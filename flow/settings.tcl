@@ -225,7 +225,10 @@ set antenna_margin   30
 # against +0.047 ns before it, even with the round taken back. The routed
 # layout is repaired on its extracted parasitics instead.
 set route_repair_rounds 0
-set route_setup_floor -0.10
+# The routed repair took global-route setup from -0.259 to +0.154 ns and from
+# -0.010 to +0.204 ns on the layouts of runs 25 and 26, mending weak drivers
+# left over the slew limit, so the gate stops only beyond -0.30 ns.
+set route_setup_floor -0.30
 set route_output_pessimism 0.36
 set route_hold_floor  -0.05
 
