@@ -30,8 +30,10 @@ lassign [clock_pins_over eco_start $clock_pin_target $spare_pin_target] - over
 
 # A tree driver whose net reaches the slew limit at ss takes the next size of
 # its kind, or at its largest size a copy beside it that takes the far half
-# of its loads. Neither adds a stage below it. A copy loads the net above, so
-# the rounds go on until no tree net is over.
+# of its loads. Neither adds a stage below it. The copy stands beside the
+# driver, since one placed towards its loads lengthened the net above and
+# took that over the limit in turn (run 26's routed database); the rounds
+# go on until no tree net is over.
 set clock_net_target [expr {$design_slew_limit * $clock_net_slew_share}]
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -70,8 +72,6 @@ proc size_clock_nets {stage} {
       $feed setDoNotTouch 1
       [$copy findITerm X] connect $copy_net
       $net setDoNotTouch 0
-      set sum_x 0
-      set sum_y 0
       foreach entry $far {
         set iterm [lindex $entry 1]
         set kept [[$iterm getInst] isDoNotTouch]
@@ -79,14 +79,10 @@ proc size_clock_nets {stage} {
         $iterm disconnect
         $iterm connect $copy_net
         [$iterm getInst] setDoNotTouch $kept
-        set load_box [[$iterm getInst] getBBox]
-        incr sum_x [$load_box xMin]
-        incr sum_y [$load_box yMin]
       }
       $net setDoNotTouch 1
       $copy_net setDoNotTouch 1
-      $copy setLocation [expr {([$box xMin] + $sum_x / [llength $far]) / 2}] \
-        [expr {([$box yMin] + $sum_y / [llength $far]) / 2}]
+      $copy setLocation [$box xMin] [$box yMin]
       $copy setPlacementStatus PLACED
       $copy setDoNotTouch 1
       puts [format "eco clock nets: %s %s copied, the copy takes %d of %d loads (%.3f ns at ss)" $driver $master \
