@@ -6,7 +6,8 @@ Run 26: the first whole sign-off of a base with spare cells
 their SRAMs, split clock gates, the spare flops' own leaves, the tree nets sized at ss) with an empty
 ``build/``. The layout reached the final stage with setup +0.204 ns at ss and hold +0.046 ns at ff (the
 flow's slack rows from OpenROAD), no clock pin over 150 ps at tt, the worst pin of a spare flop's leaf at
-0.0675 ns at tt, and 13 pins over the slew limit. The sign-off command failed two checks:
+0.0675 ns at tt, and 13 pins over the slew limit. The sign-off command gave SIGNOFF FAIL with 26 checks
+passed and three failed:
 
 .. code-block:: text
 
@@ -16,11 +17,16 @@ flow's slack rows from OpenROAD), no clock pin over 150 ps at tt, the worst pin 
    FAIL  routing      5 of 6 items passed
          fail rules/Cut_Spacing/mcon: 17 in .../routing/violations.txt: spare_g041_lo at 408.710 907.120 um,
               spare_g045_lo at 1042.590 907.120 um, spare_g049_lo at 1676.470 907.120 um and 14 more
+   FAIL  drc          3 of 4 items passed
+         fail rule/ct.2: 17 of 'ct.2 : min. mcon spacing : 0.19um' at (1635.99, 1543.60) in tonale_mss,
+              (1091.81, 1369.52) in tonale_mss, (547.17, 1543.60) in tonale_mss and 14 more
 
 Lock, design, size, structure, grid, bench, antenna, macros, coverage, crossings, placement, equivalence,
 parasitics, slack, corners, RTL, gate-level simulation, mutants, exceptions, constrained, clocks, SDC,
-power, IR drop and LVS passed. The structure, equivalence and RTL checks took the spare cells without an
-entry. No record was committed from this run.
+power, IR drop, LVS and the goals passed. The structure, equivalence and RTL checks took the spare cells
+without an entry. The sign-off's figures: setup +0.204 ns, hold +0.046 ns, power 219.72 mW at the bench
+workload (clock network 53.64 mW; release 1.1: 213.26 and 47.74 mW), IR drop 0.87%, 128,953 placed cells
+of 1,318,698 um2. No record was committed from this run.
 
 Electrical
 ==========
@@ -35,7 +41,8 @@ driver, where it adds one input and no wire to the net above.
 Routing
 =======
 
-All 17 faults lie in the spare ``xor2_2`` of a group, 1.15 um into the cell: its B pin is a ``met1`` bar
+The routing check's 17 faults and the DRC deck's 17 ``ct.2`` faults are the same places. All lie in the
+spare ``xor2_2`` of a group, 1.15 um into the cell: its B pin is a ``met1`` bar
 over the ``li1`` of A, both pins were on the group's low tie net, and the router put the contact of A beside
 the cell's own contact of B, as it may on one net. Commit 3b352be ties B high. The change touches only
 nets between fixed spare cells, but the layout that followed was not the same: it stopped at the route

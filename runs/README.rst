@@ -218,6 +218,24 @@ estimated with ideal clocks at placement, extracted after routing.
      - 0
      - 0 (router)
      - 1,300,387 (standard cells)
+   * - `25_spare_base <25_spare_base.rst>`_
+     - the same, with spare cells; development layouts of commits 3866410 to 41c5b90
+     - final stage, or global route where the gate stopped
+     - +0.005 to +0.059 (flow); -1.637 to -0.259 at global route
+     - 0 to -0.475
+     - +0.097 to +0.099
+     - 0
+     - not run
+     - about 1,318,000 (standard cells, spares included)
+   * - `26_first_spare_signoff <26_first_spare_signoff.rst>`_
+     - the same, clean clone of 41c5b90
+     - whole sign-off: FAIL (electrical 13 pins, routing 17 mcon faults)
+     - +0.204 (flow and sign-off)
+     - 0
+     - +0.046
+     - 0
+     - 17 (sign-off routing check), 0 (router)
+     - 1,318,699 (standard cells, spares included)
 
 Placement slack in runs 01 and 03 was estimated from one routing layer's wire
 values, which run 06 found to give about half the capacitance of the kit's
