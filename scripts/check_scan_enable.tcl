@@ -117,11 +117,15 @@ proc layout_name {pin} {
   return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
+# The spare flops' SCE pins are tied low and stay off scan_en.
 set flop_pins [list]
 set gate_pins [list]
 set unreached 0
+set spares 0
 foreach pin [get_pins -hierarchical */SCE] {
-  if {![dict exists $depths [layout_name $pin]]} {
+  if {[string match $spare_prefix* [layout_name $pin]]} {
+    incr spares
+  } elseif {![dict exists $depths [layout_name $pin]]} {
     incr unreached
   } elseif {[string match $clock_gate_pattern [get_name [get_lib_cells -of_objects [$pin instance]]]]} {
     lappend gate_pins $pin
@@ -129,7 +133,8 @@ foreach pin [get_pins -hierarchical */SCE] {
     lappend flop_pins $pin
   }
 }
-puts "endpoints [llength $flop_pins] scan-flop and [llength $gate_pins] clock-gate SCE pins, $unreached not reached"
+puts "endpoints [llength $flop_pins] scan-flop and [llength $gate_pins] clock-gate SCE pins, $unreached not reached,\
+  $spares of spare flops left out"
 if {[llength $flop_pins] == 0} {
   finish FAIL "scan_en reaches no scan flop"
 }
