@@ -236,6 +236,24 @@ estimated with ideal clocks at placement, extracted after routing.
      - 0
      - 17 (sign-off routing check), 0 (router)
      - 1,318,699 (standard cells, spares included)
+   * - `27_release_attempt <27_release_attempt.rst>`_
+     - the same, clean clone of cca9a8d
+     - final stage; sign-off stopped at its start
+     - -0.067 (flow)
+     - -0.067
+     - +0.060
+     - 0
+     - 0 (router)
+     - about 1,319,000 (standard cells, spares included)
+   * - `28_trial_change <28_trial_change.rst>`_
+     - run 27's base with the trial edit
+     - whole sign-off of the change's configuration
+     - see the record
+     - 
+     - 
+     - 
+     - 
+     - no cell changed
 
 Placement slack in runs 01 and 03 was estimated from one routing layer's wire
 values, which run 06 found to give about half the capacitance of the kit's
