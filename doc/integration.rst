@@ -12,7 +12,8 @@ and respect around the block. They describe release 1.1, whose clock distributio
 section 2.4) on the RTL and floorplan of release 1.0. Figures come from run 24, the release run of 1.1:
 ``make signoff`` in a clean clone with an empty ``build/``. Where a section changed, it ends with what
 changed for the chip from release 1.0, whose figures came from runs 17 and 18. Section 8 gives the spare
-cells of release 1.2, with figures from run 26.
+cells of release 1.2, with figures from run 26, its first whole sign-off. Release 1.2 is not signed off
+(README, section Release 1.2), so the other sections stay those of release 1.1.
 
 1. Ports
 ========
@@ -633,5 +634,8 @@ The standard cells grow by 18,311 um2, less than the spare cells alone, as the o
 6,524 um2 less than those of run 24. The outline, the pins and their order are those of release 1.1. No spare
 cell connects to a port, so the spares change nothing at the ports and the abstract gains no pin. The pins of
 the final DEF of run 26 are identical to those of the release 1.1 layout. The 190 spare flops are clocked
-registers of the trees, 160 on ``clk_vec``, 18 on ``clk_smp`` and 12 on ``clk_ahb``. The power of the clocked
-spares is given with the power table of run 26.
+registers of the trees, 160 on ``clk_vec``, 18 on ``clk_smp`` and 12 on ``clk_ahb``. The sign-off of run 26
+gave 219.72 mW at the bench workload, 53.64 mW of it in the clock network, against 213.26 and 47.74 mW on
+release 1.1 (run 24); the clocked spares and their leaves are part of that growth, which was not split
+further. Run 26 tied both inputs of each spare ``xor2_2`` low; the flow ties B high since commit 3b352be
+(run 27), which section 8.1 gives.
