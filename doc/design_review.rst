@@ -358,8 +358,8 @@ and the plan alone.
        the group or through its ``buf_8``. Taps are taken into a lattice of ``buf_4`` and ``diode_2`` sites
        within 50 um of any point. The reach tables of Design Plan sections 7.2 and 7.3 are generated from the
        slow Liberty by ``scripts/spare_reach.py``.
-     - The reach tables of Design Plan sections 7.2 and 7.3, the spare report of the release run (run 26),
-       and the slew of the trial edit's routed net at ss_100C_1v60 (run 27).
+     - The reach tables of Design Plan sections 7.2 and 7.3, the spare report of runs 26 and 27,
+       and the slew of the trial edit's routed net at ss_100C_1v60 (run 28).
    * - R12-02
      - On a square grid of pitch p the farthest point is p away, so a 200 um pitch misses 150 um. A die-wide
        grid at 200 um leaves gap strips 2 and 3 without a column, with their far ends about 760 um from a
@@ -371,7 +371,7 @@ and the plan alone.
        section 7.4). ``make spare-report`` measures both reaches over every row and fails above 150 and
        50 um. ``make spare-report-selftest`` sees it fail on a copy without the group whose removal leaves
        the largest hole. The self-test is a CI step, and make signoff runs the report on the final layout.
-     - The spare report of the release run (run 26), and ``make spare-report-selftest`` in CI.
+     - The spare report of runs 26 and 27, and ``make spare-report-selftest`` in CI.
    * - R12-03
      - The constrained check needs a clean check_setup, which reports a register whose clock pin is
        constant, so tied spare clocks fail the sign-off. A fix that moves a flop's clock to a leaf of another
@@ -385,8 +385,8 @@ and the plan alone.
        unless the builder already gave them a net of their own. The final stage checks the leaves that carry
        spare flops against 120 ps at tt, reports them in ``final_clock_figures.rpt`` and counts their pins
        over it in the clock-pin row. A change of domain is not a metal-only fix.
-     - The sign-off's constrained, clocks and slack checks on the release run (run 26), and its route
-       check's clock-pin row at tt.
+     - The sign-off's constrained and clocks checks on run 26 and on the trial of run 28, and the route
+       check's clock-pin row at tt (no pin over on runs 26 and 27; spare leaves at most 0.072 ns).
    * - R12-04
      - A spare output over 300 um of met3 into an ``inv_1`` gate gives an antenna ratio near 1,900 against
        400 once the router joins through met4. Global routes of the design have needed 187 to 222 diodes,
@@ -394,7 +394,7 @@ and the plan alone.
      - high
      - A ``diode_2`` stands beside every lattice buffer. The change stage checks antennas after routing,
        bridges a violation in metal and fails on any that is left.
-     - The antenna check of the trial's whole sign-off (run 27).
+     - The antenna check of the trial's whole sign-off (run 28).
    * - R12-05
      - The frozen check starts from the base that make has just rebuilt, so after a tool or kit update that
        moves one cell it passes against a base that was never released, and masks would be made for it.
@@ -403,7 +403,7 @@ and the plan alone.
        the final DEF's components and of the GDS base layers, with the versions of the router and KLayout
        and a checksum of the kit files. The change stage stops unless the rebuilt base matches the record,
        and ``make change-selftest`` sees it stop on a record with one digit changed.
-     - The base comparison of the trial on a clean-checkout rebuild of the base (run 27), and
+     - The base comparison of the trial on a clean-checkout rebuild of the base (run 28), and
        ``make change-selftest``.
    * - R12-06
      - Minor cases. The trial ran only the frozen and equivalence checks, so the routing, antennas, timing,
@@ -418,7 +418,7 @@ and the plan alone.
        spare flop on a chain, which its broken case now holds. Every group has an ``sdfstp_2``. The region's
        area is corrected in Design Plan section 7.4, and the power of the clocked spares is part of the
        sign-off's power figure. The group and lattice lines keep a free site on each side of every tie cell.
-     - The trial's whole sign-off (run 27), the scan checks and power figure of the release run (run 26),
+     - The trial's whole sign-off (run 28), the scan checks of run 27 and the power figure of run 26,
        and ``make check-floorplan-selftest``.
    * - R12-07
      - A fix adds one ``clk_ahb`` register bit in the middle band. Only 9 groups carry ``clk_ahb`` flops
@@ -448,7 +448,7 @@ and the plan alone.
      - medium
      - The spare report measures the placed cells over every row and fails above 150 and 50 um, so a unit
        moved past its margin fails the report. The search limit of the spares stage stays 40 um.
-     - The spare report of the release run (run 26). Its self-test removes a group, and no case with a moved
+     - The spare report of runs 26 and 27. Its self-test removes a group, and no case with a moved
        site is run.
    * - R12-10
      - At placement the spare cells take 2.09% of the placed cells (Design Plan, section 7.5), and the plan
@@ -457,7 +457,7 @@ and the plan alone.
      - medium
      - The spare cells are unchanged. The target is judged on the final layout by the spare report in make
        signoff, and the figure at placement is given for information only.
-     - The spare report of the release run (run 26).
+     - The spare report of runs 26 and 27.
    * - R12-11
      - A rerouted met3 net that fails the antenna rule takes the nearest lattice diode, up to about 52 um
        from the gate, which adds about 13 fF of wire and 0.98 fF of diode. An ``xor2_1`` net at its median
@@ -501,7 +501,7 @@ and the plan alone.
        leaves the lean buffer's input floating.
      - low
      - Open.
-     - The change stage's antenna check and the antenna check of the trial's sign-off (run 27) cover the
+     - The change stage's antenna check and the antenna check of the trial's sign-off (run 28) cover the
        trial's nets only.
    * - R12-16
      - The reaches assume a 5 fF end pin, but group inputs are larger (``nand2_4`` B 8.84 fF, ``inv_4``
@@ -516,4 +516,4 @@ and the plan alone.
        must route round the cells' met1.
      - low
      - Design Plan section 7.8 lists the met1 pins.
-     - None. The trial edit of run 27 joins inverter pins only.
+     - None. The trial edit of run 28 joins inverter pins only.
