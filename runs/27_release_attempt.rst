@@ -22,8 +22,12 @@ skew at ff, vec, smp, ahb            0.387, 0.097, 0.121 ns 0.319, 0.253, 0.119 
 mean insertion at ss, vec, smp, ahb  3.497, 3.292, 3.225 ns 3.498, 3.225, 3.249 ns 3.538, 3.544, 3.499 ns
 ==================================== ====================== ====================== ======================
 
-The worst setup path is channel 0's DAC output ``cnv_dac_data[8]``: its registers stand in the west band
-and the port on the east edge, about 2.5 mm of buffered wire. The 16 pins over the slew limit are the
+The worst setup path is inside channel 1's averager, ``write_sum[29]`` to ``write_sum[31]`` (-0.067 ns, the
+only endpoint that misses; the sign-off's slack check on the trial change of this base, run 28, gave the
+same figure). Under the hand-off constraints the worst port is channel 0's DAC output ``cnv_dac_data[8]``,
+-0.147 ns at ss (port-slack report on the views): its registers stand in the west band and the port on the
+east edge, about 2.5 mm of buffered wire (release 1.1: +0.038 ns at ss, +0.156 ns at ff; run 27: +0.148 ns
+at ff). The views themselves passed their checks (abstract, both models, pin order). The 16 pins over the slew limit are the
 inputs of ``clk_vec``'s six tap buffers in gap 3 and the two copies of its gate taps (0.66 ns), behind the
 east centre buffer, and a few repair buffers on data nets. The tree-net rounds had copied the two gate taps
 of gap 3 (0.564 and 0.515 ns), and then the copies (0.657 and 0.692 ns), since the far half of a long net is
