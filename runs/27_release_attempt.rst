@@ -57,6 +57,33 @@ The worst path of release 1.1, from channel 0's capture FIFO read pointer to its
 +2.376 ns at ss (+0.115 ns on release 1.1; every channel's such path +2.38 to +3.50 ns), with ``rd_binary[0]``
 and ``word_sample[1]`` of channel 0 828 um apart (1,128 um).
 
+Before and after
+================
+
+Release 1.1 (run 24, its rebuilt layout of run 23 for the paths) against release 1.2 (run 26 for the
+sign-off's figures, run 27 for the rest). The paths near the spare groups are the ten worst endpoints within
+50 um of a group's centre (``make spare-paths`` on the views, functional mode; for release 1.1 at the places
+of run 27's groups).
+
+======================================= ======================== ========================
+Figure                                  Release 1.1              Release 1.2
+======================================= ======================== ========================
+placed cells (sign-off)                 128,905                  128,953 (run 26)
+standard-cell area                      1,300,387 um2            1,318,699 um2 (run 26)
+utilization, sign-off's figure          86.61%                   86.99% (run 26)
+clock sinks, registers                  19,272                   19,455 (run 27)
+clock-network power, bench workload     47.74 mW                 53.64 mW (run 26)
+power, bench workload                   213.26 mW                219.72 mW (run 26)
+worst setup near a group, ss            +0.2635 ns               +0.1799 ns
+ten worst setup near a group, ss        +0.26 to +0.39 ns        +0.18 to +0.41 ns
+worst hold near a group, ff             +0.0787 ns               +0.0918 ns
+ten worst hold near a group, ff         +0.08 to +0.11 ns        +0.09 to +0.12 ns
+======================================= ======================== ========================
+
+The worst setup endpoint near a group on run 27 is a vector-bus input register (``vec_event[51]``, +0.180
+ns, 29 um from group 79); the others are the interpolators' wave-buffer read registers beside groups 7,
+11 and 15, as on release 1.1. No path near a group misses.
+
 What was not run
 ================
 
