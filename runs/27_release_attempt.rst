@@ -71,7 +71,7 @@ Figure                                  Release 1.1              Release 1.2
 placed cells (sign-off)                 128,905                  128,953 (run 26)
 standard-cell area                      1,300,387 um2            1,318,699 um2 (run 26)
 utilization, sign-off's figure          86.61%                   86.99% (run 26)
-clock sinks, registers                  19,272                   19,455 (run 27)
+clock sinks, rising-edge registers      19,265 (run 23)          19,455 (run 27, 190 spare)
 clock-network power, bench workload     47.74 mW                 53.64 mW (run 26)
 power, bench workload                   213.26 mW                219.72 mW (run 26)
 worst setup near a group, ss            +0.2635 ns               +0.1799 ns
