@@ -65,12 +65,18 @@ DEF and GDS, with the rebuilt base as the frozen start:
          fail setup/func/ss_100C_1v60: -0.067151 ns (at least 0), g_channel[1].u_channel.u_capture.u_averager.
               write_sum[29]$_DFF_P_/Q to g_channel[1].u_channel.u_capture.u_averager.write_sum[31]$_DFF_P_/D;
               1 of 47597 endpoints miss
-@@DRC@@
+   PASS  drc          3 of 3 items passed
+   PASS  goals        11 of 11 items passed   (no cell added, removed, resized or moved; nets_rerouted 19)
+   ERROR record       runs/signoff.csv has no row for tonale_mss_change: run once with --record
+   SIGNOFF FAIL tonale_mss_change (not signed off): 28 passed; failed: slack, electrical, record
 
 Lock, design, size, bench, grid, structure, coverage, macros, placement, crossings, parasitics, corners,
 mutants, gate-level simulation, power, exceptions, clocks, constrained, SDC and IR drop passed as well. The
 frozen check found the base layers, pins, pin order and outline of the base unchanged; the equivalence and
 RTL checks took the two inverters in series as the same function. The two failures are the base's own
 (run 27): the same 16 pins and the same endpoint, none of them on a net of the edit. The routing check
-passed with the spare ``xor2_2`` tied as since commit 3b352be, where run 26 had 17 faults.
+passed with the spare ``xor2_2`` tied as since commit 3b352be, where run 26 had 17 faults, and so did the
+DRC deck (4,158 s). The record check failed because the trial ran without ``--record``: the trial is not
+released, and no row of ``tonale_mss_change`` was written. The sign-off counted 19 nets rerouted, the stage
+20 (it also lists the group's tie net, whose only change is a pin fewer).
 

@@ -247,12 +247,12 @@ estimated with ideal clocks at placement, extracted after routing.
      - about 1,319,000 (standard cells, spares included)
    * - `28_trial_change <28_trial_change.rst>`_
      - run 27's base with the trial edit
-     - whole sign-off of the change's configuration
-     - see the record
-     - 
-     - 
-     - 
-     - 
+     - whole sign-off of the change's configuration: FAIL on the base's slack and slew, and the record (not written); frozen, equivalence, routing, DRC and LVS passed
+     - -0.067 (sign-off)
+     - -0.067
+     - +0.060
+     - 0
+     - 0 (router and sign-off)
      - no cell changed
 
 Placement slack in runs 01 and 03 was estimated from one routing layer's wire
