@@ -287,23 +287,64 @@ if {[catch {
 # ----------------------------------------------------------------------------
 # Clock-pin transition at the typical corner
 # ----------------------------------------------------------------------------
-# The register clock pins whose transition at tt exceeds the limit's share,
-# with their drivers, read by OpenROAD on a DEF of the layout and its maximum
-# extraction (clock_pin_slew_limit in the settings says why). Returns the
-# number of pins over and a dict of driver pin to {master slew}, the worst
-# slew of its pins.
-proc clock_pins_over {stage limit spare_limit} {
-  set def $::results/${stage}_clock_pins.def
+# A transition check on the clock pins, read by OpenROAD in a session of its
+# own on a DEF of the layout and its maximum extraction. The body prints one
+# "over" line for each pin over its limit with each driver, and counts the
+# pins it timed in count. Returns the session's output.
+proc clock_slew_session {stage name libraries what body} {
+  set def $::results/${stage}_$name.def
   write_def $def
-  set script $::results/${stage}_clock_pins.tcl
+  set script $::results/${stage}_$name.tcl
   set file [open $script w]
   set spef $::results/${stage}_max.spef
-  set load [open_timing_load [list $::typical_lib $::env(PNR_SRAM_LIB)] $def $spef $::env(PNR_SDC)]
-  puts $file [string map [list @LOAD@ $load @SPEF@ [list $spef] @LIMIT@ $limit @SPARE_LIMIT@ $spare_limit \
-                             @SPARE@ $::spare_prefix] {
+  set load [open_timing_load $libraries $def $spef $::env(PNR_SDC)]
+  puts $file [string map [list @LOAD@ $load @SPEF@ [list $spef] @BODY@ $body] {
 if {[catch {
 @LOAD@
-  read_spef @SPEF@
+  read_spef @SPEF@@BODY@
+  puts "clock pins $count"
+} message]} {
+  puts "timing failed: $message"
+  exit 1
+}}]
+  close $file
+  set channel [open "|openroad -no_splash -no_init -threads 4 -exit $script 2>@1" r]
+  set text [read $channel]
+  if {[catch {close $channel} message]} {
+    puts -nonewline $text
+    error "$what of $stage failed: $message"
+  }
+  if {![regexp -line {^clock pins (\d+)$} $text -> count] || $count == 0} {
+    puts -nonewline $text
+    error "$what of $stage: no clock pin timed"
+  }
+  file delete $def
+  return $text
+}
+
+# The pins over and a dict of driver pin to {master slew}, the worst slew of
+# its pins, from the "over" lines of a session
+proc over_drivers {text} {
+  set drivers [dict create]
+  set pins 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^over (\S+) (\S+) (\S+) (\S+)$} $line -> pin slew driver master]} {
+      incr pins
+      if {![dict exists $drivers $driver] || $slew > [lindex [dict get $drivers $driver] 1]} {
+        dict set drivers $driver [list $master $slew]
+      }
+    }
+  }
+  return [list $pins $drivers]
+}
+
+# The register clock pins whose transition at tt exceeds the limit's share,
+# with their drivers (clock_pin_slew_limit in the settings says why), and the
+# tighter limit on the leaves of spare flops. Returns the number of pins
+# over, the dict of over_drivers, and the count and worst transition of the
+# spare flops' leaves.
+proc clock_pins_over {stage limit spare_limit} {
+  set body [string map [list @LIMIT@ $limit @SPARE_LIMIT@ $spare_limit @SPARE@ $::spare_prefix] {
   set spare_nets [dict create]
   foreach pin [get_pins -quiet @SPARE@*/CLK] {
     dict set spare_nets [get_full_name [get_nets -of_objects $pin]] 0.0
@@ -328,41 +369,21 @@ if {[catch {
   }
   dict for {net slew} $spare_nets {
     puts [format "spare leaf %s %.4f" $net $slew]
-  }
-  puts "clock pins $count"
-} message]} {
-  puts "timing failed: $message"
-  exit 1
-}}]
-  close $file
-  set channel [open "|openroad -no_splash -no_init -threads 4 -exit $script 2>@1" r]
-  set text [read $channel]
-  if {[catch {close $channel} message]} {
-    puts -nonewline $text
-    error "clock-pin transition of $stage failed: $message"
-  }
-  if {![regexp -line {^clock pins (\d+)$} $text -> count] || $count == 0} {
-    puts -nonewline $text
-    error "clock-pin transition of $stage: no clock pin timed"
-  }
-  set drivers [dict create]
-  set pins 0
+  }}]
+  set text [clock_slew_session $stage clock_pins [list $::typical_lib $::env(PNR_SRAM_LIB)] \
+              "clock-pin transition" $body]
+  regexp -line {^clock pins (\d+)$} $text -> count
+  lassign [over_drivers $text] pins drivers
   set spare_leaves 0
   set spare_worst 0.0
   foreach line [split $text "\n"] {
-    if {[regexp {^over (\S+) (\S+) (\S+) (\S+)$} $line -> pin slew driver master]} {
-      incr pins
-      if {![dict exists $drivers $driver] || $slew > [lindex [dict get $drivers $driver] 1]} {
-        dict set drivers $driver [list $master $slew]
-      }
-    } elseif {[regexp {^spare leaf (\S+) (\S+)$} $line -> net slew]} {
+    if {[regexp {^spare leaf (\S+) (\S+)$} $line -> net slew]} {
       incr spare_leaves
       set spare_worst [expr {max($spare_worst, $slew)}]
     }
   }
   puts [format "%s clock pins over %.3f ns at tt (%.3f ns on the %d leaves of spare flops, worst %.4f ns):\
     %d of %d, %d drivers" $stage $limit $spare_limit $spare_leaves $spare_worst $pins $count [dict size $drivers]]
-  file delete $def
   return [list $pins $drivers $spare_leaves $spare_worst]
 }
 
@@ -370,16 +391,7 @@ if {[catch {
 # the register clock pins over the limit, with their drivers. The tree's nets
 # are kept from repair, so the routed round sizes their drivers itself.
 proc clock_nets_over_ss {stage limit} {
-  set def $::results/${stage}_clock_nets.def
-  write_def $def
-  set script $::results/${stage}_clock_nets.tcl
-  set file [open $script w]
-  set spef $::results/${stage}_max.spef
-  set load [open_timing_load [list $::slow_lib $::env(PNR_SRAM_LIB)] $def $spef $::env(PNR_SDC)]
-  puts $file [string map [list @LOAD@ $load @SPEF@ [list $spef] @LIMIT@ $limit] {
-if {[catch {
-@LOAD@
-  read_spef @SPEF@
+  set body [string map [list @LIMIT@ $limit] {
   set pins [all_registers -clock_pins]
   foreach cell [get_cells -filter "ref_name =~ *__clkbuf_* || ref_name =~ *__clkdlybuf*"] {
     lappend pins {*}[get_pins -of_objects $cell -filter "direction == input"]
@@ -395,33 +407,11 @@ if {[catch {
       puts [format "over %s %.4f %s %s" [get_full_name $pin] $slew [get_full_name $driver] \
         [get_property [get_cells -of_objects $driver] ref_name]]
     }
-  }
-  puts "clock pins $count"
-} message]} {
-  puts "timing failed: $message"
-  exit 1
-}}]
-  close $file
-  set channel [open "|openroad -no_splash -no_init -threads 4 -exit $script 2>@1" r]
-  set text [read $channel]
-  if {[catch {close $channel} message]} {
-    puts -nonewline $text
-    error "clock-net transition of $stage failed: $message"
-  }
-  if {![regexp -line {^clock pins (\d+)$} $text -> count] || $count == 0} {
-    puts -nonewline $text
-    error "clock-net transition of $stage: no clock pin timed"
-  }
-  set drivers [dict create]
-  foreach line [split $text "\n"] {
-    if {[regexp {^over (\S+) (\S+) (\S+) (\S+)$} $line -> pin slew driver master]} {
-      if {![dict exists $drivers $driver] || $slew > [lindex [dict get $drivers $driver] 1]} {
-        dict set drivers $driver [list $master $slew]
-      }
-    }
-  }
+  }}]
+  set text [clock_slew_session $stage clock_nets [list $::slow_lib $::env(PNR_SRAM_LIB)] \
+              "clock-net transition" $body]
+  set drivers [lindex [over_drivers $text] 1]
   puts [format "%s tree drivers over %.3f ns at ss: %d" $stage $limit [dict size $drivers]]
-  file delete $def
   return $drivers
 }
 
