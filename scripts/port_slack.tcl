@@ -6,13 +6,8 @@
 # worst setup and hold slack from the inputs and to the outputs, with the
 # port of each. A report, not a check: it fails only when it cannot run.
 
-proc need {name} {
-  if {![info exists ::env($name)] || ![file readable $::env($name)]} {
-    puts "port-slack: FAIL $name unset or unreadable"
-    exit 1
-  }
-  return $::env($name)
-}
+set report_name port-slack
+source [file join [file dirname [info script]] flat_block.tcl]
 
 set netlist  [need PORT_NETLIST]
 set sdc_file [need PORT_SDC]
@@ -21,18 +16,7 @@ set library  [need PORT_LIB]
 set sram_lib [need PORT_SRAM_LIB]
 set label    $::env(PORT_LABEL)
 
-if {[catch {
-  read_liberty $library
-  read_liberty $sram_lib
-  read_verilog $netlist
-  link_design tonale_mss
-  read_spef $spef
-  read_sdc $sdc_file
-  read_spef $spef
-} message]} {
-  puts "port-slack: FAIL inputs: $message"
-  exit 1
-}
+load_flat_block $netlist $library $sram_lib $spef $sdc_file
 
 # Worst slack and its port over the paths from (or to) the given ports
 proc worst {option ports side} {

@@ -6,13 +6,8 @@
 # endpoint register stands within SPARE_NEAR um of a spare group's centre. A
 # report, not a check: it fails only when it cannot run.
 
-proc need {name} {
-  if {![info exists ::env($name)] || ![file readable $::env($name)]} {
-    puts "spare-paths: FAIL $name unset or unreadable"
-    exit 1
-  }
-  return $::env($name)
-}
+set report_name spare-paths
+source [file join [file dirname [info script]] flat_block.tcl]
 
 set netlist  [need SPARE_NETLIST]
 set def_file [need SPARE_DEF]
@@ -76,18 +71,7 @@ dict for {group cells} $groups {
 # ----------------------------------------------------------------------------
 # Timing
 # ----------------------------------------------------------------------------
-if {[catch {
-  read_liberty $library
-  read_liberty $sram_lib
-  read_verilog $netlist
-  link_design tonale_mss
-  read_spef $spef
-  read_sdc $sdc_file
-  read_spef $spef
-} message]} {
-  puts "spare-paths: FAIL inputs: $message"
-  exit 1
-}
+load_flat_block $netlist $library $sram_lib $spef $sdc_file
 
 set rows [list]
 set timed 0
