@@ -135,13 +135,13 @@ close $report
 # Each channel's capture unit is placed as one group: a net whose pins all lie
 # in one channel's capture FIFO, word register, correction, averager and
 # capture buffer, its SRAM included, weighs capture_net_weight in global
-# placement. Left out, the SRAM's nets lost to the weighted ones, and on a
-# trial layout the write data of channel 1 reached the SRAM at 1.6 ns. The word register otherwise floats
-# between the FIFO's read mux and the correction, which the SRAM's write port
-# pulls the other way, and on release 1.1 channel 0's pair stood 1.1 mm apart
-# across the band (the worst setup path). The sample input follows the
-# converter pins and is left out. The weights stay on the nets through both
-# placements.
+# placement. The word register otherwise floats between the FIFO's read mux
+# and the correction, which the SRAM's write port pulls the other way, and on
+# release 1.1 channel 0's pair stood 1.1 mm apart across the band (the worst
+# setup path). With the SRAM's nets left out they lost to the weighted ones,
+# and on a trial layout the write data of channel 1 reached the SRAM at
+# 1.6 ns. The sample input follows the converter pins and is left out. The
+# weights stay on the nets through both placements.
 set weighted 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
