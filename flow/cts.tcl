@@ -268,30 +268,30 @@ foreach clock $distributed_clocks {
     lappend skip_nets [$driven getName]
   }
 
-  # Centre, taps and region roots
-  set sides [dict create]
+  # Centre, taps and region roots. The centre has a buffer for each tap
+  # position, so that no centre net carries the taps of two positions: on
+  # run 27 one centre buffer a side drove up to 15 taps over 850 um. A part's
+  # roots are shared among tap buffers at the tap position so that no tap
+  # net's box, tap included, spans more than tap_span; on run 27 single gate
+  # taps of gap 3 reached roots at both ends of the die (about 1,400 um) and
+  # read 0.515 and 0.564 ns at ss. Every root is then two buffers below the
+  # centre, as before.
+  set centres [dict create]
   dict for {key sinks} $regions {
     lassign $key tap part group
-    set side [expr {[lindex $taps $tap] < $centre_x ? "west" : "east"}]
-    if {![dict exists $sides $side]} {
-      set side_net [place_clock_buffer ${clock}_centre_$side $driven $centre_x $band_y]
-      dict set sides $side $side_net
-      lappend skip_nets [$side_net getName]
+    if {![dict exists $centres $tap]} {
+      set centre_net [place_clock_buffer ${clock}_centre_$tap $driven $centre_x $band_y]
+      dict set centres $tap $centre_net
+      lappend skip_nets [$centre_net getName]
     }
-    set tap_name ${clock}_tap_${tap}_$part[expr {$group eq "gates" ? "_gates" : ""}]
-    if {[set tap_buffer [$block findInst $tap_name]] eq "NULL"} {
-      set tap_net [place_clock_buffer $tap_name [dict get $sides $side] [lindex $taps $tap] $band_y]
-      lappend skip_nets [$tap_net getName]
-    } else {
-      set tap_net [[$tap_buffer findITerm X] getNet]
-    }
-    set root_name ${clock}_root_${tap}_$part[expr {$group eq "gates" ? "_gates" : ""}]
+    set suffix [expr {$group eq "gates" ? "_gates" : ""}]
     if {$group eq "gates"} {
       set pieces [split_region $sinks $region_gates $gate_span]
     } else {
       set pieces [split_region $sinks $region_sinks inf]
     }
-    set number 0
+    set tap_x [lindex $taps $tap]
+    set roots [list]
     foreach piece $pieces {
       set sum_x 0.0
       set sum_y 0.0
@@ -300,12 +300,56 @@ foreach clock $distributed_clocks {
         set sum_y [expr {$sum_y + [lindex $sink 2]}]
       }
       set count [llength $piece]
+      set root_x [expr {$sum_x / $count}]
+      set root_y [expr {$sum_y / $count}]
+      lappend roots [list [expr {abs($root_x - $tap_x) + abs($root_y - $band_y)}] $root_x $root_y $piece]
+    }
+    # Nearest roots first, each to the first tap whose box stays within the
+    # span, or to a new tap
+    set boxes [list]
+    set root_taps [list]
+    foreach root [lsort -real -index 0 $roots] {
+      lassign $root - root_x root_y
+      set chosen -1
+      for {set i 0} {$i < [llength $boxes]} {incr i} {
+        lassign [lindex $boxes $i] x0 y0 x1 y1
+        set x0 [expr {min($x0, $root_x)}]
+        set x1 [expr {max($x1, $root_x)}]
+        set y0 [expr {min($y0, $root_y)}]
+        set y1 [expr {max($y1, $root_y)}]
+        if {($x1 - $x0 + $y1 - $y0) / $dbu <= $tap_span} {
+          lset boxes $i [list $x0 $y0 $x1 $y1]
+          set chosen $i
+          break
+        }
+      }
+      if {$chosen < 0} {
+        set chosen [llength $boxes]
+        lappend boxes [list [expr {min($tap_x, $root_x)}] [expr {min($band_y, $root_y)}] \
+                         [expr {max($tap_x, $root_x)}] [expr {max($band_y, $root_y)}]]
+      }
+      lappend root_taps [list $chosen $root]
+    }
+    set tap_nets [list]
+    for {set i 0} {$i < [llength $boxes]} {incr i} {
+      set tap_name ${clock}_tap_${tap}_$part$suffix[expr {$i > 0 ? "_$i" : ""}]
+      set tap_net [place_clock_buffer $tap_name [dict get $centres $tap] $tap_x $band_y]
+      lappend skip_nets [$tap_net getName]
+      lappend tap_nets $tap_net
+      lassign [lindex $boxes $i] x0 y0 x1 y1
+      puts [format "cts %s tap %s: box of %.0f um" $clock $tap_name [expr {($x1 - $x0 + $y1 - $y0) / $dbu}]]
+    }
+    set root_name ${clock}_root_${tap}_$part$suffix
+    set number 0
+    foreach entry $root_taps {
+      lassign $entry chosen root
+      lassign $root - root_x root_y piece
       if {[llength $pieces] > 1} {
         set name ${root_name}_$number
       } else {
         set name $root_name
       }
-      set root_net [place_clock_buffer $name $tap_net [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+      set root_net [place_clock_buffer $name [lindex $tap_nets $chosen] $root_x $root_y]
       foreach sink $piece {
         set iterm [lindex $sink 0]
         $iterm disconnect
@@ -315,7 +359,7 @@ foreach clock $distributed_clocks {
         lappend skip_nets [$root_net getName]
       }
       puts [format "cts %s region %d %-5s %-9s: %5d sinks, root %s at %.0f %.0f um" $clock $tap $part $group \
-        $count $name [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+        [llength $piece] $name [expr {$root_x / $dbu}] [expr {$root_y / $dbu}]]
       incr number
     }
   }

@@ -29,11 +29,13 @@ set spare_pin_target [expr {$spare_leaf_slew_tt * $clock_pin_slew_share}]
 lassign [clock_pins_over eco_start $clock_pin_target $spare_pin_target] - over
 
 # A tree driver whose net reaches the slew limit at ss takes the next size of
-# its kind, or at its largest size a copy beside it that takes the far half
-# of its loads. Neither adds a stage below it. The copy stands beside the
-# driver, since one placed towards its loads lengthened the net above and
-# took that over the limit in turn (run 26's routed database); the rounds
-# go on until no tree net is over.
+# its kind; at its largest size it is reported and left. Copies of such
+# drivers beside them (runs 26 and 27) took only a share of the loads, but
+# their new nets were routed among the finished wires at four to five times
+# the resistance of the original (2,016 against 429 ohm on run 27), and the
+# tap inputs behind them read 0.66 ns at ss. The tree stage bounds its
+# distribution nets instead (tap_span). The rounds go on until no driver is
+# changed.
 set clock_net_target [expr {$design_slew_limit * $clock_net_slew_share}]
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -50,47 +52,7 @@ proc size_clock_nets {stage} {
       continue
     }
     set size [lsearch -exact $::clock_pin_sizes $master]
-    if {$size == [llength $::clock_pin_sizes] - 1} {
-      set net [$output getNet]
-      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-      if {[llength $loads] < 2} {
-        puts [format "eco clock nets: %s %s left at %.3f ns at ss" $driver $master $slew]
-        continue
-      }
-      set box [$inst getBBox]
-      set sorted [lsort -integer -index 0 [lmap iterm $loads {
-        set load_box [[$iterm getInst] getBBox]
-        list [expr {abs([$load_box xMin] - [$box xMin]) + abs([$load_box yMin] - [$box yMin])}] $iterm
-      }]]
-      set far [lrange $sorted [expr {[llength $sorted] / 2}] end]
-      set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy]
-      set copy_net [odb::dbNet_create $block [$net getName]_copy]
-      $copy_net setSigType CLOCK
-      set feed [[$inst findITerm A] getNet]
-      $feed setDoNotTouch 0
-      [$copy findITerm A] connect $feed
-      $feed setDoNotTouch 1
-      [$copy findITerm X] connect $copy_net
-      $net setDoNotTouch 0
-      foreach entry $far {
-        set iterm [lindex $entry 1]
-        set kept [[$iterm getInst] isDoNotTouch]
-        [$iterm getInst] setDoNotTouch 0
-        $iterm disconnect
-        $iterm connect $copy_net
-        [$iterm getInst] setDoNotTouch $kept
-      }
-      $net setDoNotTouch 1
-      $copy_net setDoNotTouch 1
-      $copy setLocation [$box xMin] [$box yMin]
-      $copy setPlacementStatus PLACED
-      $copy setDoNotTouch 1
-      puts [format "eco clock nets: %s %s copied, the copy takes %d of %d loads (%.3f ns at ss)" $driver $master \
-        [llength $far] [llength $loads] $slew]
-      incr changed
-      continue
-    }
-    if {$size < 0} {
+    if {$size < 0 || $size == [llength $::clock_pin_sizes] - 1} {
       puts [format "eco clock nets: %s %s left at %.3f ns at ss" $driver $master $slew]
       continue
     }

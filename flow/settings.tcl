@@ -155,6 +155,11 @@ set trunk_spacing      700.0
 set region_sinks       1000
 set region_gates       12
 set gate_span          700.0
+# A tap buffer drives region roots within this box, itself included. On run
+# 27 the west centre net, about 900 um of wire and 11 tap inputs, read 0.445
+# ns at ss, and gate taps whose roots spread over 1,400 um read 0.515 and
+# 0.564 ns against the limit of 0.5 ns.
+set tap_span           900.0
 
 # Estimated loads (pF, pF/um)
 set wire_cap           0.00025
@@ -243,7 +248,9 @@ set route_hold_floor  -0.05
 # on the outputs. Internal paths agree within 0.001 ns. The final stage reads
 # its slack rows from OpenROAD as the sign-off does: on run 21 both gave setup
 # +0.116 ns and hold +0.068 ns.
-set eco_rounds         4
+# Run 27's rounds ended short of the slew target with all four made, 16 pins
+# still over on the router's extraction; two more rounds are allowed.
+set eco_rounds         6
 set eco_limit_rounds   2
 set eco_setup_margin   0.02
 set eco_hold_margin    0.05
