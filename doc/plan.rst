@@ -132,8 +132,8 @@ Stage                       Length (um)    Load                                L
 pin wire                    10             the first trunk buffer              --           0.05
 trunk buffer at the pin     680            wire and one trunk buffer           0.46         0.37
 trunk buffer half-way       680            wire and two centre buffers         0.51         0.46
-centre, west or east        830 span       wire and the taps of two gaps       0.58         0.52
-tap                         300 to 900     wire and one to seven roots         0.44 to 0.65 0.45 to 0.55
+centre, one a tap position  270 to 830     wire and the taps of one gap        0.58         0.52
+tap                         300 to 900 box wire and one to seven roots         0.44 to 0.65 0.45 to 0.55
 root                        below 300      wire and the builder's second level 0.50         0.30 to 0.53
 level above the leaves      --             five to ten leaf buffers            0.41         0.3 to 0.4
 leaf                        --             about 20 registers                  0.38         0.3 to 0.4
@@ -143,8 +143,13 @@ The stages up to the taps take about 2.0 ns and those up to the roots' outputs 2
 them can go. One trunk stage over the 1357 um to
 the centre would see 0.35 pF and a transition of 0.55 ns, over the limit. The taps are needed because the
 centre cannot reach the registers of four gaps on one net within the limit, and the roots because the parts
-of a gap lie up to 900 um apart. The three taps of a gap stand at one point of the band, so that the centre
-net gains pins and no wire.
+of a gap lie up to 900 um apart. The taps of a gap stand at one point of the band, fed by a centre buffer of
+their own (release 1.2): with one centre buffer a side, a centre net carried the taps of two gaps, up to 15
+inputs over 850 um. A part's roots are shared among tap buffers at that point so that no tap net's box, the
+tap included, spans more than 900 um; the gate roots of a part can lie at both ends of the die, and such a
+tap read 0.515 and 0.564 ns at ss on run 27. A root that lies farther from its tap than the box allows gets
+a tap of its own. Every root is still two buffers below the centre. The Liberty and tree columns above are
+those of run 19, before this split.
 
 The levels below a root follow from its register count. A leaf ``clkbuf_16`` that keeps the builder's
 transition of 0.17 ns drives about 0.09 pF, some 20 to 25 registers with their wire, and each level above the
