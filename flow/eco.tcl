@@ -163,7 +163,7 @@ set held [hold_others]
 keep_scan_enable 0
 set_mode func
 unset_case_analysis [get_ports scan_en]
-repair_routed_limits $eco_limit_rounds $eco_setup_margin $rc_max_rules $slew_margin $cap_margin
+repair_routed_limits $eco_limit_rounds $eco_setup_margin $rc_max_rules $eco_design_slew_margin $cap_margin
 set_mode func
 set_case_analysis 0 [get_ports scan_en]
 keep_scan_enable 1
@@ -193,7 +193,7 @@ proc set_slew_limit {limit} {
   set_mode func
 }
 set_slew_limit [expr {$design_slew_limit * $eco_slew_share}]
-repair_routed $eco_rounds $eco_setup_margin $eco_hold_margin $rc_max_rules $slew_margin $cap_margin
+repair_routed $eco_rounds $eco_setup_margin $eco_hold_margin $rc_max_rules $eco_design_slew_margin $cap_margin
 set_slew_limit $design_slew_limit
 
 # ----------------------------------------------------------------------------

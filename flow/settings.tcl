@@ -263,7 +263,18 @@ set eco_hold_margin    0.05
 # put 1,747 pins over the repair's limit, and the rounds took setup from
 # +0.646 to +0.011 ns. At 0.90 every pin of the release layout stayed under
 # the limit on the sign-off's extraction.
-set eco_slew_share     0.90
+set eco_slew_share     0.88
+# Margin of repair_design inside the routed rounds, in percent of the limit
+# above. On the route database of commit 09dac65 (run 29) the routed layout
+# had 2,378 pins over the rounds' target and 403 nets over 0.45 ns, nearly
+# all crossing an SRAM column at about 2.3 times their half-perimeter. With a
+# share of 0.90 and the placement's margin of 30, each limits round put in
+# about 930 repeaters, took setup from +0.344 to -0.288..+0.008 ns and was
+# undone, and 766 pins stayed over 0.5 ns at the end (the clean clone of
+# aa5c65d); margins of 10 and 20 gave the same rounds. With 0.88 and 0 two rounds were kept (+0.024 and +0.027 ns), 42
+# pins stayed over the rounds' target and 2 over the limit, and setup read
+# -0.141 ns on the final extraction.
+set eco_design_slew_margin 0
 # The specification holds every register clock pin to 150 ps of transition at
 # the typical corner. On run 22, whose tree stage sized for ss alone, the
 # sign-off found 169 of 19,272 pins over it, up to 208 ps: leaf buffers of 13
