@@ -254,6 +254,15 @@ estimated with ideal clocks at placement, extracted after routing.
      - 0
      - 0 (router and sign-off)
      - no cell changed
+   * - `29_routed_slew <29_routed_slew.rst>`_
+     - the same, clean clone of aa5c65d; routed repair variants from the routed database of 09dac65
+     - final stage (aa5c65d), sign-off stopped at its start; eco stage (variants)
+     - +0.301 (flow, aa5c65d); -0.141 (eco stage, variant J, output ports)
+     - 0 (aa5c65d); -0.564 (J)
+     - +0.040
+     - 0
+     - 0 (router)
+     - about 1,320,000 (standard cells, spares included)
 
 Placement slack in runs 01 and 03 was estimated from one routing layer's wire
 values, which run 06 found to give about half the capacitance of the kit's
