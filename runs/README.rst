@@ -263,6 +263,15 @@ estimated with ideal clocks at placement, extracted after routing.
      - 0
      - 0 (router)
      - about 1,320,000 (standard cells, spares included)
+   * - `30_release_attempt <30_release_attempt.rst>`_
+     - the same, clean clone of 3c6893b
+     - whole sign-off: OPEN (slack -0.001 ns, electrical 2 pins, both pending); clock check missed clk_smp skew 0.305 ns
+     - -0.001 (sign-off)
+     - -0.001
+     - +0.040
+     - 0
+     - 0 (router and sign-off)
+     - 1,318,195 (standard cells, spares included)
 
 Placement slack in runs 01 and 03 was estimated from one routing layer's wire
 values, which run 06 found to give about half the capacitance of the kit's
