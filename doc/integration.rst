@@ -639,3 +639,12 @@ gave 219.72 mW at the bench workload, 53.64 mW of it in the clock network, again
 release 1.1 (run 24); the clocked spares and their leaves are part of that growth, which was not split
 further. Run 26 tied both inputs of each spare ``xor2_2`` low; the flow ties B high since commit 3b352be
 (run 27), which section 8.1 gives.
+
+Run 30, the latest clean-clone layout of release 1.2 (commit 3c6893b, not signed off), gave 1,318,195 um2 of
+standard cells (66.69%), 218.93 mW at the bench workload by the sign-off, and mean insertions at ss of
+3.340, 3.295 and 3.210 ns for ``clk_vec``, ``clk_smp`` and ``clk_ahb`` (release 1.1: 3.538, 3.544 and
+3.499 ns), 1.246, 1.225 and 1.179 ns at ff (1.314, 1.310 and 1.283 ns). A chip tree balanced to release 1.1
+must take up about 0.2 ns at ss and 0.1 ns at ff less; the timing models of the hand-off views give the
+figures of the layout they come from. Its views passed their checks (abstract with 399 pins, both models
+within 0.010 ns of flat timing, pin order); under the hand-off constraints its worst output, channel 0's
+``cnv_dac_data[3]``, misses by 0.077 ns at ss (release 1.1: +0.038 ns).
