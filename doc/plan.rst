@@ -148,7 +148,9 @@ their own (release 1.2): with one centre buffer a side, a centre net carried the
 inputs over 850 um. A part's roots are shared among tap buffers at that point so that no tap net's box, the
 tap included, spans more than 900 um; the gate roots of a part can lie at both ends of the die, and such a
 tap read 0.515 and 0.564 ns at ss on run 27. A root that lies farther from its tap than the box allows gets
-a tap of its own. Every root is still two buffers below the centre. The Liberty and tree columns above are
+a tap of its own, whose box then still spans the way from the tap position to that root: on run 30 four
+tap nets of ``clk_vec`` spanned 930 to 1,356 um, and none of their pins exceeded the slew limit. Every root is still
+two buffers below the centre. The Liberty and tree columns above are
 those of run 19, before this split.
 
 The levels below a root follow from its register count. A leaf ``clkbuf_16`` that keeps the builder's
