@@ -271,9 +271,10 @@ set eco_slew_share     0.88
 # share of 0.90 and the placement's margin of 30, each limits round put in
 # about 930 repeaters, took setup from +0.344 to -0.288..+0.008 ns and was
 # undone, and 766 pins stayed over 0.5 ns at the end (the clean clone of
-# aa5c65d); margins of 10 and 20 gave the same rounds. With 0.88 and 0 two rounds were kept (+0.024 and +0.027 ns), 42
-# pins stayed over the rounds' target and 2 over the limit, and setup read
-# -0.141 ns on the final extraction.
+# aa5c65d); margins of 10 and 20 gave the same rounds. With 0.88 and 0 two
+# rounds were kept (+0.024 and +0.027 ns), 42 pins stayed over the rounds'
+# target and 2 over the limit, and setup read -0.141 ns on the final
+# extraction.
 set eco_design_slew_margin 0
 # The specification holds every register clock pin to 150 ps of transition at
 # the typical corner. On run 22, whose tree stage sized for ss alone, the
