@@ -159,11 +159,26 @@ proc hold_others {} {
   }
   return $held
 }
+# The rounds extract with the router's own extractor, not with the one that
+# the reports use, so they work to a share of the design's slew limit
+# (eco_slew_share in the settings gives the figures), as the timing rounds
+# below do. Working to the whole limit, these rounds left two scan-enable pins
+# at 0.53 and 0.52 ns at ss in the sign-off (run 30), whose distribution no
+# later round touches.
+proc set_slew_limit {limit} {
+  foreach mode {func shift} {
+    set_mode $mode
+    set_max_transition $limit [current_design]
+  }
+  set_mode func
+}
 set held [hold_others]
 keep_scan_enable 0
 set_mode func
 unset_case_analysis [get_ports scan_en]
+set_slew_limit [expr {$design_slew_limit * $eco_slew_share}]
 repair_routed_limits $eco_limit_rounds $eco_setup_margin $rc_max_rules $eco_design_slew_margin $cap_margin
+set_slew_limit $design_slew_limit
 set_mode func
 set_case_analysis 0 [get_ports scan_en]
 keep_scan_enable 1
@@ -178,19 +193,104 @@ foreach name $held {
 puts "eco scan enable: [llength [scan_enable_nets]] nets kept, [llength $held] other nets held meanwhile"
 
 # ----------------------------------------------------------------------------
+# Slew misses: drivers one size up
+# ----------------------------------------------------------------------------
+# The timing rounds judge limits on the router's own extraction, and the
+# diodes come after them: on a trial of this stage (run 31) a buf_2 that the
+# rounds had left at 0.44 ns drove a register and a new diode at 0.52 ns in
+# the final reports. Pins over a share of the limit, on the extraction that
+# the reports use and with scan_en free, get their drivers one size up in
+# their own kind, which mends a driver-bound slew without new wires: once
+# before the timing rounds, which then buffer fewer nets, and once after
+# them. Tree drivers, spares and macros are left to the report.
+proc next_size {master_name} {
+  if {![regexp {^(.*_)(\d+)$} $master_name -> stem size]} {
+    return ""
+  }
+  set best ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if {[string first $stem $name] == 0 && [regexp {^\d+$} [string range $name [string length $stem] end]]} {
+        set other [string range $name [string length $stem] end]
+        if {$other > $size && ![dict exists $::dont_use $name] && ($best eq "" || $other < [lindex $best 1])} {
+          set best [list $name $other]
+        }
+      }
+    }
+  }
+  return [lindex $best 0]
+}
+
+proc size_slew_drivers {name limit} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set_slew_limit $limit
+  set_mode func
+  unset_case_analysis [get_ports scan_en]
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set_case_analysis 0 [get_ports scan_en]
+  set_mode shift
+  with_output_to_variable shift_text {report_check_types -max_slew -violators}
+  set_mode func
+  set_slew_limit $::design_slew_limit
+  set drivers [dict create]
+  set pins 0
+  foreach line [split "$text\n$shift_text" "\n"] {
+    if {![regexp {^\s*(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin slew]} {
+      continue
+    }
+    incr pins
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $pin]] \
+                      -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      dict set drivers [$inst getName] $inst
+    }
+  }
+  set sized 0
+  dict for {inst_name inst} $drivers {
+    set master [[$inst getMaster] getName]
+    set output_net ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set output_net [$iterm getNet]
+      }
+    }
+    set chosen [next_size $master]
+    if {[string match $::spare_prefix* $inst_name] || [[$inst getMaster] getType] eq "BLOCK"
+        || $output_net eq "" || [$output_net getSigType] eq "CLOCK" || $chosen eq ""} {
+      puts "eco $name slew drivers: $inst_name $master left"
+      continue
+    }
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [$db findMaster $chosen]
+    $inst setDoNotTouch $kept
+    puts "eco $name slew drivers: $inst_name $master to $chosen"
+    incr sized
+  }
+  puts "eco $name slew drivers: $pins pins over [format %.3f $limit] ns, [dict size $drivers] drivers, $sized sized"
+  return $sized
+}
+
+# ----------------------------------------------------------------------------
 # Timing, slew and load repair
 # ----------------------------------------------------------------------------
 # Each round repairs on the slow extraction, routes the nets it touched and
-# extracts again. A round that loses is taken back. The rounds extract with
-# the router's own extractor, not with the one that the reports use, so they
-# work to a share of the design's slew limit (eco_slew_share in the settings
-# gives the figures).
-proc set_slew_limit {limit} {
-  foreach mode {func shift} {
-    set_mode $mode
-    set_max_transition $limit [current_design]
+# extracts again. A round that loses is taken back. The rounds work to the
+# same share of the slew limit as the scan-enable rounds above.
+# Drivers go one size up first where that mends a pin over the rounds'
+# share of the limit, since a size needs no new wires and costs little setup,
+# and the rounds then buffer fewer nets (each of their limits rounds cost
+# about 0.3 ns of setup on runs 29 to 31).
+for {set round 1} {$round <= $eco_final_slew_rounds} {incr round} {
+  if {[size_slew_drivers first_$round [expr {$design_slew_limit * $eco_slew_share}]] == 0} {
+    break
   }
-  set_mode func
+  detailed_placement
+  check_placement -verbose
+  detailed_route -output_drc $results/eco_drc.rpt -verbose 1
+  load_extracted eco_first_slew_$round
 }
 set_slew_limit [expr {$design_slew_limit * $eco_slew_share}]
 repair_routed $eco_rounds $eco_setup_margin $eco_hold_margin $rc_max_rules $eco_design_slew_margin $cap_margin
@@ -210,16 +310,33 @@ proc diode_count {} {
   }
   return $count
 }
-for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
-  set before [diode_count]
-  repair_antennas $diode_master -ratio_margin $eco_antenna_margin
-  set added [expr {[diode_count] - $before}]
-  puts "eco antenna round $round: $added diodes"
-  if {$added == 0} {
+proc antenna_rounds {name} {
+  for {set round 1} {$round <= $::eco_antenna_rounds} {incr round} {
+    set before [diode_count]
+    repair_antennas $::diode_master -ratio_margin $::eco_antenna_margin
+    set added [expr {[diode_count] - $before}]
+    puts "eco $name antenna round $round: $added diodes"
+    if {$added == 0} {
+      break
+    }
+    check_placement -verbose
+    detailed_route -output_drc $::results/eco_drc.rpt -verbose 1
+  }
+}
+antenna_rounds timing
+
+# After the rounds and the diodes, the same sizing once more, to the final
+# share of the limit.
+set final_slew_limit [expr {$design_slew_limit * $eco_final_slew_share}]
+for {set round 1} {$round <= $eco_final_slew_rounds} {incr round} {
+  if {[size_slew_drivers round_$round $final_slew_limit] == 0} {
     break
   }
+  detailed_placement
   check_placement -verbose
   detailed_route -output_drc $results/eco_drc.rpt -verbose 1
+  antenna_rounds last_slew_$round
+  load_extracted eco_last_slew_$round
 }
 
 # ----------------------------------------------------------------------------

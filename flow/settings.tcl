@@ -251,8 +251,17 @@ set route_hold_floor  -0.05
 # Run 27's rounds ended short of the slew target with all four made, 16 pins
 # still over on the router's extraction; two more rounds are allowed.
 set eco_rounds         6
-set eco_limit_rounds   2
-set eco_setup_margin   0.02
+# The scan-enable rounds made both of their two rounds on run 30 and ended
+# short of their target; a third is allowed.
+set eco_limit_rounds   3
+# The rounds' own extraction read setup 0.055 ns better than the reports' on
+# a trial of this stage (run 31: +0.025 against -0.030 ns at ss, the same
+# register end), so they aim and keep that much more than the 0.02 ns that
+# served before. With drivers sized first (eco stage), run 31's rounds kept
+# their limits rounds at this margin and ended at +0.124 ns in the final
+# reports (+0.029 ns at 0.02); without that sizing, every limits round was
+# undone and 270 slew pins stayed.
+set eco_setup_margin   0.08
 set eco_hold_margin    0.05
 # The timing rounds work to this share of the design's slew limit, because
 # they time on the router's own extraction. Repaired again from the release
@@ -276,6 +285,12 @@ set eco_slew_share     0.88
 # target and 2 over the limit, and setup read -0.141 ns on the final
 # extraction.
 set eco_design_slew_margin 0
+# Pins over the rounds' share of the slew limit on the reports' extraction
+# get their drivers one size up before the timing rounds, and pins over this
+# share after the rounds and the diodes, each in at most this many rounds
+# (eco stage, drivers one size up).
+set eco_final_slew_share  0.95
+set eco_final_slew_rounds 3
 # The specification holds every register clock pin to 150 ps of transition at
 # the typical corner. On run 22, whose tree stage sized for ss alone, the
 # sign-off found 169 of 19,272 pins over it, up to 208 ps: leaf buffers of 13
