@@ -272,6 +272,15 @@ estimated with ideal clocks at placement, extracted after routing.
      - 0
      - 0 (router and sign-off)
      - 1,318,195 (standard cells, spares included)
+   * - `31_averager_and_slew <31_averager_and_slew.rst>`_
+     - the same; placement trials from the floorplan of efd3ccf, routed-repair trials from its routed database
+     - final stage of each trial; global route for trials A and B (overflow)
+     - +0.124 (trial I, final stage); -0.029 to +0.405 (the others)
+     - 0 (I)
+     - +0.039 (I)
+     - 0 (I); overflow in A and B
+     - 0 (router)
+     - about 1,320,000 (standard cells, spares included)
 
 Placement slack in runs 01 and 03 was estimated from one routing layer's wire
 values, which run 06 found to give about half the capacitance of the kit's
