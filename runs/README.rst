@@ -281,6 +281,15 @@ estimated with ideal clocks at placement, extracted after routing.
      - 0 (I); overflow in A and B
      - 0 (router)
      - about 1,320,000 (standard cells, spares included)
+   * - `33_release_record <33_release_record.rst>`_ (with run 32)
+     - the same, clean clones of 0cf3667 (run 32) and 56ff6c2 (run 33)
+     - run 32: sign-off stopped once slack and electrical found nothing under their pending rows; run 33: whole sign-off, SIGNOFF PASS with the record, own checks status 0
+     - +0.124 (sign-off)
+     - 0
+     - +0.039
+     - 0
+     - 0 (router and sign-off)
+     - 1,318,607 (standard cells, spares included)
 
 Placement slack in runs 01 and 03 was estimated from one routing layer's wire
 values, which run 06 found to give about half the capacitance of the kit's
