@@ -8,12 +8,14 @@ channels and ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros inside. The vector
 the converter interface on the east edge, the AHB-Lite subordinate on the north edge and the scan ports on
 the south edge. What the ports do is given in the Tonale-MSS Interface Specification, and the block's own
 floorplan, clocking and budgets in the Tonale-MSS Design Plan. These notes give what the chip must provide
-and respect around the block. They describe release 1.1, whose clock distribution is new (Design Plan,
-section 2.4) on the RTL and floorplan of release 1.0. Figures come from run 24, the release run of 1.1:
-``make signoff`` in a clean clone with an empty ``build/``. Where a section changed, it ends with what
-changed for the chip from release 1.0, whose figures came from runs 17 and 18. Section 8 gives the spare
-cells of release 1.2, with figures from run 26, its first whole sign-off. Release 1.2 is not signed off
-(README, section Release 1.2), so the other sections stay those of release 1.1.
+and respect around the block. They describe release 1.2, which adds spare cells to the base (section 8)
+and keeps the clock distribution of release 1.1 (Design Plan, section 2.4) and the frozen RTL, outline and
+pins of release 1.0. Figures come from run 33, the release run of 1.2: ``make signoff`` with ``--record``
+in a clean clone of commit 56ff6c2 with an empty ``build/``, which gave SIGNOFF PASS. A figure that run 33
+did not measure names the run that did. Where a figure changed, the section ends with what changed for the
+chip from release 1.1, whose figures came from run 24. Notes of what changed from release 1.0 (runs 17 and
+18) are kept where they still apply. Section 8 gives the spare cells, with figures from run 26, the first
+whole sign-off of release 1.2.
 
 1. Ports
 ========
@@ -81,22 +83,27 @@ AHB-Lite       20.0 - 10.0 - 0.27 ns
 ============== =========================
 
 The worst port slacks of the flat block under the hand-off constraints (section 7.1), in functional mode,
-are given below (run 24, ``make port-slack``). Every one is positive at both corners. The shift mode's
-figures are larger, except the hold figures, which are the same ports' as in functional mode.
+are given below (run 33, ``make port-slack``). The report names the worst port of each bound only.
 
 =============== ================================== ==================================
 Port, bound     ss_100C_1v60                       ff_n40C_1v95
 =============== ================================== ==================================
-input, setup    +0.714 ns (``vec_event[32]``)      +2.159 ns (``vec_event[32]``)
-input, hold     +0.584 ns (``cnv_adc_data[44]``)   +0.156 ns (``cnv_adc_data[38]``)
-output, setup   +0.038 ns (``cnv_dac_data[24]``)   +2.175 ns (``vec_busy[2]``)
-output, hold    +0.707 ns (``cnv_dac_valid[4]``)   +0.189 ns (``cnv_dac_valid[4]``)
+input, setup    +0.461 ns (``vec_event[75]``)      +2.078 ns (``vec_event[75]``)
+input, hold     +0.586 ns (``vec_event[27]``)      +0.150 ns (``vec_event[29]``)
+output, setup   -0.033 ns (``cnv_dac_data[11]``)   +2.114 ns (``vec_done[2]``)
+output, hold    +0.974 ns (``cnv_dac_data[78]``)   +0.276 ns (``cnv_dac_valid[4]``)
 =============== ================================== ==================================
 
-Change from release 1.0: the hand-off constraints now count every port delay from the mean clock arrival
-(section 7.1). Release 1.0's counted outputs from the early arrival and gave ``ahb_hrdata`` -0.222 ns at ss;
-on the layout of run 21 that rule gave ``cnv_dac_data[24]`` -0.157 ns, the 0.169 ns difference being half
-the early-to-late spread of ``clk_smp`` at the reference register.
+Every figure is positive except the output setup at ss, which is a miss. Channel 0's ``cnv_dac_data[11]``
+misses its budget by 0.033 ns, so the chip has 3.967 ns rather than 4.0 ns outside the block for that
+output at ss. The sign-off, which counts from the late arrival at the reference register (section 7.1),
+gives the same output +0.124 ns. In shift mode the setup figures are larger and the input hold figures are
+those of functional mode. The output hold figures of shift mode are those of ``scan_out[4]``, +0.831 ns at
+ss and +0.236 ns at ff.
+
+Change from release 1.1: the worst output at ss was ``cnv_dac_data[24]`` with +0.038 ns (run 24). The other
+figures of release 1.1 were +0.714, +0.584 and +0.707 ns at ss and +2.159, +0.156, +2.175 and +0.189 ns at
+ff, in the order of the table.
 
 2. Clocks
 =========
@@ -108,28 +115,28 @@ The three clocks are mutually asynchronous in functional mode. Each enters on th
 is buffered inside the block in two trunk stages to the die centre and from there to the regions, with no
 buffer shared between the clocks (Design Plan, section 2.4). The chip delivers each clock to the pin only.
 The insertion delays and skews at the block's rising-edge registers are given below, as the project's clock
-check reads them on the routed layout (run 24, with the ``buf_4`` driver on each clock pin).
+check reads them on the routed layout (run 33, with the ``buf_4`` driver on each clock pin).
 
 ======== ============ ================= ============ ================= ============
 Clock    Period       Mean insertion,   Skew, ss     Mean insertion,   Skew, ff
                                 ss                      ff
 ======== ============ ================= ============ ================= ============
-clk_vec  9.09 ns      3.538 ns          0.505 ns     1.314 ns          0.178 ns
-clk_smp  10.0 ns      3.544 ns          0.178 ns     1.310 ns          0.106 ns
-clk_ahb  20.0 ns      3.499 ns          0.446 ns     1.283 ns          0.155 ns
+clk_vec  9.09 ns      3.342 ns          0.571 ns     1.247 ns          0.242 ns
+clk_smp  10.0 ns      3.295 ns          0.307 ns     1.225 ns          0.115 ns
+clk_ahb  20.0 ns      3.212 ns          0.367 ns     1.179 ns          0.124 ns
 ======== ============ ================= ============ ================= ============
 
-The design plan holds each tree to 0.30 ns of skew at ss and 0.15 ns at ff. On run 24, ``clk_vec`` and
-``clk_ahb`` miss both (by 0.205 and 0.028 ns, and by 0.146 and 0.005 ns); these are listed as open in the
-project. The latest ``clk_ahb`` registers are those of nine configuration clock gates, which the routed
-repair buffers so that their clock pins meet the specification's 150 ps transition at tt. The mean
-insertions of ``clk_smp`` and ``clk_ahb`` lie 0.006 and 0.039 ns from that of ``clk_vec`` at ss, within the
-plan's 0.15 ns. Every register clock pin has at most 150 ps of transition at tt (sign-off clock check of
-run 24).
+The design plan holds each tree to 0.30 ns of skew at ss and 0.15 ns at ff. On run 33, ``clk_vec`` misses
+both, by 0.271 and 0.092 ns, and ``clk_smp`` and ``clk_ahb`` miss at ss, by 0.007 and 0.067 ns. These four
+misses are listed as pending in the project. The latest ``clk_ahb`` register at ss is a configuration
+register of channel 4, at 3.426 ns. The mean insertions of ``clk_smp`` and ``clk_ahb`` lie 0.047 and
+0.130 ns from that of ``clk_vec`` at ss and 0.022 and 0.068 ns at ff, within the plan's 0.15 ns. Every
+register clock pin has at most 150 ps of transition at tt, the worst 134.9 ps (sign-off clock check of
+run 33).
 
-Change from release 1.0: the mean insertion fell from 6.22 to 6.33 ns to 3.50 to 3.55 ns at ss, and from
-2.24 to 2.26 ns to 1.28 to 1.31 ns at ff; the skews of ``clk_vec`` and ``clk_ahb`` grew (release 1.0:
-0.350 and 0.222 ns at ss, 0.110 and 0.108 ns at ff).
+Change from release 1.1: the mean insertion fell from 3.50 to 3.55 ns to 3.21 to 3.34 ns at ss, and from
+1.28 to 1.31 ns to 1.18 to 1.25 ns at ff. The skews of ``clk_vec`` and ``clk_smp`` grew and those of
+``clk_ahb`` fell (release 1.1, run 24: 0.505, 0.178 and 0.446 ns at ss, 0.178, 0.106 and 0.155 ns at ff).
 
 2.2 What the chip must do
 -------------------------
@@ -138,31 +145,32 @@ Every port budget counts from the mean arrival of its clock at the block's regis
 pin. The sequencer's launch and capture registers for the vector bus must therefore be clocked so that the
 chip's ``clk_vec`` reaches them at the same time as it reaches the block's registers on average, which means
 that the chip's tree must treat the block's ``clk_vec`` pin as a sink with the insertion of the table above
-(3.538 ns at ss, 1.314 ns at ff). The same holds for ``clk_smp`` towards the converter interface cells and for
+(3.342 ns at ss, 1.247 ns at ff). The same holds for ``clk_smp`` towards the converter interface cells and for
 ``clk_ahb`` towards the fabric. An error in that balance comes off the 5.9 ns, 4.0 ns or 10 ns outside the
 block one for one. The timing models carry the same insertion (section 7.2).
 
-Change from release 1.0: a chip tree balanced to release 1.0 must be balanced again. It must now deliver
-each clock pin about 2.75 ns later relative to its own registers at ss than for release 1.0 (6.291 to
-3.538 ns for ``clk_vec``) and about 0.94 ns later at ff (2.258 to 1.314 ns), and the difference between the
-corners that the chip's tree has to absorb falls from 4.03 to 2.22 ns.
+Change from release 1.1: a chip tree balanced to release 1.1 must be balanced again. It must now deliver
+each clock pin 0.20 to 0.29 ns later relative to its own registers at ss than for release 1.1 (3.538 to
+3.342 ns for ``clk_vec``, run 24 to run 33) and 0.07 to 0.10 ns later at ff (1.314 to 1.247 ns), and the
+difference between the corners that the chip's tree has to absorb for ``clk_vec`` falls from 2.22 to
+2.10 ns.
 
 In scan shift the tester drives all three clock pins from one 25 MHz clock, and scan chains cross between
 the domains. The block's trees are balanced to each other for this (section 2.1), and every crossing of the
 chains has a lockup flop (section 5). The shift hold check with one clock pin lagging the others by 0.5 ns
-passes on all seven crossings, with a worst hold slack of 19.569 ns (run 24), since each lockup flop
+passes on all seven crossings, with a worst hold slack of 19.711 ns (run 33), since each lockup flop
 gives the crossing half a shift period. The chip must deliver the shift clock to the three pins within
 0.5 ns of each other, the skew that has been checked for shift.
 
 The scan flops' hold checks carry no scan-enable condition, so the shift mode also times the 3,359
-register-to-register paths that cross between the domains outside the chains. They hold with +0.046 ns at
+register-to-register paths that cross between the domains outside the chains. They hold with +0.055 ns at
 ff_n40C_1v95 when the three pins are together, the worst into synchronizer first stages, and with one pin
-0.5 ns late 1,571 of them miss, by up to 0.454 ns (``make crossing-hold`` on the final layout of run 23,
-which run 24 rebuilt bit for bit). While ``scan_en`` is high
-the scan flops do not take these paths, but a capture cycle that pulses more than one domain on one tester
-edge does. For such capture cycles the chip must deliver the three pins within 0.046 ns of each other at
-ff, or the test program must capture one domain at a time, or mask the captures of every crossing endpoint.
-This applied to release 1.0 as well, whose notes gave 0.5 ns without it.
+0.5 ns late 1,697 of them miss, by up to 0.445 ns (``make crossing-hold`` on the final layout of run 33;
+release 1.1: +0.046 ns, 1,571 misses up to 0.454 ns). While ``scan_en`` is high the scan flops do not take
+these paths, but a capture cycle that pulses more than one domain on one tester edge does. For such capture
+cycles the chip must deliver the three pins within 0.055 ns of each other at ff (release 1.1: 0.046 ns), or
+the test program must capture one domain at a time, or mask the captures of every crossing endpoint. This
+applied to release 1.0 as well, whose notes gave 0.5 ns without it.
 
 3. Resets
 =========
@@ -206,26 +214,28 @@ sides.
 4.2 IR drop and power
 ---------------------
 
-The table below gives the block's own static IR drop from the sign-off's IR check on run 24, at the typical
+The table below gives the block's own static IR drop from the sign-off's IR check on run 33, at the typical
 corner, with ideal supplies at every met5 pin shape, against the specification's 2% per rail.
 
 ====== ================== ==================== ============
 Rail   Drop               Limit                Run
 ====== ================== ==================== ============
-VPWR   0.83% (15.0 mV)    2%                   24
-VGND   0.82% (14.7 mV)    2%                   24
+VPWR   0.86% (15.5 mV)    2%                   33
+VGND   0.85% (15.3 mV)    2%                   33
 ====== ================== ==================== ============
 
 In a hierarchy the limit is shared between the levels, since their drops add. The chip's grid, from its
-supply to the block's pins, must stay within the remainder, 1.17% a rail with run 24's figures, at the worst
+supply to the block's pins, must stay within the remainder, 1.14% a rail with run 33's figures, at the worst
 of the pins.
 
-The block draws an estimated 213 mW at the workload of the testbench (run 24, tt_025C_1v80, all three
+The block draws an estimated 218.88 mW at the workload of the testbench (run 33, tt_025C_1v80, all three
 clocks at their nominal rates, activity from a run without cell delays, so glitch power is left out), of
-which 47.74 mW is in the clock network. The figure is an estimate, because the SRAMs have a typical-only
+which 52.20 mW is in the clock network. The figure is an estimate, because the SRAMs have a typical-only
 Liberty, whose power the sign-off takes with 4 mW a macro added, and the IR drop rests on the same figures.
 
-Change from release 1.0: 220.04 mW with 53.70 mW in the clock network, and 0.86% and 0.84% of drop.
+Change from release 1.1: 213.26 mW with 47.74 mW in the clock network, and 0.83% and 0.82% of drop
+(run 24). The clocked spare flops and their leaves (section 8.4) are part of that growth, which was not split
+further.
 
 5. Scan
 =======
@@ -234,8 +244,9 @@ The block has full scan in 16 chains, each from ``scan_in[k]`` to ``scan_out[k]`
 runs at 25 MHz with ``scan_mode`` and ``scan_en`` high. ``scan_mode`` is static during test and routes each
 reset pin around its synchronizer. ``scan_en`` also opens every clock gate. Chains cross between clock domains
 through lockup flops (``sky130_fd_sc_hd__dfrtn_1``, falling-edge flops), seven in all. The chains hold
-19,265 scan flops and the seven lockup flops. Their lengths are given below (run 24, lockup flops included;
-release 1.1 keeps the placement and the chains of release 1.0).
+19,265 scan flops and the seven lockup flops, and no spare flop (section 8.5). Their lengths are given below
+(run 33, lockup flops included, the same as on releases 1.0 and 1.1). The project's scan shift simulation
+passes 128 bits through each chain of the final netlist of run 33.
 
 ============ ================ ================
 Chains       Flops            Lockup flops
@@ -250,12 +261,16 @@ The tester changes every input up to 10 ns after a shift clock edge and strobes 
 next edge, and the shift constraints of the hand-off hold the block to that.
 
 ``scan_en`` is held constant in both modes, so neither mode times it, but the tester must let it settle after
-the last shift edge before the capture edge. From the south pin it reaches the 19,265 scan flops and the 162
-clock gates through 8 to 19 levels of buffers. At ss_100C_1v60 its worst arrival is 8.541 ns after the pin
-changes, 21.4% of the 40 ns shift period, and every scan-enable pin settles at least 20.342 ns before its
-bound, the capture edge less the flop's setup and the 0.27 ns uncertainty for a change 10 ns after the shift
-edge (run 24 layout, own scan-enable check; release 1.0: 9.429 ns and 19.129 ns). The tester may therefore change ``scan_en`` up to about 29 ns
-after a shift edge reaches the registers and still capture on the next one.
+the last shift edge before the capture edge. From the south pin it reaches the 19,265 scan flops and the 168
+clock gates through 6 to 19 levels of buffers, and the scan-enable pins of the 190 spare flops are tied low.
+At ss_100C_1v60 its worst arrival is 9.244 ns after the pin changes, 23.1% of the 40 ns shift period, and
+every scan-enable pin settles at least 19.555 ns before its bound, the capture edge less the flop's setup
+and the 0.27 ns uncertainty for a change 10 ns after the shift edge (run 33 layout, own scan-enable check).
+The tester may therefore change ``scan_en`` up to about 29 ns after a shift edge reaches the registers and
+still capture on the next one.
+
+Change from release 1.1: 162 clock gates, 8 to 19 levels, 8.541 ns and 20.342 ns (run 24). The tree stage
+of release 1.2 copies clock gates whose registers lie on both sides of an SRAM.
 
 6. Layout at the top
 ====================
@@ -266,7 +281,7 @@ No chip wire may cross the block on any of these layers. Every signal pin lies o
 30 um from a corner, on met3 on the west and east edges and met2 on the north and south edges, and the chip
 reaches it from outside the outline on the pin's own layer. The SRAMs lie inside the block with their own
 5 um halo, so the chip has no keep-out of its own inside the outline. Outside the outline the chip must leave
-room for the wires into the pins, which the table below counts by edge (run 24, as in release 1.0).
+room for the wires into the pins, which the table below counts by edge (run 33, as in releases 1.0 and 1.1).
 
 ====== ====== ======================================================
 Edge   Layer  Signal pins
@@ -306,15 +321,15 @@ budget, midway between the early and the late arrival at the register nearest th
 register only stands for the chip's clock, which the chip balances to the mean and derates in its own tree,
 so the block's 5% derate stays off it. The sign-off takes that register's late arrival for a ``-max`` bound
 and its early arrival for a ``-min`` bound, so under the hand-off constraints an output's setup reads half
-the early-to-late spread worse than in the sign-off (0.169 ns at ``cnv_dac_data[24]`` at ss) and an input's
-hold as much better. The insertions of run 24 are listed below.
+the early-to-late spread worse than in the sign-off (0.157 ns at ``cnv_dac_data[11]`` at ss) and an input's
+hold as much better. The insertions of run 33 are listed below.
 
 ======== ============================ ============================
 Clock    ss_100C_1v60, early / late   ff_n40C_1v95, early / late
 ======== ============================ ============================
-clk_vec  3.201 / 3.538 ns             1.189 / 1.314 ns
-clk_smp  3.207 / 3.545 ns             1.185 / 1.310 ns
-clk_ahb  3.166 / 3.499 ns             1.161 / 1.283 ns
+clk_vec  3.024 / 3.343 ns             1.128 / 1.246 ns
+clk_smp  2.981 / 3.295 ns             1.108 / 1.225 ns
+clk_ahb  2.907 / 3.213 ns             1.067 / 1.179 ns
 ======== ============================ ============================
 
 Change from release 1.0: the constraints of 1.0 took the late insertion for inputs' ``-max`` and outputs'
@@ -329,8 +344,8 @@ The model writer's earliest and latest clock tree paths span every clocked pin, 
 which the 1.1 trees clock up to 0.7 ns before their registers on purpose. Written as they came, the
 ``clk_vec`` model of run 21 carried an insertion 0.239 ns below its registers' mean at ss. The views script
 therefore moves the earliest and latest clock tree path of each clock onto its earliest and latest
-rising-edge register arrival (0.586 ns for the earliest path of ``clk_vec`` at ss, 0.219 ns at ff, and at
-most 0.006 ns elsewhere on run 24), so that a chip tree that balances the pin to the model's insertion
+rising-edge register arrival (0.474 ns for the earliest path of ``clk_vec`` at ss, 0.189 ns at ff, and
+0.000 ns elsewhere on run 33), so that a chip tree that balances the pin to the model's insertion
 balances it to the registers. This is new in release 1.1.
 
 The model writer places every clock-to-output table of a clocked output off the timer's own arrival by an
@@ -360,7 +375,7 @@ and latest clock tree paths under the late derate, and it must lie within half t
 mean register arrival (0.15 ns at ss and 0.075 ns at ff), because the mean of a tree that meets its target
 can never lie further than that from the middle of its extremes.
 
-The results on run 24 are given below, with the shift hold check of section 2.2.
+The results on run 33 are given below, with the shift hold check of section 2.2.
 
 =================== ================================================================= =========
 Check               Result                                                            Verdict
@@ -368,17 +383,17 @@ Check               Result                                                      
 abstract            2714.460 x 1811.520 um as the die, 399 of 399 pins on the edge,   pass
                     layer and position of the pin order, met1 to met4 closed with
                     no area open away from the pins
-model, ss           698 arcs compared, worst 8.3 ps off (``ahb_hrdata[11]`` setup),   pass
-                    insertion 0.020 to 0.096 ns off
-model, ff           698 arcs compared, worst 3.4 ps off (``ahb_hrdata[27]`` setup),   pass
-                    insertion 0.000 to 0.016 ns off
+model, ss           698 arcs compared, worst 7.4 ps off (``ahb_hrdata[6]`` setup),    pass
+                    insertion 0.006 to 0.067 ns off
+model, ff           698 arcs compared, worst 3.2 ps off (``ahb_hrdata[4]`` setup),    pass
+                    insertion 0.011 to 0.013 ns off
 pin order           399 ports on the committed edges, layers and order                pass
-shift hold          7 crossings, worst hold slack 19.569 ns with 0.5 ns between the   pass
+shift hold          7 crossings, worst hold slack 19.711 ns with 0.5 ns between the   pass
                     clock pins
 =================== ================================================================= =========
 
-The clock-to-output tables are moved as described in section 7.1, by up to 11.1 ps at ss and 4.2 ps at ff
-on run 24, and each moved table meets the timer's arrival at its far corner. Before that move the ss model
+The clock-to-output tables are moved as described in section 7.1, by up to 10.4 ps at ss and 3.9 ps at ff
+on run 33, and each moved table meets the timer's arrival at its far corner. Before that move the ss model
 of release 1.0 missed the tolerance on twelve late arcs of ``ahb_hrdata`` and ``ahb_hresp`` by up to
 12.4 ps, with the model later than flat timing. The remaining differences come mostly from linear
 interpolation between a late table's load points (4.7 fF and 326 fF) at the 10 fF probe load, which put the
@@ -405,8 +420,9 @@ signal from a base net close to where that net runs. The spare cells carry no fu
 to tie cells and their outputs are left open. They are placed and fixed before global placement, so no later
 stage moves, sizes or buffers them. Spare instance names begin with ``spare_``, followed by ``gNNN_`` in group
 NNN and ``lNNN_`` at lattice site NNN. The figures of this section come from the final layout of run 26, the
-release layout of 1.2 built in a clean clone, and the counts, area and reach among them from the project's
-spare report on that layout. Figures marked as planned follow from the floorplan and the flow's rules.
+first whole sign-off of 1.2, built in a clean clone, and the counts, area and reach among them from the
+project's spare report on that layout. Figures marked as planned follow from the floorplan and the flow's
+rules.
 
 8.1 Spare groups
 ----------------
@@ -640,11 +656,13 @@ release 1.1 (run 24); the clocked spares and their leaves are part of that growt
 further. Run 26 tied both inputs of each spare ``xor2_2`` low; the flow ties B high since commit 3b352be
 (run 27), which section 8.1 gives.
 
-Run 30, the latest clean-clone layout of release 1.2 (commit 3c6893b, not signed off), gave 1,318,195 um2 of
-standard cells (66.69%), 218.93 mW at the bench workload by the sign-off, and mean insertions at ss of
-3.340, 3.295 and 3.210 ns for ``clk_vec``, ``clk_smp`` and ``clk_ahb`` (release 1.1: 3.538, 3.544 and
-3.499 ns), 1.246, 1.225 and 1.179 ns at ff (1.314, 1.310 and 1.283 ns). A chip tree balanced to release 1.1
+Run 33, the signed-off layout of release 1.2 (a clean clone of commit 56ff6c2), gave 1,318,607 um2 of
+standard cells (66.71%), 218.88 mW at the bench workload by the sign-off, and mean insertions at ss of
+3.342, 3.295 and 3.212 ns for ``clk_vec``, ``clk_smp`` and ``clk_ahb`` (release 1.1: 3.538, 3.544 and
+3.499 ns), 1.247, 1.225 and 1.179 ns at ff (1.314, 1.310 and 1.283 ns). A chip tree balanced to release 1.1
 must take up about 0.2 ns at ss and 0.1 ns at ff less; the timing models of the hand-off views give the
 figures of the layout they come from. Its views passed their checks (abstract with 399 pins, both models
 within 0.010 ns of flat timing, pin order); under the hand-off constraints its worst output, channel 0's
-``cnv_dac_data[3]``, misses by 0.077 ns at ss (release 1.1: +0.038 ns).
+``cnv_dac_data[11]``, misses by 0.033 ns at ss (release 1.1: +0.038 ns), and its worst input keeps +0.150 ns
+of hold at ff. Setup at ss is +0.124 ns and hold at ff +0.039 ns in the sign-off (release 1.1: +0.115 and
++0.046 ns).
