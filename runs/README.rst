@@ -290,6 +290,15 @@ estimated with ideal clocks at placement, extracted after routing.
      - 0
      - 0 (router and sign-off)
      - 1,318,607 (standard cells, spares included)
+   * - `34_release <34_release.rst>`_
+     - the same, clean clone of d22eeba (release 1.2)
+     - whole sign-off with --release: SIGNOFF PASS, record compared; own checks status 0
+     - +0.124 (sign-off)
+     - 0
+     - +0.039
+     - 0
+     - 0 (router and sign-off)
+     - 1,318,607 (standard cells, spares included)
 
 Placement slack in runs 01 and 03 was estimated from one routing layer's wire
 values, which run 06 found to give about half the capacitance of the kit's
