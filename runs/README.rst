@@ -299,6 +299,15 @@ estimated with ideal clocks at placement, extracted after routing.
      - 0
      - 0 (router and sign-off)
      - 1,318,607 (standard cells, spares included)
+   * - `35_trial_change <35_trial_change.rst>`_
+     - run 33's build of the released base, with a metal-only edit of three connections
+     - change stage and its whole sign-off: 30 passed, record not written (trial)
+     - +0.124 (sign-off)
+     - 0
+     - +0.039
+     - 0
+     - 0 (router and sign-off)
+     - unchanged (no cell added, removed, moved or resized)
 
 Placement slack in runs 01 and 03 was estimated from one routing layer's wire
 values, which run 06 found to give about half the capacitance of the kit's
