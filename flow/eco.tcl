@@ -223,7 +223,6 @@ proc next_size {master_name} {
 }
 
 proc size_slew_drivers {name limit} {
-  set block [ord::get_db_block]
   set db [ord::get_db]
   set_slew_limit $limit
   set_mode func
@@ -235,12 +234,15 @@ proc size_slew_drivers {name limit} {
   set_mode func
   set_slew_limit $::design_slew_limit
   set drivers [dict create]
-  set pins 0
+  set pins [dict create]
   foreach line [split "$text\n$shift_text" "\n"] {
-    if {![regexp {^\s*(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin slew]} {
+    if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      if {[string match {*(VIOLATED)*} $line]} {
+        error "eco $name slew drivers: unparsed report line: $line"
+      }
       continue
     }
-    incr pins
+    dict set pins $pin 1
     foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $pin]] \
                       -filter "direction == output"] {
       set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
@@ -269,7 +271,7 @@ proc size_slew_drivers {name limit} {
     puts "eco $name slew drivers: $inst_name $master to $chosen"
     incr sized
   }
-  puts "eco $name slew drivers: $pins pins over [format %.3f $limit] ns, [dict size $drivers] drivers, $sized sized"
+  puts "eco $name slew drivers: [dict size $pins] pins over [format %.3f $limit] ns, [dict size $drivers] drivers, $sized sized"
   return $sized
 }
 
