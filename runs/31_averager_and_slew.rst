@@ -76,7 +76,8 @@ H         E with the rounds' setup margin at 0.08 ns     +0.304 ns              
           the reports on D: +0.025 against -0.030 ns)
 I         H, and drivers one size up before the timing   **+0.124 ns**           **0**
           rounds too, at the rounds' 0.88 share (2,002
-          pins to 842, 422 cells sized)
+          to 842 pin reports, a pin counted once in each
+          mode; 422 cells sized)
 J         I with the margin at 0.02 ns                   +0.029 ns               0
 ========= ============================================== ======================= ==================
 
