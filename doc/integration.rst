@@ -207,7 +207,7 @@ In scan mode (``scan_mode`` high) each reset pin reaches its registers directly,
 
 The block has one supply, ``VPWR``, and one ground, ``VGND``, which also serve the SRAMs. Its grid has met1
 rails, met4 straps and met5 straps 5 um wide at a 100 um pitch, with narrower met5 straps on the SRAM rings.
-The supply pins are the ends of the met5 straps on the west and east die edges, 1.6 um deep, about 44 pin
+The supply pins are the ends of the met5 straps on the west and east die edges, 5.0 um deep, about 44 pin
 shapes a net on each of the two edges. The chip's core ring or grid joins them there, on met5, from both
 sides.
 

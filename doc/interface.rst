@@ -51,7 +51,8 @@ rst_vec_n   Every vector-domain register returns to its reset value: the queue i
             that is pending in the bridge when the reset is asserted gets the ERROR response and has no
             effect, and so does any later access to a status register or buffer until the fabric domain
             sees the release (two ``clk_ahb`` edges after ``rst_vec_n`` rises). Configuration registers
-            stay accessible. The buffers keep their contents. The sample index keeps counting.
+            stay accessible. The buffers keep their contents. A record that the reset stops leaves its sums
+            partly updated. The sample index keeps counting.
 rst_smp_n   The sample index restarts at 0. The capture and source FIFOs are cleared, ADC samples are
             dropped and the DAC outputs the idle code with ``cnv_dac_valid`` low until the FIFO halves
             are out of reset. In the vector domain the queue is emptied (each entry counted in
@@ -59,7 +60,8 @@ rst_smp_n   The sample index restarts at 0. The capture and source FIFOs are cle
             is set. Triggers are then dropped (FLAGS.UNALIGNED_DROP) until the next accepted ALIGN.
 rst_ahb_n   The configuration registers return to their reset values, and both bus handshakes are cleared.
             The shadow configuration is reloaded once the fabric domain is out of reset, so the channels then
-            use the reset values. While ``rst_ahb_n`` is low the subordinate drives ``ahb_hreadyout`` high,
+            use the reset values. Until the reload the channels keep the previous shadow configuration, and
+            CFG_LOADED stays set. While ``rst_ahb_n`` is low the subordinate drives ``ahb_hreadyout`` high,
             ``ahb_hresp`` low and ``ahb_hrdata`` zero and accepts no transfer. The first transfer after the
             release is accepted in the first cycle.
 =========== ============================================================================================
@@ -176,8 +178,9 @@ Target                            Wait states   Response
 ================================= ============= ==================================================================
 configuration register            0             OKAY
 ID slot word                      0             OKAY, writes ignored
-unimplemented offset in a         0             OKAY, reads zero, writes ignored
-register aperture
+unimplemented offset of 0x0000    0             OKAY, reads zero, writes ignored
+to 0x03FF in a channel slot, or
+of 0xE000 to 0xE3FF
 status register                   2 to 16       OKAY; ERROR if the vector domain is or goes into reset
 capture or waveform buffer word   2 to 16       OKAY; ERROR if the vector domain is or goes into reset
 unmapped address or slot,         1             ERROR
@@ -246,11 +249,12 @@ Its target index is ``S = ceil(POS)``, that is ``POS[47:32]`` plus one when ``PO
 
 A trigger is dropped and counted in DROP_COUNT when the channel is not aligned (FLAGS.UNALIGNED_DROP) or when
 the eight-entry queue is full at the time it would be written (FLAGS.QUEUE_DROP). Otherwise it is queued with
-its position and kind. The queue is served in order. A capture trigger that waits in the capture path for
-the record ahead of it to end, and a source trigger that waits in the source path for the burst ahead of it,
-still count as queue entries until their record or burst starts, so at most eight triggers wait in all. The head is taken by the capture path when it is a
-capture trigger and no capture is armed or running, and by the source path when it is a source trigger and
-no burst is being written. A trigger behind a head that waits for its path waits too.
+its position and kind. The queue is served in order. The capture path takes the head when it is a capture
+trigger and no capture waits in it. A capture that waits behind the armed or running one counts as a queue
+entry until it is armed. The armed capture is not a queue entry. The source path takes the head when it is a
+source trigger and no burst is being written, and a source trigger that waits in the source path for the
+burst ahead of it counts as a queue entry until its burst starts. A trigger behind a head that waits for its
+path waits too.
 
 3.4 Capture
 -----------
@@ -267,7 +271,8 @@ contribution
 where ``sample`` and ``OFFSET`` are signed 16-bit, ``GAIN`` is unsigned 16-bit (0x4000 is unity) and
 ``sat16`` clamps to the range -32,768 to 32,767. CAPTURE_NEW writes ``sum[a] = x`` and CAPTURE_ADD writes
 ``sum[a] = sum[a] + x`` modulo 2^32, with ``x`` sign-extended to 32 bits. Each finished record increments
-CAP_COUNT. The capture path takes one sample every vector cycle without stalling. An update of a sum that is
+CAP_COUNT. A capture that waits behind a record is armed with that record's last word, so it can start on
+the next word. The capture path takes one sample every vector cycle without stalling. An update of a sum that is
 still being written back is forwarded, so consecutive records that touch the same sum add correctly.
 
 3.5 Source burst
@@ -282,7 +287,9 @@ with the index ``B``, the latest of:
 
 The trigger fires when the source path takes it. It is late when ``B`` is not ``S``. Its start index ``B``,
 residual and kind are logged as for a capture, and ``vec_done`` follows the write of the first word (section
-2.1). When a capture and a source trigger fire in the same cycle, the capture is logged first.
+2.1). When a capture and a source trigger fire in the same cycle, the capture is logged first. The source path
+takes at most one source trigger every two vector cycles, so sourcing every sample needs bursts of at least two
+words.
 
 Word ``k`` of the burst (``k`` from 0 to ``N - 1``) carries the index ``B + k`` and the point
 
@@ -320,7 +327,7 @@ identification. The map of a channel slot follows.
 Offset            Region               Access
 ================= ==================== =====================================================================
 0x0000 to 0x00FF  configuration        zero-wait, fabric domain
-0x0100 to 0x01FF  status               through the bridge, wait states
+0x0100 to 0x01FF  status               0x0100 to 0x011F through the bridge, wait states
 0x0200 to 0x03FF  unimplemented        reads zero, writes ignored
 0x0400 to 0x07FF  unmapped             ERROR
 0x0800 to 0x0FFF  capture buffer       512 words, through the bridge, wait states
@@ -415,7 +422,9 @@ Bit  Name            Set when
 0    QUEUE_DROP      a trigger found the queue full
 1    UNALIGNED_DROP  a trigger arrived while the channel was not aligned
 2    LATE            a trigger fired after its target index
-3    SMP_RESET       the sample domain was reset (the channel became unaligned)
+3    SMP_RESET       the sample domain was reset (the channel became unaligned), also set when
+                     the sample domain is still in reset as the vector domain leaves reset
+                     (FLAGS 0x18)
 4    VEC_RESET       set by the vector reset itself
 5    ALIGN_REJECT    an ALIGN arrived before the configuration or sample index was ready
 6    DAC_LATE        the DAC side dropped a word whose index had passed
@@ -424,4 +433,4 @@ Bit  Name            Set when
 DAC_LATE is kept in the sample domain and seen through a synchronizer, so a clear takes effect within four
 ``clk_smp`` cycles. DROP_COUNT counts the triggers dropped at the queue, those dropped while unaligned and the
 queue entries flushed by a sample-domain reset. A capture that is armed but has not fired when the sample
-domain is reset is abandoned without being counted.
+domain is reset is abandoned without being counted. Writes to the other status registers are ignored.
