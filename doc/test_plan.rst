@@ -38,8 +38,15 @@ Each run of the bench is selected by its plusargs. The runs are listed below.
    * - ``+test=bus``
      - ID slot, slots beyond the channels, every configuration register, unimplemented and unmapped regions,
        first and last buffer words, sizes other than a word, back-to-back write and read, stalls of the global
-       ready by 1 to 3 cycles, selected IDLE and BUSY transfers
-     - read data, OKAY or ERROR, wait-state counts against their bounds
+       ready by 1 to 3 cycles, selected IDLE and BUSY transfers. Then writes and reads of sums 0 and 1 while
+       records of 2 words (channel 0), and of 3, 4, 5 and 8 words (channels 1 to 4), run back to back for
+       1,500 samples with LEAD 10. Then two source triggers in consecutive cycles with LEAD 1,400, SRC_STEP
+       1.0 and an odd SRC_START, with SRC_LEN 17 (channel 2) and 18 (channel 3), and 120 samples later a read
+       and a write of an unused waveform word and a read of the start word
+     - read data, OKAY or ERROR, wait-state counts against their bounds. During records, 2 to 16 wait states
+       for every access, each read equal to the last bus value plus consecutive updates, and each final sum
+       equal to the last bus value plus the updates after it. Before the bursts, 2 to 16 wait states, then
+       every point of both bursts, the second stamped after the first and flagged LATE
    * - ``+test=queue``
      - a sequencer that ignores ``vec_busy`` (eight queued, the rest dropped), one that obeys it, and NOP
        events behind queued triggers
@@ -50,8 +57,12 @@ Each run of the bench is selected by its plusargs. The runs are listed below.
        gain and offset on one channel
      - DAC output sample by sample, sums with zero contributions and saturation
    * - ``+test=wrap``
-     - records and bursts across the wrap of the sample index, and ``I + LEAD`` that wraps itself
-     - DAC points and sums across the wrap
+     - records and bursts across the wrap of the sample index, and ``I + LEAD`` that wraps itself. Before the
+       wrap, a zero-offset source trigger with ``LEAD`` 30 follows a four-word burst after 32,800 samples
+       without events (channels 0 to 2) or 40,000 (channels 3 and 4), so the old end lies more than 32,768
+       samples back
+     - DAC points and sums across the wrap. The late trigger is stamped at its target and not LATE, and its
+       first word is played ``LEAD - 2`` to ``LEAD + 2`` samples after the sample at the event
    * - ``+test=meet``
      - one-word and eight-word records on consecutive samples with bus reads during the updates, waveform
        writes during fixed-address bursts, a bus write of a sum during one-word updates
@@ -59,21 +70,32 @@ Each run of the bench is selected by its plusargs. The runs are listed below.
        the written sum holds the bus value plus later updates
    * - ``+test=late``
      - a burst whose target lies inside the previous burst, a target closer than ``SRC_MIN_LEAD``, a capture
-       target already passed, an ALIGN between two bursts
-     - start indices and LATE, stamping by the three rules of the Interface Specification, section 3.5,
-       DAC_LATE set and cleared
+       target already passed, an ALIGN between two bursts. With ``LEAD`` 40 and 300-word bursts at unit step,
+       an ALIGN 45, 64, 83, 102 or 120 samples (one per channel) after a burst's trigger, and 30 cycles later a
+       trigger whose target lies inside that burst
+     - start indices and LATE, stamping by the three rules of the Interface Specification, section 3.5. After
+       the ALIGN during a burst, the second burst starts at the first one's start plus 300 with LATE,
+       ``cnv_dac_valid`` is high for all 600 words, which match the model, DAC_LATE stays clear and SRC_COUNT
+       rises by two
    * - ``+test=reset``
      - each reset alone in mid-traffic: the vector reset with a waveform write pending, the sample reset with
        four triggers queued, the fabric reset after a finished write, the sample reset with the sample clock
-       stopped
+       stopped. Then, with the channels idle, a write to address 0x934C (channel 4, waveform word 211) and one
+       to a capture sum of channel 1, each met by ``rst_vec_n`` at 25 moments spread evenly from 55 to 105 ns
+       after the accepting edge and released four vector cycles later
      - ERROR and no effect for the pending write, status and buffer ERROR in reset, events in reset ignored,
        a trigger in the first cycle after busy falls, ALIGN indices of all channels within one, drop count and
        flags, first transfer in the first cycle after the fabric reset, ALIGN rejected while the index is
-       unknown
+       unknown. For the swept writes, the word read back after the reset is the old one after ERROR and
+       the new one after OKAY, and the writes that break this are counted
    * - ``+test=scan_mode``
      - ``scan_mode`` high with functional clocks, then low with every reset port high
      - registers and the shadow copy work with the raw resets, and leaving test mode changes no register and
        repeats no access
+
+Buffer accesses made while records run, while bursts wait or across a vector reset count their wait states
+up to 2,000 cycles, so that a hold far past the bound is measured rather than cut off. The count is taken at
+the ports, as the cycles of the data phase in which ``ahb_hreadyout`` is low.
 
 Monitors run through every test. They hold the AHB-Lite outputs idle outside a data phase and in
 ``rst_ahb_n``, the ERROR response to two cycles, ``ahb_hrdata`` to zero where no read completes,
@@ -122,6 +144,13 @@ Assertions watch internal interfaces that the ports cannot show. They are listed
    * - same word write read
      - SRAM wrapper
      - both ports meet on one word in one cycle
+   * - FIFO half clear
+     - bind file, into every channel, on the source FIFO's write half and the capture FIFO's read half
+     - outside the channel's vector reset, a register of the half changes between ``clk_vec`` edges, or the
+       half's pointer leaves its one-word steps (a clear) on an edge before and after which
+       ``smp_reset_active`` is low. The readers of the half are guarded by ``smp_reset_active`` and reset by
+       the vector reset alone, so a clear outside both would reach them in mid-cycle. The ``reset`` run
+       asserts ``rst_smp_n`` twice with ``clk_vec`` running
 
 The sign-off's design check admits no bench file that reaches inside the design, so the bind file is not part
 of the bench list and the sign-off does not run it. The make target ``sim-bench-checks``, which CI runs,

@@ -377,7 +377,6 @@ package mss_model_pkg;
       align_index       = index_next;
       align_valid       = 1;
       aligned           = 1;
-      prev_valid        = 0;
     endfunction
 
     function void reject_align();
@@ -419,9 +418,17 @@ package mss_model_pkg;
       if (t.late) flags[FLAG_LATE] = 1;
     endfunction
 
+    // The end of the previous burst is kept only while it lies ahead of the
+    // newest index. Calls must come at least every 32,768 samples, or an old
+    // end would look ahead again under the modular comparison.
+    function void newest_index(logic [15:0] newest);
+      if (prev_valid && at_or_after(newest, prev_next)) prev_valid = 0;
+    endfunction
+
     // Source stamping rule; newest_valid says whether the FIFO bound is known
     function trigger_t fire_source(trigger_t t, bit newest_valid, logic [15:0] newest);
       logic [15:0] b;
+      if (newest_valid) newest_index(newest);
       b = t.target;
       if (prev_valid) b = latest_index(b, prev_next);
       if (newest_valid) b = latest_index(b, newest + 16'(MODEL_SRC_MIN_LEAD));
