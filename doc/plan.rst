@@ -283,10 +283,13 @@ figure.
 
 Each channel has a capture buffer and a waveform buffer, both ``sky130_sram_2kbyte_1rw1r_32x512_8``
 (683.1 x 416.5 um). Both ports run on ``clk_vec``, each behind its own clock gate enabled by the port's select,
-so an idle port draws no clock power. The capture buffer reads sums on port 1 and writes them back on port 0,
-and the bus uses whichever port the averager leaves free. The waveform buffer serves the source path on port 1
-and the bus on port 0. The macro gives no result for a write and a read of one word on its two ports in one
-cycle, so its users hold such an access back, and the wrapper carries an assertion that it never happens.
+so an idle port draws no clock power. The capture buffer reads sums on port 1 and writes them back on port 0.
+A bus access to a sum enters the averager in a cycle without a record word and passes its stages as an update
+does, a read with a zero addend and a write with its data as the base. The forwarding thus orders it against
+the updates of that sum, and a write reaches port 0 from the write stage. The waveform buffer serves the
+source path on port 1 and the bus on port 0. The macro gives no result for a write and a read of one word on
+its two ports in one cycle, so its users hold such an access back, and the wrapper carries an assertion that
+it never happens.
 Read data appears about 0.5 ns after the falling edge, so every read port feeds a register directly. The
 macro has a typical Liberty only, so its instances carry a 10% derate and every figure that rests on it is an
 estimate.

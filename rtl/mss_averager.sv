@@ -32,6 +32,7 @@ module mss_averager (
   // Read stage
   logic        bus_open;
   logic        bus_served;
+  logic        bus_grant;
   logic        bus_read_grant;
   logic        bus_write_grant;
   logic        access_read;
@@ -43,13 +44,14 @@ module mss_averager (
 
   // Wait stage, SRAM access in progress
   logic        wait_update;
-  logic        wait_bus_read;
+  logic        wait_bus;
+  logic        wait_bus_write;
   logic [8:0]  wait_addr;
   logic [3:0]  wait_source;
 
   // Add stage
   logic        add_update;
-  logic        add_bus_read;
+  logic        add_bus;
   logic [8:0]  add_addr;
   logic [3:0]  add_source;
   logic [31:0] base;
@@ -60,8 +62,7 @@ module mss_averager (
 
   // Write stage
   logic        write_valid;
-  logic        write_bus_read;
-  logic        write_ack;
+  logic        write_bus;
   logic [8:0]  write_addr;
   logic [31:0] write_sum;
   logic [31:0] written_once;
@@ -70,21 +71,21 @@ module mss_averager (
   // ---------------------------------------------------------------------------
   // Bus grant
   // ---------------------------------------------------------------------------
-  // A bus read takes port 1 in a cycle without a record word. A bus write
-  // takes port 0 when no sum is written back, and waits while an update of
-  // the same word sits between its read and its write-back.
+  // A bus access enters the read stage in a cycle without a record word and
+  // passes the stages like an update, so the forwarding orders it against
+  // the updates of its sum. A read adds zero to the newest sum. A write
+  // takes its data as the base and is written back on port 0.
   assign bus_open        = bus_req && !bus_served;
-  assign bus_read_grant  = bus_open && !bus_write && !cap_write;
-  assign bus_write_grant = bus_open && bus_write && !write_valid
-                        && !(wait_update && (wait_addr == bus_addr))
-                        && !(add_update && (add_addr == bus_addr));
+  assign bus_grant       = bus_open && !cap_write;
+  assign bus_read_grant  = bus_grant && !bus_write;
+  assign bus_write_grant = bus_grant && bus_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bus_served <= 1'b0;
     end else if (!bus_req) begin
       bus_served <= 1'b0;
-    end else if (bus_read_grant || bus_write_grant) begin
+    end else if (bus_grant) begin
       bus_served <= 1'b1;
     end
   end
@@ -99,13 +100,12 @@ module mss_averager (
   assign access_read   = (cap_write && !cap_first_pass) || bus_read_grant;
   assign hit_writeback = wait_update && (wait_addr == access_addr);
   assign hit_written   = add_update && (add_addr == access_addr);
-  assign hit_writing   = (write_valid && (write_addr == access_addr))
-                      || (bus_write_grant && (bus_addr == access_addr));
+  assign hit_writing   = write_valid && (write_addr == access_addr);
 
-  // one-hot, all clear for a first pass
+  // one-hot, all clear for a first pass, bit 2 alone for a bus write
   assign access_source[0] = access_read && hit_writeback;
   assign access_source[1] = access_read && !hit_writeback && hit_written;
-  assign access_source[2] = access_read && !hit_writeback && !hit_written && hit_writing;
+  assign access_source[2] = (access_read && !hit_writeback && !hit_written && hit_writing) || bus_write_grant;
   assign access_source[3] = access_read && !hit_writeback && !hit_written && !hit_writing;
 
   assign p1_select = access_source[3];
@@ -117,23 +117,26 @@ module mss_averager (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wait_update    <= 1'b0;
-      wait_bus_read  <= 1'b0;
+      wait_bus       <= 1'b0;
+      wait_bus_write <= 1'b0;
       add_update     <= 1'b0;
-      add_bus_read   <= 1'b0;
+      add_bus        <= 1'b0;
       write_valid    <= 1'b0;
-      write_bus_read <= 1'b0;
-      write_ack      <= 1'b0;
+      write_bus      <= 1'b0;
     end else begin
-      wait_update    <= cap_write;
-      wait_bus_read  <= bus_read_grant;
+      wait_update    <= cap_write || bus_write_grant;
+      wait_bus       <= bus_grant;
+      wait_bus_write <= bus_write_grant;
       add_update     <= wait_update;
-      add_bus_read   <= wait_bus_read;
+      add_bus        <= wait_bus;
       write_valid    <= add_update;
-      write_bus_read <= add_bus_read;
-      write_ack      <= bus_write_grant;
+      write_bus      <= add_bus;
     end
   end
 
+  // A bus write has no other use for written_twice in its add stage, so its
+  // data is loaded there and reaches the adder through the base select. A
+  // mux on the adder's other input would sit behind the saturation logic.
   always_ff @(posedge clk) begin
     wait_addr     <= access_addr;
     wait_source   <= access_source;
@@ -142,13 +145,14 @@ module mss_averager (
     write_addr    <= add_addr;
     write_sum     <= total;
     written_once  <= p0_wdata;
-    written_twice <= written_once;
+    written_twice <= wait_bus_write ? bus_wdata : written_once;
   end
 
   // ---------------------------------------------------------------------------
   // Add stage
   // ---------------------------------------------------------------------------
-  // A bus read passes with a zero contribution, so its word lands in write_sum
+  // A bus access enters without a record word, so corrected is zero and the
+  // base passes the adder unchanged.
   assign base = ({32{add_source[0]}} & write_sum)
              | ({32{add_source[1]}} & written_once)
              | ({32{add_source[2]}} & written_twice)
@@ -165,15 +169,15 @@ module mss_averager (
   // ---------------------------------------------------------------------------
   // Write stage
   // ---------------------------------------------------------------------------
-  assign p0_select = write_valid || bus_write_grant;
-  assign p0_addr   = write_valid ? write_addr : bus_addr;
-  assign p0_wdata  = write_valid ? write_sum : bus_wdata;
+  assign p0_select = write_valid;
+  assign p0_addr   = write_addr;
+  assign p0_wdata  = write_sum;
 
-  assign bus_ack   = (write_bus_read || write_ack) && bus_req;
+  assign bus_ack   = write_bus && bus_req;
   assign bus_rdata = write_sum;
 
   // ---------------------------------------------------------------------------
-  // Forwarding and hold checks
+  // Forwarding and order checks
   // ---------------------------------------------------------------------------
   // The reset disables the checks, which lint counts as a synchronous use
   /* verilator lint_off SYNCASYNCNET */
@@ -187,20 +191,21 @@ module mss_averager (
               && !($past(p1_select, 2) && ($past(p1_addr, 2) == p0_addr))
   );
 
-  // A bus write never lands between an update's read and its write-back
-  bus_write_held : assert property (
+  // A bus write lands three cycles after its grant with its own word and
+  // data, as an update does, so it keeps its place among the updates.
+  bus_write_in_order : assert property (
     @(posedge clk) disable iff (!rst_n)
-    bus_write_grant |-> !($past(cap_write) && ($past(cap_addr) == bus_addr))
-                    && !($past(cap_write, 2) && ($past(cap_addr, 2) == bus_addr))
-                    && !($past(cap_write, 3) && ($past(cap_addr, 3) == bus_addr))
+    $past(bus_write_grant, 3) |-> p0_select
+                              && (p0_addr == $past(bus_addr, 3))
+                              && (p0_wdata == $past(bus_wdata, 3))
   );
 
   // An adding update or bus read starts from the newest value of its word:
   // the sum about to be written back, then the port 0 writes of the last two
-  // cycles (a bus write met in the read cycle included), then the buffer.
+  // cycles, then the buffer. Bus writes count as port 0 writes.
   forward_newest : assert property (
     @(posedge clk) disable iff (!rst_n)
-    (add_bus_read || (add_update && !$past(cap_first_pass, 2))) |->
+    ((add_bus && !add_update) || (add_update && !add_bus && !$past(cap_first_pass, 2))) |->
       ((write_valid && (write_addr == add_addr)) ? (base == write_sum)
      : ($past(p0_select) && ($past(p0_addr) == add_addr)) ? (base == written_once)
      : ($past(p0_select, 2) && ($past(p0_addr, 2) == add_addr)) ? (base == written_twice)
@@ -209,7 +214,7 @@ module mss_averager (
 
   first_pass_overwrites : assert property (
     @(posedge clk) disable iff (!rst_n)
-    (add_update && $past(cap_first_pass, 2)) |-> (base == '0)
+    (add_update && !add_bus && $past(cap_first_pass, 2)) |-> (base == '0)
   );
 
   /* verilator lint_on SYNCASYNCNET */
