@@ -287,12 +287,13 @@ so an idle port draws no clock power. The capture buffer reads sums on port 1 an
 A bus access to a sum enters the averager in a cycle without a record word and passes its stages as an update
 does, a read with a zero addend and a write with its data as the base. The forwarding thus orders it against
 the updates of that sum, and a write reaches port 0 from the write stage. The waveform buffer serves the
-source path on port 1 and the bus on port 0. The macro gives no result for a write and a read of one word on
-its two ports in one cycle, so its users hold such an access back, and the wrapper carries an assertion that
-it never happens.
-Read data appears about 0.5 ns after the falling edge, so every read port feeds a register directly. The
-macro has a typical Liberty only, so its instances carry a 10% derate and every figure that rests on it is an
-estimate.
+source path on port 1 and the bus on port 0. Port 0 also reads, once at the start of a burst, the word below an
+odd first point. The source path keeps the upper half of that word with its held read data, so the bus waits
+at most for that one read and never for the burst to move. The macro gives no result for a write and a read of
+one word on its two ports in one cycle, so its users hold such an access back, and the wrapper carries an
+assertion that it never happens. Read data appears about 0.5 ns after the falling edge, so every read port
+feeds a register directly. The macro has a typical Liberty only, so its instances carry a 10% derate and every
+figure that rests on it is an estimate.
 
 4. Timing budgets
 =================
@@ -340,11 +341,14 @@ total (limit 14)                                          12
 
 The source path writes ahead of the DAC. The DAC side plays each word on the sample whose index it carries.
 ``LEAD`` covers the time from the phase read to the word reaching the DAC side, at least 20 samples at 100 MHz.
-The source path stamps no word earlier than 14 samples after the newest index it has seen. A word needs up to
-13 samples from the queue to the DAC side at 100 MHz, depending on the phase between the clocks, so 14 leaves
-one sample of margin (run 02 in the run records). The next burst follows the last address of the previous one
-without a gap, because each burst start would otherwise cost about six of the roughly seven spare cycles that
-a 64-sample burst leaves at 110 MHz against 100 MHz.
+The source path stamps no word earlier than 14 samples after the newest index it has seen, and no burst earlier
+than the index after the previous burst. The coincidence unit keeps that index until the newest index reaches
+it, also across an ALIGN, because words of the previous burst may still wait in the source FIFO. It compares
+the end with the registered newest index, and the floor of 14 samples hides the cycle that this costs. A word
+needs up to 13 samples from the queue to the DAC side at 100 MHz, depending on the phase between the clocks, so
+14 leaves one sample of margin (run 02 in the run records). The next burst follows the last address of the
+previous one without a gap, because each burst start would otherwise cost about six of the roughly seven spare
+cycles that a 64-sample burst leaves at 110 MHz against 100 MHz.
 
 6. Floorplan
 ============

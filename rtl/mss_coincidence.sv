@@ -104,7 +104,9 @@ module mss_coincidence
   logic [15:0]            prev_after_target;
   logic [15:0]            floor_after_target;
   logic [15:0]            prev_after_floor;
+  logic [15:0]            prev_after_newest;
   // verilator lint_on UNUSEDSIGNAL
+  logic                   prev_reached;
   logic [15:0]            prev_next_sum;
   logic                   prev_later;
   logic                   floor_later;
@@ -370,14 +372,29 @@ module mss_coincidence
     end
   end
 
-  // An ALIGN in the cycle of src_start also forgets that burst
+  // The end is forgotten once the newest index reaches it. The compare takes
+  // the registered newest index plus one, to keep it off the FIFO read data,
+  // and the cycle that this costs changes no stamp, because the floor then
+  // lies beyond the end.
+  mss_prefix_adder #(.WIDTH (16)) u_prev_after_newest (
+    .a         (prev_next),
+    .b         (~align_next_index),
+    .carry_in  (1'b1),
+    .sum       (prev_after_newest),
+    .carry_out ()
+  );
+
+  assign prev_reached = prev_after_newest[15];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prev_valid <= 1'b0;
-    end else if (smp_reset_active || align_load) begin
+    end else if (smp_reset_active) begin
       prev_valid <= 1'b0;
     end else if (src_start) begin
       prev_valid <= 1'b1;
+    end else if (prev_reached) begin
+      prev_valid <= 1'b0;
     end
   end
 

@@ -106,6 +106,7 @@ module mss_source_address (
   logic        read_landing;
   logic        start_landing;
   logic        start_landed;
+  logic        start_direct;
   logic [15:0] previous_upper;
   logic        hold_valid;
   logic [15:0] hold_left;
@@ -114,7 +115,6 @@ module mss_source_address (
 
   // Bus port
   logic        start_read;
-  logic        start_word_needed;
   logic        bus_read_pending;
   logic        bus_busy;
   logic        bus_same_word;
@@ -280,10 +280,12 @@ module mss_source_address (
       read_landing  <= 1'b0;
       start_landing <= 1'b0;
       start_landed  <= 1'b0;
+      start_direct  <= 1'b0;
     end else begin
       read_landing  <= p1_select;
       start_landing <= start_read;
       start_landed  <= start_landing;
+      start_direct  <= start_landing && advance;
     end
   end
 
@@ -292,15 +294,9 @@ module mss_source_address (
   // ---------------------------------------------------------------------------
   // A bus write to the word that port 1 reads in this cycle waits one cycle,
   // so the burst reads the old word and the ports never meet on one word.
-  // Bus accesses also wait while an odd first point still needs the port 0
-  // word, because a bus read would replace it.
-  assign start_word_needed = (access_valid && access_first && access_odd)
-                          || (data_valid && data_first && data_odd);
-
   assign bus_busy      = bus_read_pending || bus_ack;
   assign bus_same_word = p1_select && (bus_addr == p1_addr);
-  assign bus_go        = bus_req && !bus_busy && !start_read && !start_word_needed
-                      && !(bus_write && bus_same_word);
+  assign bus_go        = bus_req && !bus_busy && !start_read && !(bus_write && bus_same_word);
 
   assign p0_select = start_read || bus_go;
   assign p0_write  = bus_go && bus_write;
@@ -374,7 +370,13 @@ module mss_source_address (
     end
   end
 
-  assign odd_left = data_first ? p0_rdata_upper : previous_upper;
+  // The port 0 register keeps the start word for one cycle only, because a
+  // bus read may follow the start read. An odd first point that enters the
+  // data stage in that cycle takes it from there, and a later one from
+  // previous_upper, which takes no other word until the pipeline moves. A
+  // word that lands while the point waits in the data stage is caught by
+  // the hold registers below.
+  assign odd_left = start_direct ? p0_rdata_upper : previous_upper;
 
   // A read started in the last moving cycle still lands while the pipeline
   // stalls, so the points of the waiting data stage are kept aside until it
@@ -419,6 +421,16 @@ module mss_source_address (
 
   single_landing_in_stall : assert property (
     @(posedge clk) disable iff (!rst_n) hold_valid |-> !read_landing
+  );
+
+  start_direct_first_point : assert property (
+    @(posedge clk) disable iff (!rst_n) start_direct |-> data_first && data_odd && start_landed
+  );
+
+  start_word_kept : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    data_valid && data_first && data_odd && !advance && !abort && !hold_valid && !start_direct && !read_landing
+    |=> $stable(previous_upper)
   );
 
 endmodule
