@@ -187,10 +187,8 @@ unmapped address or slot,         1             ERROR
 size other than a word
 ================================= ============= ==================================================================
 
-The wait-state bounds for status and buffers hold at the nominal clock rates. They do not hold for a bus
-write to a capture sum that one-word records update in every cycle, which waits until the updates stop
-(section 4.3). ERROR is the two-cycle
-response: in the first cycle ``ahb_hreadyout`` is low and ``ahb_hresp`` high, in the second both are high. A
+The wait-state bounds for status and buffers hold at the nominal clock rates, also while records update the
+capture sums and bursts wait to play. ERROR is the two-cycle response: in the first cycle ``ahb_hreadyout`` is low and ``ahb_hresp`` high, in the second both are high. A
 write that ends in ERROR changes nothing. ``ahb_hrdata`` is zero in every cycle in which no read data phase
 completes with OKAY.
 
@@ -228,13 +226,13 @@ FIFO when the ALIGN is decoded and ``LEAD`` is the shadow LEAD register. ``I`` i
 The sample at the ALIGN event is the newest ADC sample taken at or before edge ``A``, and ``N`` is its index.
 Because the index reaches the vector domain through the capture FIFO, ``I`` is ``N - 1`` or ``N`` at every
 clock ratio that section 1.1 allows.
-A zero-offset source trigger is never late when ``LEAD`` is at least ``SRC_MIN_LEAD + 6`` samples, where
-``SRC_MIN_LEAD`` is 14.
+A zero-offset source trigger whose target does not lie inside an earlier burst is never late when ``LEAD`` is
+at least ``SRC_MIN_LEAD + 6`` samples, where ``SRC_MIN_LEAD`` is 14.
 
 ALIGN is accepted only while the shadow configuration is loaded and the sample index is known. Otherwise it is
-dropped, FLAGS.ALIGN_REJECT is set and the channel stays as it was. An accepted ALIGN makes the channel aligned
-and forgets the end of the previous burst (section 3.5). Triggers that are already queued keep their
-positions.
+dropped, FLAGS.ALIGN_REJECT is set and the channel stays as it was. An accepted ALIGN makes the channel aligned.
+Triggers that are already queued keep their positions, a burst that is being written or waits in the source
+path goes on, and the end of the previous burst is kept (section 3.5).
 
 3.3 Trigger position and queue
 ------------------------------
@@ -282,10 +280,12 @@ A source trigger taken from the queue starts a burst of ``N = SRC_LEN + 1`` word
 with the index ``B``, the latest of:
 
 - the target index ``S``,
-- the index after the last word of the previous burst, unless an ALIGN or reset came after that burst,
+- the index after the last word of the previous burst, while the newest index read from the capture FIFO is
+  not at or after it (section 3.3),
 - the newest index read from the capture FIFO plus ``SRC_MIN_LEAD`` (14).
 
-The trigger fires when the source path takes it. It is late when ``B`` is not ``S``. Its start index ``B``,
+The end of the previous burst is also forgotten at a reset of either domain, and an ALIGN keeps it. The trigger
+fires when the source path takes it. It is late when ``B`` is not ``S``. Its start index ``B``,
 residual and kind are logged as for a capture, and ``vec_done`` follows the write of the first word (section
 2.1). When a capture and a source trigger fire in the same cycle, the capture is logged first. The source path
 takes at most one source trigger every two vector cycles, so sourcing every sample needs bursts of at least two
@@ -376,12 +376,12 @@ Bus accesses and datapath accesses can meet on one word. The outcome is defined 
 Meeting                                          Outcome
 ================================================ ===========================================================
 bus read of a sum whose update is in flight      returns the updated sum
-bus write of a sum whose update is in flight     held until the update is written back, then written;
-                                                 the sum holds the bus value, and a later update adds to it
-bus write of a sum and an averaging read of it   the averaging update sees the bus value
-arriving in the same cycle
-bus access to the capture buffer while the       takes a cycle in which the averager leaves the port free;
-averager runs                                    at 100 MHz samples at least 9% of cycles are free
+bus write of a sum whose update is in flight     written after that update; the sum holds the bus value,
+                                                 and a later update adds to it
+bus write of a sum and a record word that        the record word's update goes first, then the bus write
+updates it arriving in the same cycle
+bus access to the capture buffer while the       enters the averager in a cycle without a record word; at
+averager runs                                    100 MHz samples at least one cycle in eleven has none
 bus write of a waveform word that the source     held one cycle; the source reads the old word
 path reads in the same cycle
 bus write of a waveform word during a burst      the burst reads the old or the new word, depending on
