@@ -82,15 +82,35 @@ reset synchronizers              every domain            asynchronous assertion,
 
 The DAC-side late flag and its clear are single bits through two-stage synchronizers.
 
+Every reset is asserted asynchronously at its synchronizers and released on two edges of the destination
+clock. The table below gives, for each reset, where it acts at once and how each domain's logic sees it on its
+own edges.
+
+============ ================================= =====================================================================
+Reset        Acts at once on                   Seen on the clock edges of each domain
+============ ================================= =====================================================================
+rst_vec_n    every vector-domain register and  the sample halves of both FIFOs and the DAC side take the sample-domain
+             the sample halves of both FIFOs   copy and are read only by logic reset with it. The bridge and the
+             and the DAC side (sample-domain   shadow copy take the level through a two-stage synchronizer in the
+             copy)                             vector domain (bridge) and in the fabric domain (shadow dirty flag)
+rst_smp_n    every sample-domain register and  the vector halves of both FIFOs are cleared on clk_vec edges by
+             the pointer copies that the       ``smp_reset_active``, the two-stage synchronized level that also
+             vector halves send to the sample  aborts the burst and flushes the queue. The DAC clear toggle is reset
+             domain                            with the sample half that reads it
+rst_ahb_n    every fabric-domain register      it is released from a clk_ahb register and timed as a clk_ahb input.
+                                               The bridge and shadow toggles are not cleared by it
+both low     the toggles and synchronizers of  a third synchronizer pair per domain releases them, so the two halves
+             the bridge and the shadow copy    of each handshake are always cleared together
+============ ================================= =====================================================================
+
 2.3 Resets
 ----------
 
 ``rst_vec_n`` and ``rst_smp_n`` are released through one synchronizer per domain at the top and one
 distribution register for each channel, so all channels leave reset on the same edge. ``rst_ahb_n`` is
 released synchronously by the fabric and acts directly, and is timed for recovery and removal, so the first
-transfer after the release is taken. Each domain also has a synchronized copy of the other domains' resets,
-which clears its half of every shared FIFO and handshake. In scan mode each synchronizer passes its raw reset
-port.
+transfer after the release is taken. The crossings of the resets are listed in section 2.2. In scan mode
+each synchronizer passes its raw reset port.
 
 2.4 Clock trees
 ---------------

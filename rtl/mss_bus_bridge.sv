@@ -6,7 +6,7 @@ module mss_bus_bridge (
   // Fabric half
   input  logic        clk_ahb,
   input  logic        rst_ahb_n,
-  input  logic        rst_vec_ahb_n,
+  input  logic        rst_link_ahb_n,
   input  logic        dp_select,
   input  logic        dp_write,
   // Word transfers only, so the byte lane bits are not decoded
@@ -21,7 +21,7 @@ module mss_bus_bridge (
   // Vector half
   input  logic        clk_vec,
   input  logic        rst_vec_n,
-  input  logic        rst_ahb_vec_n,
+  input  logic        rst_link_vec_n,
 
   output logic        status_access,
   output logic        status_write,
@@ -44,28 +44,28 @@ module mss_bus_bridge (
   input  logic [31:0] wave_bus_rdata
 );
 
-  logic        pair_ahb_rst_n;
-  logic        pair_vec_rst_n;
-
   logic        target_status;
   logic        target_capture;
   logic        target_wave;
   logic        bridge_select;
 
+  logic        state_ready;
+  logic        state_waiting;
   logic        state_pending;
   logic        state_done;
   logic        state_error_first;
   logic        state_error_second;
-  logic        state_idle;
+  logic        accept;
   logic        start;
-  logic        vec_in_reset;
+  logic        answer_seen;
 
   logic        request;
+  logic        request_sync;
+  logic        outstanding;
   logic        acknowledge;
   logic        acknowledge_sync;
-  logic        acknowledge_seen;
-  logic        acknowledge_event;
-  logic        request_sync;
+  logic        answer_error;
+  logic        answer_error_next;
 
   logic        held_write;
   logic        held_status;
@@ -75,12 +75,21 @@ module mss_bus_bridge (
   logic [31:0] ahb_rdata;
   logic [31:0] vec_rdata;
 
-  logic        vec_new;
+  logic        vec_resetting;
+  logic        pending;
+  logic        take;
+  logic        drop;
+  logic        issue;
   logic        buffer_busy;
-  logic        buffer_ack;
-
-  assign pair_ahb_rst_n = rst_ahb_n && rst_vec_ahb_n;
-  assign pair_vec_rst_n = rst_vec_n && rst_ahb_vec_n;
+  logic        buffer_serving;
+  logic        buffer_finish;
+  logic        withdraw;
+  logic [2:0]  status_confirm;
+  logic        status_finish;
+  logic        answer;
+  logic        copy_write;
+  logic [8:0]  copy_addr;
+  logic [31:0] copy_wdata;
 
   // ---------------------------------------------------------------------------
   // Target decode
@@ -93,46 +102,49 @@ module mss_bus_bridge (
   // ---------------------------------------------------------------------------
   // Fabric half, response sequence
   // ---------------------------------------------------------------------------
-  // The first data-phase cycle is always a wait state, and the launch or the
-  // ERROR is decided at its end. Only the error flop samples the vector reset
-  // level, and it takes priority over the others, so an assertion that lands
-  // on a clock edge cannot leave the sequence half in one state.
-  assign vec_in_reset = !rst_vec_ahb_n;
-  assign state_idle   = !state_pending && !state_done && !state_error_first && !state_error_second;
-  assign start        = state_idle && bridge_select;
+  // The vector half decides every outcome, so this half only waits for the
+  // answer. An access that finds an older request unanswered, as after a
+  // fabric reset, waits for it first. state_ready is cleared by the reset, so
+  // start only falls when rst_ahb_n asserts.
+  assign accept      = state_ready && bridge_select;
+  assign outstanding = request != acknowledge_sync;
+  assign start       = (accept || state_waiting) && !outstanding;
+  assign answer_seen = state_pending && !outstanding;
 
   always_ff @(posedge clk_ahb or negedge rst_ahb_n) begin
     if (!rst_ahb_n) begin
+      state_ready        <= 1'b0;
+      state_waiting      <= 1'b0;
       state_pending      <= 1'b0;
       state_done         <= 1'b0;
       state_error_first  <= 1'b0;
       state_error_second <= 1'b0;
     end else begin
-      state_pending      <= (start || (state_pending && !acknowledge_event)) && !state_error_first;
-      state_done         <= state_pending && acknowledge_event && !state_error_first;
-      state_error_first  <= (start || state_pending) && vec_in_reset && !state_error_first;
+      state_waiting      <= (accept || state_waiting) && outstanding;
+      state_pending      <= start || (state_pending && outstanding);
+      state_done         <= answer_seen && !answer_error;
+      state_error_first  <= answer_seen && answer_error;
       state_error_second <= state_error_first;
+      state_ready        <= !((accept || state_waiting || state_pending) || state_error_first);
     end
   end
 
-  assign resp_wait    = start || state_pending || state_error_first;
+  assign resp_wait    = accept || state_waiting || state_pending || state_error_first;
   assign resp_error   = state_error_first || state_error_second;
-  assign bridge_rdata = (state_done && !held_write && !state_error_first) ? ahb_rdata : 32'd0;
+  assign bridge_rdata = (state_done && !held_write) ? ahb_rdata : 32'd0;
 
   // ---------------------------------------------------------------------------
   // Fabric half, handshake and payload
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk_ahb or negedge pair_ahb_rst_n) begin
-    if (!pair_ahb_rst_n) begin
-      request          <= 1'b0;
-      acknowledge_seen <= 1'b0;
+  // The toggles are cleared only while both domains are in reset, so a reset
+  // of either domain alone never makes a request or an answer appear.
+  always_ff @(posedge clk_ahb or negedge rst_link_ahb_n) begin
+    if (!rst_link_ahb_n) begin
+      request <= 1'b0;
     end else begin
-      request          <= request ^ start;
-      acknowledge_seen <= acknowledge_sync;
+      request <= request ^ start;
     end
   end
-
-  assign acknowledge_event = acknowledge_sync != acknowledge_seen;
 
   always_ff @(posedge clk_ahb) begin
     if (start) begin
@@ -145,65 +157,113 @@ module mss_bus_bridge (
   end
 
   always_ff @(posedge clk_ahb) begin
-    if (state_pending && acknowledge_event) begin
+    if (answer_seen) begin
       ahb_rdata <= vec_rdata;
     end
   end
 
   mss_sync_bit u_acknowledge_sync (
     .clk   (clk_ahb),
-    .rst_n (pair_ahb_rst_n),
+    .rst_n (rst_link_ahb_n),
     .d     (acknowledge),
     .q     (acknowledge_sync)
   );
 
   // ---------------------------------------------------------------------------
-  // Vector half
+  // Vector half, request and reset level
   // ---------------------------------------------------------------------------
   mss_sync_bit u_request_sync (
     .clk   (clk_vec),
-    .rst_n (pair_vec_rst_n),
+    .rst_n (rst_link_vec_n),
     .d     (request),
     .q     (request_sync)
   );
 
-  assign buffer_busy   = cap_bus_req || wave_bus_req;
-  assign buffer_ack    = (cap_bus_req && cap_bus_ack) || (wave_bus_req && wave_bus_ack);
-  assign vec_new       = (request_sync != acknowledge) && !buffer_busy;
-  assign status_access = vec_new && held_status;
+  // The vector reset as a level on clk_vec edges. It rises at most three
+  // edges after the reset reaches the channel.
+  mss_sync_bit #(
+    .RESET_VALUE (1'b1)
+  ) u_reset_level (
+    .clk   (clk_vec),
+    .rst_n (rst_link_vec_n),
+    .d     (!rst_vec_n),
+    .q     (vec_resetting)
+  );
 
-  always_ff @(posedge clk_vec or negedge pair_vec_rst_n) begin
-    if (!pair_vec_rst_n) begin
-      acknowledge  <= 1'b0;
-      cap_bus_req  <= 1'b0;
-      wave_bus_req <= 1'b0;
+  // ---------------------------------------------------------------------------
+  // Vector half, access and answer
+  // ---------------------------------------------------------------------------
+  // Every request taken is answered, with answer_error set for a dropped one.
+  // A request taken while the reset level is high is dropped. A status access
+  // is answered three edges after it is made, so a reset that could have
+  // disturbed it is seen by then and the answer is ERROR. A buffer access that
+  // the reset level overtakes is withdrawn if it is a read and kept until the
+  // buffer takes it if it is a write, which is answered OKAY at once.
+  assign buffer_busy   = cap_bus_req || wave_bus_req;
+  assign pending       = request_sync != acknowledge;
+  assign take          = pending && !buffer_serving && (status_confirm == 3'd0) && (vec_resetting || !buffer_busy);
+  assign drop          = take && vec_resetting;
+  assign status_access = take && !vec_resetting && held_status;
+  assign issue         = take && !vec_resetting && !held_status;
+
+  assign status_finish = status_confirm[2];
+  assign buffer_finish = buffer_serving && (!buffer_busy || vec_resetting);
+  assign withdraw      = buffer_finish && buffer_busy && !copy_write;
+  assign answer        = drop || status_finish || buffer_finish;
+
+  assign answer_error_next = drop || (status_finish && vec_resetting) || withdraw;
+
+  always_ff @(posedge clk_vec or negedge rst_link_vec_n) begin
+    if (!rst_link_vec_n) begin
+      acknowledge    <= 1'b0;
+      answer_error   <= 1'b0;
+      status_confirm <= 3'd0;
+      buffer_serving <= 1'b0;
+      cap_bus_req    <= 1'b0;
+      wave_bus_req   <= 1'b0;
     end else begin
-      acknowledge  <= acknowledge ^ (status_access || buffer_ack);
-      cap_bus_req  <= (cap_bus_req && !cap_bus_ack) || (vec_new && !held_status && held_capture);
-      wave_bus_req <= (wave_bus_req && !wave_bus_ack) || (vec_new && !held_status && !held_capture);
+      acknowledge    <= acknowledge ^ answer;
+      if (answer) begin
+        answer_error <= answer_error_next;
+      end
+      status_confirm <= {status_confirm[1:0], status_access};
+      buffer_serving <= issue || (buffer_serving && !buffer_finish);
+      cap_bus_req    <= (issue && held_capture) || (cap_bus_req && !cap_bus_ack && !withdraw);
+      wave_bus_req   <= (issue && !held_capture) || (wave_bus_req && !wave_bus_ack && !withdraw);
     end
   end
 
-  // Read data, held until the next access
+  // Buffer access copy, so that a write kept across the reset does not
+  // depend on the fabric half
+  always_ff @(posedge clk_vec) begin
+    if (issue) begin
+      copy_write   <= held_write;
+      copy_addr    <= held_addr;
+      copy_wdata   <= held_wdata;
+    end
+  end
+
+  // Read data, loaded while a buffer request is up, so the word of the
+  // acknowledge cycle is kept
   always_ff @(posedge clk_vec) begin
     if (status_access) begin
       vec_rdata <= status_rdata;
-    end else if (cap_bus_req && cap_bus_ack) begin
+    end else if (cap_bus_req) begin
       vec_rdata <= cap_bus_rdata;
-    end else if (wave_bus_req && wave_bus_ack) begin
+    end else if (wave_bus_req) begin
       vec_rdata <= wave_bus_rdata;
     end
   end
 
-  // Held payload, qualified by the requests above
+  // Status access takes the held payload in the cycle it is taken
   assign status_write   = held_write;
   assign status_addr    = held_addr[2:0];
   assign status_wdata   = held_wdata;
-  assign cap_bus_write  = held_write;
-  assign cap_bus_addr   = held_addr;
-  assign cap_bus_wdata  = held_wdata;
-  assign wave_bus_write = held_write;
-  assign wave_bus_addr  = held_addr;
-  assign wave_bus_wdata = held_wdata;
+  assign cap_bus_write  = copy_write;
+  assign cap_bus_addr   = copy_addr;
+  assign cap_bus_wdata  = copy_wdata;
+  assign wave_bus_write = copy_write;
+  assign wave_bus_addr  = copy_addr;
+  assign wave_bus_wdata = copy_wdata;
 
 endmodule

@@ -42,7 +42,7 @@ module mss_capture_path (
 );
 
   logic        fifo_write_rst_n;
-  logic        fifo_read_rst_n;
+  logic        vec_link_rst_n;
   logic        word_write;
   logic [32:0] word_data;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -67,7 +67,7 @@ module mss_capture_path (
   // Capture FIFO resets
   // ---------------------------------------------------------------------------
   assign fifo_write_rst_n = rst_smp_n && rst_vec_smp_n;
-  assign fifo_read_rst_n  = rst_vec_n && rst_smp_vec_n;
+  assign vec_link_rst_n   = rst_vec_n && rst_smp_vec_n;
 
   // ---------------------------------------------------------------------------
   // Sample side
@@ -87,21 +87,28 @@ module mss_capture_path (
   // Capture FIFO
   // ---------------------------------------------------------------------------
   // The vector clock is the faster, so the FIFO never fills and a full
-  // write half needs no handling.
+  // write half needs no handling. The read half is cleared by the
+  // synchronized sample reset level.
   mss_async_fifo #(
     .WIDTH      (33),
-    .ADDR_WIDTH (4)
+    .ADDR_WIDTH (4),
+    .WR_CLEAR   (1'b0),
+    .RD_CLEAR   (1'b1)
   ) u_fifo (
-    .wr_clk   (clk_smp),
-    .wr_rst_n (fifo_write_rst_n),
-    .wr_en    (word_write),
-    .wr_data  (word_data),
-    .wr_full  (fifo_full),
-    .rd_clk   (clk_vec),
-    .rd_rst_n (fifo_read_rst_n),
-    .rd_en    (smp_word_valid),
-    .rd_data  (fifo_word),
-    .rd_valid (smp_word_valid)
+    .wr_clk        (clk_smp),
+    .wr_rst_n      (fifo_write_rst_n),
+    .wr_clear      (1'b0),
+    .wr_sent_rst_n (fifo_write_rst_n),
+    .wr_en         (word_write),
+    .wr_data       (word_data),
+    .wr_full       (fifo_full),
+    .rd_clk        (clk_vec),
+    .rd_rst_n      (rst_vec_n),
+    .rd_clear      (smp_reset_active),
+    .rd_sent_rst_n (vec_link_rst_n),
+    .rd_en         (smp_word_valid),
+    .rd_data       (fifo_word),
+    .rd_valid      (smp_word_valid)
   );
 
   assign smp_word_index = fifo_word[31:16];

@@ -7,6 +7,7 @@ module mss_channel_bus (
   input  logic        clk_ahb,
   input  logic        rst_ahb_n,
   input  logic        rst_vec_ahb_n,
+  input  logic        rst_link_ahb_n,
   input  logic        dp_select,
   input  logic        dp_write,
   input  logic [12:0] dp_addr,
@@ -19,7 +20,7 @@ module mss_channel_bus (
   // Vector domain
   input  logic        clk_vec,
   input  logic        rst_vec_n,
-  input  logic        rst_ahb_vec_n,
+  input  logic        rst_link_vec_n,
 
   // Shadow configuration
   output logic        cfg_loaded,
@@ -117,6 +118,7 @@ module mss_channel_bus (
     .clk_ahb          (clk_ahb),
     .rst_ahb_n        (rst_ahb_n),
     .rst_vec_ahb_n    (rst_vec_ahb_n),
+    .rst_link_ahb_n   (rst_link_ahb_n),
     .config_written   (config_written),
     .config_ratio     (config_ratio),
     .config_lead      (config_lead),
@@ -128,7 +130,7 @@ module mss_channel_bus (
     .config_src_len   (config_src_len),
     .clk_vec          (clk_vec),
     .rst_vec_n        (rst_vec_n),
-    .rst_ahb_vec_n    (rst_ahb_vec_n),
+    .rst_link_vec_n   (rst_link_vec_n),
     .cfg_loaded       (cfg_loaded),
     .cfg_ratio        (cfg_ratio),
     .cfg_lead         (cfg_lead),
@@ -146,7 +148,7 @@ module mss_channel_bus (
   mss_bus_bridge u_bridge (
     .clk_ahb          (clk_ahb),
     .rst_ahb_n        (rst_ahb_n),
-    .rst_vec_ahb_n    (rst_vec_ahb_n),
+    .rst_link_ahb_n   (rst_link_ahb_n),
     .dp_select        (dp_select),
     .dp_write         (dp_write),
     .dp_addr          (dp_addr),
@@ -156,7 +158,7 @@ module mss_channel_bus (
     .resp_error       (resp_error),
     .clk_vec          (clk_vec),
     .rst_vec_n        (rst_vec_n),
-    .rst_ahb_vec_n    (rst_ahb_vec_n),
+    .rst_link_vec_n   (rst_link_vec_n),
     .status_access    (status_access),
     .status_write     (status_write),
     .status_addr      (status_addr),

@@ -16,6 +16,7 @@ module mss_dac_side (
   // Vector domain
   input  logic        clk_vec,
   input  logic        rst_vec_n,
+  input  logic        rst_link_n,
   output logic        dac_late_flag,
   input  logic        dac_late_clear
 );
@@ -78,8 +79,10 @@ module mss_dac_side (
   // ---------------------------------------------------------------------------
   // Late flag
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk_vec or negedge rst_vec_n) begin
-    if (!rst_vec_n) begin
+  // The clear toggle is reset with the sample half that follows it, and only
+  // that half reads it.
+  always_ff @(posedge clk_vec or negedge rst_link_n) begin
+    if (!rst_link_n) begin
       clear_toggle <= 1'b0;
     end else if (dac_late_clear) begin
       clear_toggle <= !clear_toggle;

@@ -17,28 +17,35 @@ module mss_reset_tree #(
   output logic                input_rst_vec_n,
   output logic [CHANNELS-1:0] channel_rst_vec_n,
   output logic [CHANNELS-1:0] channel_rst_smp_vec_n,
-  output logic [CHANNELS-1:0] channel_rst_ahb_vec_n,
+  output logic [CHANNELS-1:0] channel_rst_link_vec_n,
 
   // Sample domain
   output logic [CHANNELS-1:0] channel_rst_smp_n,
   output logic [CHANNELS-1:0] channel_rst_vec_smp_n,
 
   // Fabric domain
-  output logic                rst_vec_ahb_n
+  output logic                rst_vec_ahb_n,
+  output logic                rst_link_ahb_n
 );
 
+  logic                rst_link_n;
   logic                sync_vec_n;
   logic                sync_smp_vec_n;
-  logic                sync_ahb_vec_n;
+  logic                sync_link_vec_n;
   logic                sync_smp_n;
   logic                sync_vec_smp_n;
 
   logic                input_stage_n;
   logic [CHANNELS-1:0] vec_stage_n;
   logic [CHANNELS-1:0] smp_vec_stage_n;
-  logic [CHANNELS-1:0] ahb_vec_stage_n;
+  logic [CHANNELS-1:0] link_vec_stage_n;
   logic [CHANNELS-1:0] smp_stage_n;
   logic [CHANNELS-1:0] vec_smp_stage_n;
+
+  // The bus handshakes are cleared only while both rst_vec_n and rst_ahb_n
+  // are low, so both halves of each handshake are cleared together and a
+  // reset of one domain alone leaves the handshake running.
+  assign rst_link_n = rst_vec_n || rst_ahb_n;
 
   // ---------------------------------------------------------------------------
   // Synchronizers, one per source and destination domain
@@ -57,11 +64,11 @@ module mss_reset_tree #(
     .rst_out_n (sync_smp_vec_n)
   );
 
-  mss_reset_sync u_sync_ahb_vec (
+  mss_reset_sync u_sync_link_vec (
     .clk       (clk_vec),
-    .rst_in_n  (rst_ahb_n),
+    .rst_in_n  (rst_link_n),
     .scan_mode (scan_mode),
-    .rst_out_n (sync_ahb_vec_n)
+    .rst_out_n (sync_link_vec_n)
   );
 
   mss_reset_sync u_sync_smp (
@@ -85,6 +92,13 @@ module mss_reset_tree #(
     .rst_in_n  (rst_vec_n),
     .scan_mode (scan_mode),
     .rst_out_n (rst_vec_ahb_n)
+  );
+
+  mss_reset_sync u_sync_link_ahb (
+    .clk       (clk_ahb),
+    .rst_in_n  (rst_link_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (rst_link_ahb_n)
   );
 
   // ---------------------------------------------------------------------------
@@ -118,11 +132,11 @@ module mss_reset_tree #(
       end
     end
 
-    always_ff @(posedge clk_vec or negedge sync_ahb_vec_n) begin
-      if (!sync_ahb_vec_n) begin
-        ahb_vec_stage_n[c] <= 1'b0;
+    always_ff @(posedge clk_vec or negedge sync_link_vec_n) begin
+      if (!sync_link_vec_n) begin
+        link_vec_stage_n[c] <= 1'b0;
       end else begin
-        ahb_vec_stage_n[c] <= 1'b1;
+        link_vec_stage_n[c] <= 1'b1;
       end
     end
 
@@ -146,11 +160,11 @@ module mss_reset_tree #(
   // ---------------------------------------------------------------------------
   // Scan bypass
   // ---------------------------------------------------------------------------
-  assign input_rst_vec_n       = scan_mode ? rst_vec_n : input_stage_n;
-  assign channel_rst_vec_n     = scan_mode ? {CHANNELS{rst_vec_n}} : vec_stage_n;
-  assign channel_rst_smp_vec_n = scan_mode ? {CHANNELS{rst_smp_n}} : smp_vec_stage_n;
-  assign channel_rst_ahb_vec_n = scan_mode ? {CHANNELS{rst_ahb_n}} : ahb_vec_stage_n;
-  assign channel_rst_smp_n     = scan_mode ? {CHANNELS{rst_smp_n}} : smp_stage_n;
-  assign channel_rst_vec_smp_n = scan_mode ? {CHANNELS{rst_vec_n}} : vec_smp_stage_n;
+  assign input_rst_vec_n        = scan_mode ? rst_vec_n : input_stage_n;
+  assign channel_rst_vec_n      = scan_mode ? {CHANNELS{rst_vec_n}} : vec_stage_n;
+  assign channel_rst_smp_vec_n  = scan_mode ? {CHANNELS{rst_smp_n}} : smp_vec_stage_n;
+  assign channel_rst_link_vec_n = scan_mode ? {CHANNELS{rst_link_n}} : link_vec_stage_n;
+  assign channel_rst_smp_n      = scan_mode ? {CHANNELS{rst_smp_n}} : smp_stage_n;
+  assign channel_rst_vec_smp_n  = scan_mode ? {CHANNELS{rst_vec_n}} : vec_smp_stage_n;
 
 endmodule

@@ -7,6 +7,7 @@ module mss_shadow_sync (
   input  logic        clk_ahb,
   input  logic        rst_ahb_n,
   input  logic        rst_vec_ahb_n,
+  input  logic        rst_link_ahb_n,
   input  logic        config_written,
   input  logic [47:0] config_ratio,
   input  logic [15:0] config_lead,
@@ -20,7 +21,7 @@ module mss_shadow_sync (
   // Vector half
   input  logic        clk_vec,
   input  logic        rst_vec_n,
-  input  logic        rst_ahb_vec_n,
+  input  logic        rst_link_vec_n,
   output logic        cfg_loaded,
   output logic [47:0] cfg_ratio,
   output logic [15:0] cfg_lead,
@@ -32,8 +33,9 @@ module mss_shadow_sync (
   output logic [15:0] cfg_src_len
 );
 
-  logic        pair_ahb_rst_n;
-  logic        pair_vec_rst_n;
+  logic        ready;
+  logic        vec_resetting;
+  logic        armed;
   logic        dirty;
   logic        request;
   logic        request_sync;
@@ -52,24 +54,43 @@ module mss_shadow_sync (
   logic [16:0] held_src_step;
   logic [15:0] held_src_len;
 
-  assign pair_ahb_rst_n = rst_ahb_n && rst_vec_ahb_n;
-  assign pair_vec_rst_n = rst_vec_n && rst_ahb_vec_n;
-
   // ---------------------------------------------------------------------------
   // Fabric half
   // ---------------------------------------------------------------------------
-  // Dirty comes out of reset set, so every release of either domain reloads
-  // the shadow set from the registers.
-  assign outstanding = request != acknowledge_sync;
-  assign launch      = dirty && !outstanding;
+  // The set is marked dirty in the first cycle after a fabric reset and in
+  // every cycle in which the vector domain is seen in reset, so each release
+  // of either domain reloads the shadow set. The payload is loaded one cycle
+  // before its request toggles, so a fabric reset at any moment leaves the
+  // toggle and the payload in step.
+  mss_sync_bit #(
+    .RESET_VALUE (1'b1)
+  ) u_reset_level (
+    .clk   (clk_ahb),
+    .rst_n (rst_ahb_n),
+    .d     (!rst_vec_ahb_n),
+    .q     (vec_resetting)
+  );
 
-  always_ff @(posedge clk_ahb or negedge pair_ahb_rst_n) begin
-    if (!pair_ahb_rst_n) begin
-      dirty   <= 1'b1;
+  assign outstanding = request != acknowledge_sync;
+  assign launch      = ready && dirty && !outstanding && !armed;
+
+  always_ff @(posedge clk_ahb or negedge rst_ahb_n) begin
+    if (!rst_ahb_n) begin
+      ready <= 1'b0;
+      dirty <= 1'b0;
+      armed <= 1'b0;
+    end else begin
+      ready <= 1'b1;
+      dirty <= config_written || !ready || vec_resetting || (dirty && !launch);
+      armed <= launch;
+    end
+  end
+
+  always_ff @(posedge clk_ahb or negedge rst_link_ahb_n) begin
+    if (!rst_link_ahb_n) begin
       request <= 1'b0;
     end else begin
-      dirty   <= config_written || (dirty && !launch);
-      request <= request ^ launch;
+      request <= request ^ armed;
     end
   end
 
@@ -89,7 +110,7 @@ module mss_shadow_sync (
 
   mss_sync_bit u_acknowledge_sync (
     .clk   (clk_ahb),
-    .rst_n (pair_ahb_rst_n),
+    .rst_n (rst_link_ahb_n),
     .d     (acknowledge),
     .q     (acknowledge_sync)
   );
@@ -99,15 +120,17 @@ module mss_shadow_sync (
   // ---------------------------------------------------------------------------
   mss_sync_bit u_request_sync (
     .clk   (clk_vec),
-    .rst_n (pair_vec_rst_n),
+    .rst_n (rst_link_vec_n),
     .d     (request),
     .q     (request_sync)
   );
 
   assign load = request_sync != acknowledge;
 
-  always_ff @(posedge clk_vec or negedge pair_vec_rst_n) begin
-    if (!pair_vec_rst_n) begin
+  // The vector half answers also while its domain is in reset, and the shadow
+  // set then ignores the load.
+  always_ff @(posedge clk_vec or negedge rst_link_vec_n) begin
+    if (!rst_link_vec_n) begin
       acknowledge <= 1'b0;
     end else begin
       acknowledge <= request_sync;

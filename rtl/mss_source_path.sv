@@ -39,7 +39,7 @@ module mss_source_path (
   output logic [31:0] bus_rdata
 );
 
-  logic        vec_side_rst_n;
+  logic        vec_link_rst_n;
   logic        smp_side_rst_n;
 
   logic        p0_select;
@@ -66,15 +66,18 @@ module mss_source_path (
   // ---------------------------------------------------------------------------
   // Resets of the two FIFO halves
   // ---------------------------------------------------------------------------
-  assign vec_side_rst_n = rst_vec_n && rst_smp_vec_n;
+  // The vector half takes the sample reset only as the synchronized level, so
+  // it and its readers change on one clk_vec edge. Only the pointer sent to
+  // the sample domain and the clear toggle take the reset copy at once.
+  assign vec_link_rst_n = rst_vec_n && rst_smp_vec_n;
   assign smp_side_rst_n = rst_smp_n && rst_vec_smp_n;
 
   // ---------------------------------------------------------------------------
   // Addressing and burst control
   // ---------------------------------------------------------------------------
   // A sample reset aborts the burst on the synchronized level, in the same
-  // cycle as the trigger path flushes its queue. The FIFO write half enters
-  // reset two cycles earlier and drops the words of those cycles.
+  // cycle as the trigger path flushes its queue and the FIFO write half is
+  // cleared.
   mss_source_address u_address (
     .clk             (clk_vec),
     .rst_n           (rst_vec_n),
@@ -143,18 +146,24 @@ module mss_source_path (
   // ---------------------------------------------------------------------------
   mss_async_fifo #(
     .WIDTH      (32),
-    .ADDR_WIDTH (4)
+    .ADDR_WIDTH (4),
+    .WR_CLEAR   (1'b1),
+    .RD_CLEAR   (1'b0)
   ) u_fifo (
-    .wr_clk   (clk_vec),
-    .wr_rst_n (vec_side_rst_n),
-    .wr_en    (fifo_write),
-    .wr_data  ({fifo_index, point}),
-    .wr_full  (fifo_full),
-    .rd_clk   (clk_smp),
-    .rd_rst_n (smp_side_rst_n),
-    .rd_en    (fifo_read),
-    .rd_data  (fifo_data),
-    .rd_valid (fifo_valid)
+    .wr_clk        (clk_vec),
+    .wr_rst_n      (rst_vec_n),
+    .wr_clear      (smp_reset_active),
+    .wr_sent_rst_n (vec_link_rst_n),
+    .wr_en         (fifo_write),
+    .wr_data       ({fifo_index, point}),
+    .wr_full       (fifo_full),
+    .rd_clk        (clk_smp),
+    .rd_rst_n      (smp_side_rst_n),
+    .rd_clear      (1'b0),
+    .rd_sent_rst_n (smp_side_rst_n),
+    .rd_en         (fifo_read),
+    .rd_data       (fifo_data),
+    .rd_valid      (fifo_valid)
   );
 
   // ---------------------------------------------------------------------------
@@ -170,7 +179,8 @@ module mss_source_path (
     .dac_data       (dac_data),
     .dac_valid      (dac_valid),
     .clk_vec        (clk_vec),
-    .rst_vec_n      (vec_side_rst_n),
+    .rst_vec_n      (rst_vec_n),
+    .rst_link_n     (vec_link_rst_n),
     .dac_late_flag  (dac_late_flag),
     .dac_late_clear (dac_late_clear)
   );

@@ -55,28 +55,30 @@ module tonale_mss #(
   logic                      input_rst_vec_n;
   logic [CHANNELS-1:0]       channel_rst_vec_n;
   logic [CHANNELS-1:0]       channel_rst_smp_vec_n;
-  logic [CHANNELS-1:0]       channel_rst_ahb_vec_n;
+  logic [CHANNELS-1:0]       channel_rst_link_vec_n;
   logic [CHANNELS-1:0]       channel_rst_smp_n;
   logic [CHANNELS-1:0]       channel_rst_vec_smp_n;
   logic                      rst_vec_ahb_n;
+  logic                      rst_link_ahb_n;
 
   mss_reset_tree #(
     .CHANNELS (CHANNELS)
   ) u_reset (
-    .scan_mode             (scan_mode),
-    .clk_vec               (clk_vec),
-    .clk_smp               (clk_smp),
-    .clk_ahb               (clk_ahb),
-    .rst_vec_n             (rst_vec_n),
-    .rst_smp_n             (rst_smp_n),
-    .rst_ahb_n             (rst_ahb_n),
-    .input_rst_vec_n       (input_rst_vec_n),
-    .channel_rst_vec_n     (channel_rst_vec_n),
-    .channel_rst_smp_vec_n (channel_rst_smp_vec_n),
-    .channel_rst_ahb_vec_n (channel_rst_ahb_vec_n),
-    .channel_rst_smp_n     (channel_rst_smp_n),
-    .channel_rst_vec_smp_n (channel_rst_vec_smp_n),
-    .rst_vec_ahb_n         (rst_vec_ahb_n)
+    .scan_mode              (scan_mode),
+    .clk_vec                (clk_vec),
+    .clk_smp                (clk_smp),
+    .clk_ahb                (clk_ahb),
+    .rst_vec_n              (rst_vec_n),
+    .rst_smp_n              (rst_smp_n),
+    .rst_ahb_n              (rst_ahb_n),
+    .input_rst_vec_n        (input_rst_vec_n),
+    .channel_rst_vec_n      (channel_rst_vec_n),
+    .channel_rst_smp_vec_n  (channel_rst_smp_vec_n),
+    .channel_rst_link_vec_n (channel_rst_link_vec_n),
+    .channel_rst_smp_n      (channel_rst_smp_n),
+    .channel_rst_vec_smp_n  (channel_rst_vec_smp_n),
+    .rst_vec_ahb_n          (rst_vec_ahb_n),
+    .rst_link_ahb_n         (rst_link_ahb_n)
   );
 
   // ---------------------------------------------------------------------------
@@ -144,35 +146,36 @@ module tonale_mss #(
   // ---------------------------------------------------------------------------
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
     mss_channel u_channel (
-      .scan_en       (scan_en),
-      .clk_vec       (clk_vec),
-      .rst_vec_n     (channel_rst_vec_n[c]),
-      .rst_smp_vec_n (channel_rst_smp_vec_n[c]),
-      .rst_ahb_vec_n (channel_rst_ahb_vec_n[c]),
-      .ev_valid      (ev_valid[c]),
-      .ev_opcode     (ev_opcode[c]),
-      .ev_offset     (ev_offset[c]),
-      .trig_pending  (trig_pending[c]),
-      .ready         (ready[c]),
-      .done          (done[c]),
-      .clk_smp       (clk_smp),
-      .rst_smp_n     (channel_rst_smp_n[c]),
-      .rst_vec_smp_n (channel_rst_vec_smp_n[c]),
-      .adc_data      (cnv_adc_data[16*c +: 16]),
-      .adc_valid     (cnv_adc_valid[c]),
-      .dac_data      (cnv_dac_data[16*c +: 16]),
-      .dac_valid     (cnv_dac_valid[c]),
-      .clk_ahb       (clk_ahb),
-      .rst_ahb_n     (rst_ahb_n),
-      .rst_vec_ahb_n (rst_vec_ahb_n),
-      .dp_select     (dp_select[c]),
-      .dp_write      (dp_write),
-      .dp_addr       (dp_addr),
-      .ahb_hready    (ahb_hready),
-      .ahb_hwdata    (ahb_hwdata),
-      .resp_rdata    (resp_rdata[c]),
-      .resp_wait     (resp_wait[c]),
-      .resp_error    (resp_error[c])
+      .scan_en        (scan_en),
+      .clk_vec        (clk_vec),
+      .rst_vec_n      (channel_rst_vec_n[c]),
+      .rst_smp_vec_n  (channel_rst_smp_vec_n[c]),
+      .rst_link_vec_n (channel_rst_link_vec_n[c]),
+      .ev_valid       (ev_valid[c]),
+      .ev_opcode      (ev_opcode[c]),
+      .ev_offset      (ev_offset[c]),
+      .trig_pending   (trig_pending[c]),
+      .ready          (ready[c]),
+      .done           (done[c]),
+      .clk_smp        (clk_smp),
+      .rst_smp_n      (channel_rst_smp_n[c]),
+      .rst_vec_smp_n  (channel_rst_vec_smp_n[c]),
+      .adc_data       (cnv_adc_data[16*c +: 16]),
+      .adc_valid      (cnv_adc_valid[c]),
+      .dac_data       (cnv_dac_data[16*c +: 16]),
+      .dac_valid      (cnv_dac_valid[c]),
+      .clk_ahb        (clk_ahb),
+      .rst_ahb_n      (rst_ahb_n),
+      .rst_vec_ahb_n  (rst_vec_ahb_n),
+      .rst_link_ahb_n (rst_link_ahb_n),
+      .dp_select      (dp_select[c]),
+      .dp_write       (dp_write),
+      .dp_addr        (dp_addr),
+      .ahb_hready     (ahb_hready),
+      .ahb_hwdata     (ahb_hwdata),
+      .resp_rdata     (resp_rdata[c]),
+      .resp_wait      (resp_wait[c]),
+      .resp_error     (resp_error[c])
     );
   end
 
