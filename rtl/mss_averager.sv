@@ -192,10 +192,12 @@ module mss_averager (
   );
 
   // A bus write lands three cycles after its grant with its own word and
-  // data, as an update does, so it keeps its place among the updates.
+  // data, as an update does, so it keeps its place among the updates. A
+  // request held across the reset raises the grant term while the stages
+  // are held, so only grants out of reset count.
   bus_write_in_order : assert property (
     @(posedge clk) disable iff (!rst_n)
-    $past(bus_write_grant, 3) |-> p0_select
+    ($past(bus_write_grant && rst_n, 3) && $past(rst_n, 2) && $past(rst_n)) |-> p0_select
                               && (p0_addr == $past(bus_addr, 3))
                               && (p0_wdata == $past(bus_wdata, 3))
   );

@@ -57,6 +57,7 @@ module mss_bus_bridge (
   logic        state_error_second;
   logic        accept;
   logic        start;
+  logic        launch;
   logic        answer_seen;
 
   logic        request;
@@ -109,19 +110,21 @@ module mss_bus_bridge (
   assign accept      = state_ready && bridge_select;
   assign outstanding = request != acknowledge_sync;
   assign start       = (accept || state_waiting) && !outstanding;
-  assign answer_seen = state_pending && !outstanding;
+  assign answer_seen = state_pending && !outstanding && !launch;
 
   always_ff @(posedge clk_ahb or negedge rst_ahb_n) begin
     if (!rst_ahb_n) begin
       state_ready        <= 1'b0;
       state_waiting      <= 1'b0;
+      launch             <= 1'b0;
       state_pending      <= 1'b0;
       state_done         <= 1'b0;
       state_error_first  <= 1'b0;
       state_error_second <= 1'b0;
     end else begin
       state_waiting      <= (accept || state_waiting) && outstanding;
-      state_pending      <= start || (state_pending && outstanding);
+      launch             <= start;
+      state_pending      <= start || (state_pending && (outstanding || launch));
       state_done         <= answer_seen && !answer_error;
       state_error_first  <= answer_seen && answer_error;
       state_error_second <= state_error_first;
@@ -137,12 +140,14 @@ module mss_bus_bridge (
   // Fabric half, handshake and payload
   // ---------------------------------------------------------------------------
   // The toggles are cleared only while both domains are in reset, so a reset
-  // of either domain alone never makes a request or an answer appear.
+  // of either domain alone never makes a request or an answer appear. The
+  // request toggles one edge after the payload is loaded, so a fabric reset
+  // asserted at any moment cannot send a request with a part-loaded payload.
   always_ff @(posedge clk_ahb or negedge rst_link_ahb_n) begin
     if (!rst_link_ahb_n) begin
       request <= 1'b0;
     end else begin
-      request <= request ^ start;
+      request <= request ^ launch;
     end
   end
 

@@ -118,13 +118,15 @@ from   = ["g_channel[*].u_channel.u_capture.u_fifo.rd_gray", "g_channel[*].u_cha
           "g_channel[*].u_channel.u_source.u_fifo.rd_gray", "g_channel[*].u_channel.u_source.u_fifo.wr_gray",
           "g_channel[*].u_channel.u_bus.u_bridge.request", "g_channel[*].u_channel.u_bus.u_bridge.acknowledge",
           "g_channel[*].u_channel.u_bus.u_shadow.request", "g_channel[*].u_channel.u_bus.u_shadow.acknowledge",
-          "g_channel[*].u_channel.u_source.u_dac.late", "g_channel[*].u_channel.u_source.u_dac.clear_toggle"]
+          "g_channel[*].u_channel.u_source.u_dac.late", "g_channel[*].u_channel.u_source.u_dac.clear_toggle",
+          "g_channel[*].u_channel.u_source.u_fifo.wr_gray_sent", "g_channel[*].u_channel.u_capture.u_fifo.rd_gray_sent"]
 reason = "Gray pointers of the capture and source FIFOs, the toggles of the bus bridge and the shadow copy, and the DAC late flag with its clear toggle, each into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["g_channel[*].u_channel.u_capture.u_fifo.storage", "g_channel[*].u_channel.u_source.u_fifo.storage",
           "g_channel[*].u_channel.u_bus.u_bridge.held_*", "g_channel[*].u_channel.u_bus.u_bridge.vec_rdata",
+          "g_channel[*].u_channel.u_bus.u_bridge.answer_error",
           "g_channel[*].u_channel.u_bus.u_shadow.held_*"]
 reason = "FIFO words read behind the synchronized write pointer, and handshake payloads held from their request or acknowledge toggle until the other side has taken them"
 
@@ -133,7 +135,9 @@ scheme = "reset"
 modes  = ["func"]
 from   = ["rst_vec_n"]
 to     = ["u_reset.u_sync_vec.sync_first", "u_reset.u_sync_vec.sync_second", "u_reset.u_sync_vec_ahb.sync_first",
-          "u_reset.u_sync_vec_ahb.sync_second", "u_reset.u_sync_vec_smp.sync_first", "u_reset.u_sync_vec_smp.sync_second"]
+          "u_reset.u_sync_vec_ahb.sync_second", "u_reset.u_sync_vec_smp.sync_first", "u_reset.u_sync_vec_smp.sync_second",
+          "u_reset.u_sync_link_vec.sync_first", "u_reset.u_sync_link_vec.sync_second",
+          "u_reset.u_sync_link_ahb.sync_first", "u_reset.u_sync_link_ahb.sync_second"]
 reason = "the vector reset port into its synchronizers in the vector, fabric and sample domains"
 
 [[crossing]]
@@ -148,5 +152,5 @@ reason = "the sample reset port into its synchronizers in the sample and vector 
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_ahb_n"]
-to     = ["u_reset.u_sync_ahb_vec.sync_first", "u_reset.u_sync_ahb_vec.sync_second"]
-reason = "the fabric reset, released on clk_ahb, into its synchronizer in the vector domain"
+to     = ["u_reset.u_sync_link_vec.sync_first", "u_reset.u_sync_link_vec.sync_second"]
+reason = "the fabric reset, released on clk_ahb, into the vector-domain synchronizer of the handshake reset, which is asserted only while both rst_vec_n and rst_ahb_n are low"
