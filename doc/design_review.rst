@@ -517,3 +517,69 @@ and the plan alone.
      - low
      - Design Plan section 7.8 lists the met1 pins.
      - None. The trial edit of run 28 joins inverter pins only.
+
+3. Release 1.2: faults at the ports
+===================================
+
+P12-01 to P12-06 were found on release 1.2 by driving its ports against the Interface Specification, with
+the reset crossing P12-06 found by reading the RTL. Each has a bench test that failed on release 1.2 and
+passes on the RTL that carries the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P12-01
+     - A buffer write met by ``rst_vec_n`` 55 to 105 ns after its accept ended in ERROR and had still
+       changed the word. The vector half made the access, and the same reset cleared the acknowledge
+       toggle before the fabric half saw it.
+     - high
+     - The vector half answers every request, with an error bit held with the acknowledge toggle, and
+       decides on its own clock edges from a synchronized level of its reset. The toggles are cleared only
+       while both ``rst_vec_n`` and ``rst_ahb_n`` are low, and a write already taken is kept until the
+       buffer takes it. Interface Specification section 1.2 gives the outcomes.
+     - ``reset`` (50 writes swept over the window, each ERROR with the old word or OKAY with the new).
+   * - P12-02
+     - An ALIGN during a burst made the source path forget that burst's end, so the next burst was stamped
+       behind words still in the source FIFO and all its words were dropped at the DAC side.
+     - high
+     - The previous burst's end is kept across an ALIGN (sections 3.2 and 3.5).
+     - ``late`` (ALIGN 45 to 120 samples into a 300-word burst, 600 words played, DAC_LATE clear).
+   * - P12-03
+     - After more than 32,768 samples without an ALIGN, the kept end of the previous burst counted as
+       later than a new target under the modular comparison, and a zero-offset source played about
+       0.33 ms late.
+     - high
+     - The end is forgotten once the newest index reaches it (section 3.5).
+     - ``wrap`` (32,800 and 40,000 samples without events, stamped at the target, not late).
+   * - P12-04
+     - A bus write to a capture sum waited for a cycle without a write-back in which no update of the same
+       sum was in flight. With records back to back it waited 733 to 2,978 cycles.
+     - high
+     - A bus access enters the averager in any cycle without a record word and passes its stages as an
+       update does, so the forwarding orders it against the updates of its sum.
+     - ``bus`` (2- to 8-word records back to back, 2 to 16 wait states, final sums).
+   * - P12-05
+     - A waveform-buffer access waited while an odd first point of a waiting burst still needed its
+       port-0 start word, up to 1,617 wait states.
+     - high
+     - The start word is taken from the port-0 register in the cycle it lands or from the held upper half
+       of the last word, so port 0 is free after the start read.
+     - ``bus`` (odd-start bursts waiting with ``LEAD`` 1,400, 2 to 16 wait states, every point checked).
+   * - P12-06
+     - The sample reset cleared the vector-side FIFO halves asynchronously, so registers reset by
+       ``rst_vec_n`` alone could take a mix of old and new bits from them. The bridge and shadow-copy
+       toggles had the same form through the reset pairs.
+     - medium
+     - The vector halves are cleared on ``clk_vec`` edges by ``smp_reset_active`` and send the sample
+       domain a pointer copy cleared at once. The handshakes take the reset that is asserted only while both
+       domains are in reset. Design Plan section 2.2 lists the reset crossings. The bridge's vector half
+       still samples the buffers' acknowledges from logic that ``rst_vec_n`` resets, so an assertion within
+       the setup window of that edge can leave the write answered OKAY and not made; this stays open.
+     - Bound check on the FIFO halves in ``sim-bench-checks`` (``reset``), and the sign-off's crossings
+       check.

@@ -186,15 +186,17 @@ gives what a reset of one domain alone does, as the interface specification defi
 Reset alone Effect seen at the ports
 =========== =============================================================================================
 rst_vec_n   The queue empties and captures and bursts stop. ``vec_busy`` is high from the assertion until
-            every channel is out of reset with its configuration loaded. Pending and later status or buffer
-            accesses get ERROR until the fabric domain sees the release. Configuration registers stay
+            every channel is out of reset with its configuration loaded. A pending status or buffer access
+            gets ERROR without effect or OKAY with its effect (a buffer write already taken is written),
+            and later ones get ERROR until the vector domain sees the release. Configuration registers stay
             accessible and the buffers keep their contents.
 rst_smp_n   The sample index restarts at 0, ADC samples are dropped and the DAC outputs the idle code with
             ``cnv_dac_valid`` low until the FIFO halves leave reset. Queued triggers are dropped and counted,
             and triggers are dropped until the next accepted ALIGN.
 rst_ahb_n   The configuration returns to its reset values, which the channels then take. While the reset
             is low, ``ahb_hreadyout`` is high, ``ahb_hresp`` low and ``ahb_hrdata`` zero, and no transfer
-            is accepted.
+            is accepted. It may be asserted at any moment, and an access that it cuts is completed or
+            dropped inside the block.
 =========== =============================================================================================
 
 In scan mode (``scan_mode`` high) each reset pin reaches its registers directly, around its synchronizer.

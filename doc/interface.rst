@@ -36,21 +36,25 @@ through a two-stage synchronizer per domain and one distribution register, so ev
 the same edge, three edges of its clock after the edge that first samples the reset port high.
 ``rst_ahb_n`` must be released synchronously to ``clk_ahb`` and acts directly on the fabric domain.
 
-A reset of one domain clears that domain. It also clears each FIFO and handshake that the domain shares with
-another domain, through a synchronized copy of the reset in the other domain, so that no half is left waiting
-on the other. The table below gives what a reset of one domain alone does.
+A reset of one domain clears that domain. It also clears the other domain's halves of the FIFOs that the two
+share, on the other domain's own clock edges, from a synchronized level of the reset. The bus handshakes are
+cleared only while both ``rst_vec_n`` and ``rst_ahb_n`` are low, so every status or buffer access that reaches
+the vector domain is answered. The table below gives what a reset of one domain alone does.
 
 =========== ============================================================================================
 Reset alone Outcome
 =========== ============================================================================================
 rst_vec_n   Every vector-domain register returns to its reset value: the queue is emptied, captures and
             bursts stop, the channel is unaligned and FLAGS reads 0x10 (VEC_RESET). The capture and
-            source FIFOs and both bus handshakes are cleared. ``vec_busy`` is high from the assertion of
+            source FIFOs are cleared. ``vec_busy`` is high from the assertion of
             the reset until every channel is out of reset and holds its shadow configuration. The shadow
-            configuration is reloaded from the configuration registers after every release. A bus access
-            that is pending in the bridge when the reset is asserted gets the ERROR response and has no
-            effect, and so does any later access to a status register or buffer until the fabric domain
-            sees the release (two ``clk_ahb`` edges after ``rst_vec_n`` rises). Configuration registers
+            configuration is reloaded from the configuration registers after every release. A status or
+            buffer access that is pending when the reset is asserted gets either ERROR and has no effect,
+            or OKAY and has its effect. A buffer write that the vector domain has already taken gets OKAY
+            and is written, at the latest when the vector domain leaves reset, unless ``rst_ahb_n`` is also
+            asserted before then. Every other status or buffer access that reaches the vector domain from
+            the assertion until the fifth ``clk_vec`` edge after the edge that first samples ``rst_vec_n``
+            high gets ERROR and has no effect. Configuration registers
             stay accessible. The buffers keep their contents. A record that the reset stops leaves its sums
             partly updated. The sample index keeps counting.
 rst_smp_n   The sample index restarts at 0. The capture and source FIFOs are cleared, ADC samples are
@@ -58,7 +62,9 @@ rst_smp_n   The sample index restarts at 0. The capture and source FIFOs are cle
             are out of reset. In the vector domain the queue is emptied (each entry counted in
             DROP_COUNT), a running capture or burst stops, the channel becomes unaligned and FLAGS.SMP_RESET
             is set. Triggers are then dropped (FLAGS.UNALIGNED_DROP) until the next accepted ALIGN.
-rst_ahb_n   The configuration registers return to their reset values, and both bus handshakes are cleared.
+rst_ahb_n   The configuration registers return to their reset values. A status or buffer access in progress
+            is completed or dropped by the vector domain without a response, and the first status or buffer
+            access after the release waits until it has been answered.
             The shadow configuration is reloaded once the fabric domain is out of reset, so the channels then
             use the reset values. Until the reload the channels keep the previous shadow configuration, and
             CFG_LOADED stays set. While ``rst_ahb_n`` is low the subordinate drives ``ahb_hreadyout`` high,
@@ -181,8 +187,10 @@ ID slot word                      0             OKAY, writes ignored
 unimplemented offset of 0x0000    0             OKAY, reads zero, writes ignored
 to 0x03FF in a channel slot, or
 of 0xE000 to 0xE3FF
-status register                   2 to 16       OKAY; ERROR if the vector domain is or goes into reset
-capture or waveform buffer word   2 to 16       OKAY; ERROR if the vector domain is or goes into reset
+status register                   2 to 16       OKAY; ERROR or OKAY as section 1.2 gives while the vector
+                                                domain is or goes into reset
+capture or waveform buffer word   2 to 16       OKAY; ERROR or OKAY as section 1.2 gives while the vector
+                                                domain is or goes into reset
 unmapped address or slot,         1             ERROR
 size other than a word
 ================================= ============= ==================================================================
