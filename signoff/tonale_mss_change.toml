@@ -114,13 +114,12 @@ reason = "AHB-Lite signals that a word-only subordinate without bursts or protec
 # ----------------------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"
-from   = ["g_channel[*].u_channel.u_capture.u_fifo.rd_gray", "g_channel[*].u_channel.u_capture.u_fifo.wr_gray",
-          "g_channel[*].u_channel.u_source.u_fifo.rd_gray", "g_channel[*].u_channel.u_source.u_fifo.wr_gray",
+from   = ["g_channel[*].u_channel.u_capture.u_fifo.wr_gray", "g_channel[*].u_channel.u_source.u_fifo.rd_gray",
           "g_channel[*].u_channel.u_bus.u_bridge.request", "g_channel[*].u_channel.u_bus.u_bridge.acknowledge",
           "g_channel[*].u_channel.u_bus.u_shadow.request", "g_channel[*].u_channel.u_bus.u_shadow.acknowledge",
           "g_channel[*].u_channel.u_source.u_dac.late", "g_channel[*].u_channel.u_source.u_dac.clear_toggle",
           "g_channel[*].u_channel.u_source.u_fifo.wr_gray_sent", "g_channel[*].u_channel.u_capture.u_fifo.rd_gray_sent"]
-reason = "Gray pointers of the capture and source FIFOs, the toggles of the bus bridge and the shadow copy, and the DAC late flag with its clear toggle, each into a two-stage synchronizer"
+reason = "Gray pointers of the sample halves of the capture and source FIFOs and the pointer copies that the vector halves send, the toggles of the bus bridge and the shadow copy, and the DAC late flag with its clear toggle, each into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
