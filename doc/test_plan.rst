@@ -42,11 +42,15 @@ Each run of the bench is selected by its plusargs. The runs are listed below.
        records of 2 words (channel 0), and of 3, 4, 5 and 8 words (channels 1 to 4), run back to back for
        1,500 samples with LEAD 10. Then two source triggers in consecutive cycles with LEAD 1,400, SRC_STEP
        1.0 and an odd SRC_START, with SRC_LEN 17 (channel 2) and 18 (channel 3), and 120 samples later a read
-       and a write of an unused waveform word and a read of the start word
+       and a write of an unused waveform word and a read of the start word. Then the same on channel 2 with
+       SRC_LEN 20, where the first burst fills the source FIFO so that the second fires and waits, and SRC_STEP
+       changed to 0.75 while it waits
      - read data, OKAY or ERROR, wait-state counts against their bounds. During records, 2 to 16 wait states
        for every access, each read equal to the last bus value plus consecutive updates, and each final sum
        equal to the last bus value plus the updates after it. Before the bursts, 2 to 16 wait states, then
-       every point of both bursts, the second stamped after the first and flagged LATE
+       every point of both bursts, the second stamped after the first and flagged LATE. With SRC_LEN 20, the
+       second burst in LAST_FIRE with no ``vec_done`` yet before the change, and every point of it at the step
+       it fired with
    * - ``+test=queue``
      - a sequencer that ignores ``vec_busy`` (eight queued, the rest dropped), one that obeys it, and NOP
        events behind queued triggers
@@ -72,11 +76,12 @@ Each run of the bench is selected by its plusargs. The runs are listed below.
      - a burst whose target lies inside the previous burst, a target closer than ``SRC_MIN_LEAD``, a capture
        target already passed, an ALIGN between two bursts. With ``LEAD`` 40 and 300-word bursts at unit step,
        an ALIGN 45, 64, 83, 102 or 120 samples (one per channel) after a burst's trigger, and 30 cycles later a
-       trigger whose target lies inside that burst
+       trigger whose target lies inside that burst. Last, four-word bursts with ``LEAD`` 30,000, sent while
+       bit 13 of the sample index is set, and watched for 200 samples without playing
      - start indices and LATE, stamping by the three rules of the Interface Specification, section 3.5. After
        the ALIGN during a burst, the second burst starts at the first one's start plus 300 with LATE,
        ``cnv_dac_valid`` is high for all 600 words, which match the model, DAC_LATE stays clear and SRC_COUNT
-       rises by two
+       rises by two. The words more than 24,576 samples ahead wait with the DAC idle and DAC_LATE clear
    * - ``+test=reset``
      - each reset alone in mid-traffic: the vector reset with a waveform write pending, the sample reset with
        four triggers queued, the fabric reset after a finished write, the sample reset with the sample clock
@@ -220,3 +225,64 @@ survivors                      18, 94, 95, 98  18, 94, 98
 ============================== =============== ===============
 
 The figures are from the sign-off's mutant runs ``mutants_tb`` (before) and ``mutants_b`` (after).
+
+A later draw, on the bridge that answers every access from the vector domain, left six survivors. They are
+answered in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 107
+     - source address generator, registers of the waiting burst loaded in every cycle but the one that
+       starts the wait
+     - ``bus`` run, channel 2 with SRC_LEN 20. The waiting burst takes SRC_STEP as it is when the burst ahead
+       ends, so with the step changed while it waits its points differ from the model from the second word on.
+   * - 21
+     - DAC side, bit 13 of the sample index forced low in the distance compare
+     - ``late`` run, last step. While bit 13 is set, a word 24,576 or more samples ahead looks passed, so it
+       is dropped and DAC_LATE is set.
+   * - 11
+     - shadow copy, fabric view of the vector reset level stuck high
+     - No test. The fabric half then launches a copy whenever no handshake is outstanding, and each copy
+       carries the configuration registers of its launch, so the shadow set holds the same values with or
+       without the fault. A write waits for at most one handshake in flight, as it can without the fault,
+       which the bound of the Interface Specification, section 4.2, allows for. After a vector reset the
+       first load out of reset comes from the same handshake in both cases, so ``vec_busy`` falls on the
+       same edge.
+   * - 24
+     - capture FIFO, pointer copy sent from the vector half not cleared by the vector reset
+     - No test. The read pointer itself is cleared by the reset, so the copy takes zero at the first
+       ``clk_vec`` edge of the reset, which lasts at least three edges. The write half that reads the copy is
+       held in reset until three ``clk_smp`` edges after the release. A difference needs a reset that no
+       ``clk_vec`` edge samples, which the clocks of the Interface Specification, section 1.1, exclude
+       outside test mode.
+   * - 13
+     - source address generator, bus read flag of the waveform port without reset
+     - No test. The flag is loaded from the port's request on every ``clk_vec`` edge, also in reset. The
+       bridge withdraws a read within three edges of the assertion, so the flag is low after the first edge
+       out of reset. An acknowledgement that it may give on the first edge out of reset finds no request,
+       and the bridge issues no new access until its reset level has fallen, two edges later.
+   * - 95
+     - bus bridge, held access loaded in every ``clk_ahb`` cycle
+     - Not covered. While ``rst_ahb_n`` is low the subordinate drives ``ahb_hreadyout`` high, so the held
+       write data can change after a buffer write has been launched and before the vector half copies it.
+       The write would then complete with data that the manager did not send, which the Interface
+       Specification, section 1.2, does not allow. No test meets a buffer write with a fabric reset in that
+       window of one ``clk_ahb`` cycle.
+
+The table below gives the check's result on this draw before and after the tests for 107 and 21.
+
+============================== ===================== =================
+Mutants caught                 before                after
+============================== ===================== =================
+all modules                    26 of 30              27 of 30
+control logic                  18 of 20              19 of 20
+survivors                      11, 13, 21, 24, 95,   11, 13, 24, 95
+                               107
+============================== ===================== =================
+
+The figures are from the sign-off's mutant runs ``so_mut`` (before) and ``so_mut2`` (after).
