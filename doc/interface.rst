@@ -354,7 +354,8 @@ The configuration registers are read and written without wait states in the fabr
 and every release of the vector or fabric reset, the whole set is copied to a shadow set in the vector domain
 through a request and acknowledge handshake. The copy is atomic and is complete within 12 ``clk_ahb`` cycles
 plus 6 ``clk_vec`` cycles of the write. Software should change SRC_* and CAP_LEN only while no capture or burst
-uses them. Bits that are not listed read zero.
+uses them. A burst takes SRC_START, SRC_STEP and SRC_LEN from the shadow set when the source path takes its
+trigger, so a later change acts on later bursts only. Bits that are not listed read zero.
 
 =============== ======== ====== =========== ===============================================================
 Register        Offset   Bits   Reset       Function
