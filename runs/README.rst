@@ -308,6 +308,15 @@ estimated with ideal clocks at placement, extracted after routing.
      - 0
      - 0 (router and sign-off)
      - unchanged (no cell added, removed, moved or resized)
+   * - `36_port_repairs <36_port_repairs.rst>`_
+     - RTL with the six port-fault repairs, 97,018 cells, clean clone of 3e05af8
+     - whole sign-off with --record: SIGNOFF FAIL (crossings on its configuration, electrical on 235 slew pins at ss); own checks status 1 on the same slew
+     - +0.283 (sign-off)
+     - 0
+     - +0.048
+     - 0
+     - 0 (router and sign-off)
+     - 1,319,618 (standard cells, spares included)
 
 Placement slack in runs 01 and 03 was estimated from one routing layer's wire
 values, which run 06 found to give about half the capacitance of the kit's
@@ -326,7 +335,10 @@ RTL freeze
 The RTL was frozen at commit 6f70710. Its synthesis gives the figures below, and the outline that they
 give at 56% utilization and 3:2 (design plan, section 6.1) is fixed in the floorplan and held by a goal on
 ``die_area_um2`` in the specification's limits (4,917,000 to 4,917,600 um2). Later RTL changes need a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. The repairs of the six port faults (Design Review Record,
+section 3) are such changes. With them synthesis gives 97,018 cells (19,597 registers, 1,007,681 um2 of
+standard cells, run 36). The outline stays fixed, and the floorplan check of run 36 read 0.668 of the core
+less the macros after placement, within its bounds of 0.555 to 0.680.
 
 ================================ ================================
 Figure                           Value
