@@ -285,4 +285,5 @@ survivors                      11, 13, 21, 24, 95,   11, 13, 24, 95
                                107
 ============================== ===================== =================
 
-The figures are from the sign-off's mutant runs ``so_mut`` (before) and ``so_mut2`` (after).
+The figures are the sign-off command's mutant check on the bench of commit 3e05af8 (before) and of commit
+6736d43 (after), with the same RTL.
