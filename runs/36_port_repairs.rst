@@ -143,5 +143,8 @@ port slack, hand-off constraints    -0.033 ns at ss        +0.5443 ns at ss (inp
 skew at ss, clk_vec / smp / ahb     0.571 / 0.307 / 0.367  0.523 / 0.211 / 0.480
 =================================== ====================== ======================
 
+``.ci/run`` in a clean clone of commit 09271fa with an empty ``HOME`` passed 20 of 20 steps in 1,697 s. Its
+final DEF equals run 36's apart from the header lines, and its route check read the slew row as pending.
+
 The sign-off did not write a record, since it failed, and ``tools/released_base.txt`` still holds release
 1.2's base, so the change stage refuses a base built from this RTL.
