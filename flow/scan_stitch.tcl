@@ -200,9 +200,29 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 if {$longest > (1.0 + $scan_balance) * $shortest - 2} {
   puts "scan_stitch domain chains $shortest to $longest flops: mixing domains"
+  # Each domain runs along the curve from one end of the die to the other,
+  # so a domain laid in curve order behind another would start a die's width
+  # from where that one ended (run 36: a 1.6 mm hop into a lockup flop, whose
+  # half-cycle path then bounded every repair of the nets round it). A domain
+  # is laid in reverse where its last flop lies nearer the end so far than its
+  # first one does.
   set all [list]
   foreach domain $names {
-    lappend all {*}[dict get $domains $domain]
+    set flops [dict get $domains $domain]
+    if {[llength $all] > 0} {
+      set end [[lindex $all end] getBBox]
+      set head [[lindex $flops 0] getBBox]
+      set tail [[lindex $flops end] getBBox]
+      set to_head [expr {abs([$head xMin] - [$end xMin]) + abs([$head yMin] - [$end yMin])}]
+      set to_tail [expr {abs([$tail xMin] - [$end xMin]) + abs([$tail yMin] - [$end yMin])}]
+      if {$to_tail < $to_head} {
+        set flops [lreverse $flops]
+      }
+      puts [format "scan_stitch domain %s joined %s, %.1f um from the end before it" $domain \
+        [expr {$to_tail < $to_head ? "in reverse" : "in curve order"}] \
+        [expr {double(min($to_head, $to_tail)) / [$block getDbUnitsPerMicron]}]]
+    }
+    lappend all {*}$flops
   }
   set chains [split_even $all $scan_chains]
 }
