@@ -401,6 +401,98 @@ foreach name $trunk_cells {
 }
 puts "cts region roots that took over the builder's first buffer: $collapsed"
 
+# The builder moves clock gates towards what they drive, so a gate that the
+# regions above found in a gap can end up across an SRAM from its root: on
+# the layout of commit 40f5498 the port-1 gate of channel 4's waveform buffer
+# went from the gap west of that buffer to the core edge east of it, and its
+# root net, about 1,800 um of wire round the SRAM with nine other gates,
+# read 0.65 ns at ss in the final stage. A gate root's loads that an SRAM
+# now parts from the root, along the row that they lie in, move to a root of
+# their own beside them, on a tap of its own at the old root's tap, as the
+# regions above give a piece beyond the tap span.
+set macro_boxes [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+proc macro_between {x0 x1 y} {
+  foreach box $::macro_boxes {
+    if {[$box yMin] <= $y && $y <= [$box yMax] && [$box xMin] >= min($x0, $x1) && [$box xMax] <= max($x0, $x1)} {
+      return 1
+    }
+  }
+  return 0
+}
+proc sink_column {x y} {
+  set column 0
+  foreach box $::macro_boxes {
+    if {[$box yMin] <= $y && $y <= [$box yMax] && [$box xMax] <= $x} {
+      incr column
+    }
+  }
+  return $column
+}
+set parted_roots 0
+foreach name $trunk_cells {
+  if {![string match *_root_*_gates* $name]} {
+    continue
+  }
+  set root [$block findInst $name]
+  set root_net [clock_output $root]
+  set root_box [$root getBBox]
+  set root_x [expr {([$root_box xMin] + [$root_box xMax]) / 2}]
+  set root_y [expr {([$root_box yMin] + [$root_box yMax]) / 2}]
+  set parted [dict create]
+  foreach iterm [$root_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[macro_between $root_x $x $y]} {
+      dict lappend parted [sink_column $x $y] [list $iterm $x $y]
+    }
+  }
+  if {[dict size $parted] == 0} {
+    continue
+  }
+  set tap [[[$root findITerm A] getNet] getITerms]
+  set tap_buffer ""
+  foreach iterm $tap {
+    if {[$iterm isOutputSignal]} {
+      set tap_buffer [$iterm getInst]
+    }
+  }
+  if {$tap_buffer eq ""} {
+    error "cts: gate root $name has no driver"
+  }
+  set tap_box [$tap_buffer getBBox]
+  set centre_net [[$tap_buffer findITerm A] getNet]
+  set number 0
+  dict for {column sinks} $parted {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $sinks {
+      set sum_x [expr {$sum_x + [lindex $sink 1]}]
+      set sum_y [expr {$sum_y + [lindex $sink 2]}]
+    }
+    set count [llength $sinks]
+    set tap_net [place_clock_buffer [$tap_buffer getName]_parted_$number $centre_net \
+                   [expr {([$tap_box xMin] + [$tap_box xMax]) / 2}] [$tap_box yMin]]
+    set new_net [place_clock_buffer ${name}_parted_$number $tap_net [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    foreach sink $sinks {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    puts [format "cts gate root %s: %d loads beyond an SRAM to %s_parted_%d at %.0f %.0f um" $name $count $name \
+      $number [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+    incr number
+    incr parted_roots
+  }
+}
+if {$parted_roots > 0} {
+  detailed_placement
+}
+puts "cts gate roots parted from loads beyond an SRAM: $parted_roots"
+
 # Each group's spare flops get a leaf buffer of their own beside them, fed
 # from the net that feeds the leaf the builder gave them, so that they arrive
 # with that leaf's registers and a fix can move a sink with its branch onto
