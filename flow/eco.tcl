@@ -285,6 +285,9 @@ proc size_slew_drivers {name limit} {
 # share of the limit, since a size needs no new wires and costs little setup,
 # and the rounds then buffer fewer nets (each of their limits rounds cost
 # about 0.3 ns of setup on runs 29 to 31).
+# The scan-enable rounds above leave the router's own extraction loaded, so
+# the reports' extraction is loaded first.
+load_extracted eco_first_slew_0
 for {set round 1} {$round <= $eco_final_slew_rounds} {incr round} {
   if {[size_slew_drivers first_$round [expr {$design_slew_limit * $eco_slew_share}]] == 0} {
     break
@@ -328,7 +331,11 @@ proc antenna_rounds {name} {
 antenna_rounds timing
 
 # After the rounds and the diodes, the same sizing once more, to the final
-# share of the limit.
+# share of the limit, on the reports' extraction of the wires as the diodes
+# left them: the timing rounds leave the router's own extraction loaded, on
+# which the layout of commit 40f5498 with the tree stage's parted gate roots
+# read no pin over 0.475 ns here, while the final stage read a buf_4 at 0.52.
+load_extracted eco_last_slew_0
 set final_slew_limit [expr {$design_slew_limit * $eco_final_slew_share}]
 for {set round 1} {$round <= $eco_final_slew_rounds} {incr round} {
   if {[size_slew_drivers round_$round $final_slew_limit] == 0} {
