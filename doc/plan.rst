@@ -169,7 +169,11 @@ inputs over 850 um. A part's roots are shared among tap buffers at that point so
 tap included, spans more than 900 um; the gate roots of a part can lie at both ends of the die, and such a
 tap read 0.515 and 0.564 ns at ss on run 27. A root that lies farther from its tap than the box allows gets
 a tap of its own, whose box then still spans the way from the tap position to that root: on run 30 four
-tap nets of ``clk_vec`` spanned 930 to 1,356 um, and none of their pins exceeded the slew limit. Every root is still
+tap nets of ``clk_vec`` spanned 930 to 1,356 um, and none of their pins exceeded the slew limit. The tree
+builder moves clock gates towards what they drive, so after the build a gate root's loads that an SRAM now
+parts from the root along their row move to a root beside them on a tap of their own: on run 38 the port-1
+gate of channel 4's waveform buffer had moved from the gap west of that SRAM to the core edge east of it,
+and its root net of 1,831 um round the SRAM read 0.65 ns at ss. Every root is still
 two buffers below the centre. The Liberty and tree columns above are
 those of run 19, before this split.
 
