@@ -317,6 +317,24 @@ estimated with ideal clocks at placement, extracted after routing.
      - 0
      - 0 (router and sign-off)
      - 1,319,618 (standard cells, spares included)
+   * - `37_slew_closure <37_slew_closure.rst>`_ (runs 37 to 40)
+     - the same RTL; run 37 a clean rebuild of d81bcb7, runs 38 to 40 one flow change each (scan stitching, tree stage, routed repair) from the stage that it changes
+     - final stage; run 40 also ``signoff run --only slack,electrical`` (passed but for the pending slew row)
+     - +0.283 (37), +0.179 (38), +0.088 (39), +0.092 (40), final stage
+     - 0
+     - +0.048 (37), +0.085 (38), +0.093 (39, 40)
+     - 0
+     - 0 (router); slew pins 214, 12, 2, 0
+     - 1,342,010 (run 40, standard cells, spares included)
+   * - `37_slew_closure <37_slew_closure.rst>`_ (run 41)
+     - the same RTL, clean clone of 6bfa16c
+     - whole sign-off with --record: SIGNOFF PASS, 29 passed, record written; own checks status 1 on the slow timing model's ``clk_vec`` insertion
+     - +0.092 (sign-off)
+     - 0
+     - +0.093
+     - 0
+     - 0 (router and sign-off)
+     - 1,342,010 (standard cells, spares included)
 
 Placement slack in runs 01 and 03 was estimated from one routing layer's wire
 values, which run 06 found to give about half the capacitance of the kit's
