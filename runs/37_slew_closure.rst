@@ -189,6 +189,9 @@ of groups 0 to 2 above (4.05 ns in the clock check); on run 36 the check passed 
 ``clk_vec`` skew 0.762 and 0.296 ns, which the pending list names with the cause. The worst port slack under
 the hand-off constraints is +0.091 ns at ss and +0.201 ns at ff, in the functional mode.
 
+``.ci/run`` in a clean clone of commit 6bfa16c with an empty ``HOME`` passed 20 of 20 steps in 2,000 s, and
+its final DEF equals run 41's apart from the header lines.
+
 Against run 36
 ==============
 
