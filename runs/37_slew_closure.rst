@@ -210,10 +210,26 @@ skew at ss, clk_vec / smp / ahb     0.523 / 0.211 / 0.480  0.762 / 0.293 / 0.227
 mean insertion at ss                3.380, 3.368, 3.330 ns 3.516, 3.381, 3.424 ns
 =================================== ====================== ======================
 
-Against run 36 the layout holds 22,400 um2 more cells and draws 5.1 mW more. The largest difference that
-is known is the routed repair's timing rounds, which run 36 undid and run 41 kept; the placement and the
-trees differ too, and the share of each was not measured. At 222.31 mW the layout misses the release target
-of 220 mW for the bench workload by 2.31 mW, which no check of the sign-off or of the project judges. The
-timing rounds' first round alone put in 530 repeaters and 1,816 hold buffers (the repair pads ends that meet
-hold narrowly whenever its hold margin is zero or more; the flow's is 0.05 ns); the cells named as hold buffers draw 0.27 mW in the
-power report, and the repair's rebuffered nets 14.87 mW. No trial of a lower power has been run.
+Against run 36 the layout holds 22,400 um2 more cells and draws 5.1 mW more, and at 222.31 mW it misses the
+release target of 220 mW for the bench workload by 2.31 mW, which no check of the sign-off or of the project
+judges. To find where, commit d81bcb7 was laid out again from an empty ``build/`` at eight threads (its final
+stage read run 36's figures: setup +0.283 ns, 214 slew pins) and ``signoff run --only power`` gave 217.2 mW
+on it. The power report's instances, grouped by name and cell:
+
+=============================================== ================= =================
+Group                                           Run 36 rebuild    Run 41
+=============================================== ================= =================
+clock network (buffers, delay cells, gates)     2,506 cells,      2,873 cells,
+                                                51.73 mW          56.20 mW
+registers                                       89.59 mW          89.63 mW
+repair cells (``load_slew``, ``rebuffer``,      30,759 cells,     32,654 cells,
+``split``, ``remap``)                           16.15 mW          16.81 mW
+hold buffers                                    282 cells,        2,132 cells,
+                                                0.10 mW           0.27 mW
+other logic, spares, antennas, SRAM internals   19.63 mW          19.40 mW
+=============================================== ================= =================
+
+The sign-off's own split gives the clock network 51.53 and 55.96 mW. Most of the rise is in the clock trees:
+the tree builder made 1,379 leaf buffers on run 41's placement against 1,119 on run 36's, for 340 branches
+against 318, with the same 18,475 region sinks. Repair cells and hold buffers add about 0.8 mW together. Why the builder made 260 more leaves on the new placement was not found, and no trial
+of a lower power has been run.
