@@ -226,6 +226,18 @@ proc split_region {sinks size span} {
             [split_region [lrange $sorted $half end] $size $span]]
 }
 
+# Mean position of sinks given as {iterm x y}
+proc sinks_centre {sinks} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $sinks {
+    set sum_x [expr {$sum_x + [lindex $sink 1]}]
+    set sum_y [expr {$sum_y + [lindex $sink 2]}]
+  }
+  set count [llength $sinks]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
 foreach clock $distributed_clocks {
   set port [$block findBTerm $clock]
   set port_net [$port getNet]
@@ -293,15 +305,7 @@ foreach clock $distributed_clocks {
     set tap_x [lindex $taps $tap]
     set roots [list]
     foreach piece $pieces {
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach sink $piece {
-        set sum_x [expr {$sum_x + [lindex $sink 1]}]
-        set sum_y [expr {$sum_y + [lindex $sink 2]}]
-      }
-      set count [llength $piece]
-      set root_x [expr {$sum_x / $count}]
-      set root_y [expr {$sum_y / $count}]
+      lassign [sinks_centre $piece] root_x root_y
       lappend roots [list [expr {abs($root_x - $tap_x) + abs($root_y - $band_y)}] $root_x $root_y $piece]
     }
     # Nearest roots first, each to the first tap whose box stays within the
@@ -453,9 +457,8 @@ foreach name $trunk_cells {
   if {[dict size $parted] == 0} {
     continue
   }
-  set tap [[[$root findITerm A] getNet] getITerms]
   set tap_buffer ""
-  foreach iterm $tap {
+  foreach iterm [[[$root findITerm A] getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
       set tap_buffer [$iterm getInst]
     }
@@ -467,23 +470,17 @@ foreach name $trunk_cells {
   set centre_net [[$tap_buffer findITerm A] getNet]
   set number 0
   dict for {column sinks} $parted {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach sink $sinks {
-      set sum_x [expr {$sum_x + [lindex $sink 1]}]
-      set sum_y [expr {$sum_y + [lindex $sink 2]}]
-    }
-    set count [llength $sinks]
+    lassign [sinks_centre $sinks] piece_x piece_y
     set tap_net [place_clock_buffer [$tap_buffer getName]_parted_$number $centre_net \
                    [expr {([$tap_box xMin] + [$tap_box xMax]) / 2}] [$tap_box yMin]]
-    set new_net [place_clock_buffer ${name}_parted_$number $tap_net [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    set new_net [place_clock_buffer ${name}_parted_$number $tap_net $piece_x $piece_y]
     foreach sink $sinks {
       set iterm [lindex $sink 0]
       $iterm disconnect
       $iterm connect $new_net
     }
-    puts [format "cts gate root %s: %d loads beyond an SRAM to %s_parted_%d at %.0f %.0f um" $name $count $name \
-      $number [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+    puts [format "cts gate root %s: %d loads beyond an SRAM to %s_parted_%d at %.0f %.0f um" $name \
+      [llength $sinks] $name $number [expr {$piece_x / $dbu}] [expr {$piece_y / $dbu}]]
     incr number
     incr parted_roots
   }
