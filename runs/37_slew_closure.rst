@@ -192,6 +192,10 @@ the hand-off constraints is +0.091 ns at ss and +0.201 ns at ff, in the function
 ``.ci/run`` in a clean clone of commit 6bfa16c with an empty ``HOME`` passed 20 of 20 steps in 2,000 s, and
 its final DEF equals run 41's apart from the header lines.
 
+Commit 3dc246a makes the tree stage's two loops over sink positions one procedure. The tree stage rerun with
+it on run 41's repair database wrote a DEF equal to run 41's, and ``.ci/run`` in a clean clone of commit
+b51b8d8 with an empty ``HOME`` passed 20 of 20 steps in 2,013 s with run 41's final DEF again.
+
 Against run 36
 ==============
 
