@@ -92,16 +92,43 @@ Reset        Acts at once on                   Seen on the clock edges of each d
 rst_vec_n    every vector-domain register and  the sample halves of both FIFOs and the DAC side take the sample-domain
              the sample halves of both FIFOs   copy and are read only by logic reset with it. The bridge and the
              and the DAC side (sample-domain   shadow copy take the level through a two-stage synchronizer in the
-             copy)                             vector domain (bridge) and in the fabric domain (shadow dirty flag)
-rst_smp_n    every sample-domain register and  the vector halves of both FIFOs are cleared on clk_vec edges by
-             the pointer copies that the       ``smp_reset_active``, the two-stage synchronized level that also
-             vector halves send to the sample  aborts the burst and flushes the queue. The DAC clear toggle is reset
-             domain                            with the sample half that reads it
+             copy)                             vector domain (bridge) and in the fabric domain (shadow dirty flag).
+                                               The bridge reads the buffers' answers from registers of the link
+                                               reset and confirms each against its level for three cycles
+rst_smp_n    every sample-domain register but  the capture FIFO's write pointer only stops, its vector half reads on,
+             the FIFO pointers, and the write  and the trigger path ignores the words while ``smp_reset_active``, the
+             pointer copy that the source      two-stage synchronized level that also aborts the burst and flushes
+             FIFO's vector half sends to the   the queue, is high. The source FIFO's read pointer stops, its vector
+             sample domain                     half clears on that level and stays clear until the sample half has
+                                               zeroed the read pointer in answer. The DAC clear toggle is reset with
+                                               the sample half that reads it
 rst_ahb_n    every fabric-domain register      it is released from a clk_ahb register and timed as a clk_ahb input.
                                                The bridge and shadow toggles are not cleared by it
 both low     the toggles and synchronizers of  a third synchronizer pair per domain releases them, so the two halves
              the bridge and the shadow copy    of each handshake are always cleared together
 ============ ================================= =====================================================================
+
+Two reset races are closed by the structure rather than by timing. A pointer that a sample reset cleared at
+once would reach the vector domain through its own two-stage synchronizer, and where the assertion falls near
+a ``clk_vec`` edge it can arrive one edge before ``smp_reset_active``, so the vector half would read a slot of
+the previous lap. The sample halves' pointers are therefore never moved by the sample reset. They are held in
+Gray code alone, so an enable that falls at the assertion changes one bit and the pointer takes its old or its
+next value, and the capture FIFO's write half writes the free slot in every cycle with room, so a late enable
+publishes a complete word. The source FIFO's two halves then clear each other by a handshake of synchronized
+levels: the vector half clears on ``smp_reset_active``, the sample half zeroes its read pointer once it sees
+that clear and drops its stale flag one edge later, and the vector half leaves the clear only when it has seen
+both the flag low and the read pointer at zero. No step depends on the clock ratio or the reset's length.
+
+The buffers' answers to the bridge had the other race. An assertion of ``rst_vec_n`` just before the edge
+that writes a bus word can stop the port access while a register of another reset still takes the answer.
+The averager and the source address unit now give their answers from registers of the link reset, so the
+bridge never samples a level that the assertion changes between edges, and the grants and port selects also
+need a register that ``rst_vec_n`` clears, so no port is selected during the reset and no select rises between
+edges. The answer register can still load the answer of a stopped access, since its input falls at the
+assertion. The bridge's reset level rises within three edges of the assertion, and the bridge confirms each
+answer for three cycles. A read that the level overtakes then is withdrawn with ERROR. A write that it
+overtakes may or may not have been made, so once the vector domain is out of reset the bridge reads the word
+back and writes it again only when it differs, and every write is made once.
 
 2.3 Resets
 ----------

@@ -5,6 +5,7 @@
 module mss_averager (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_link_n,
 
   // Record words, one per cycle
   input  logic        cap_write,
@@ -30,6 +31,7 @@ module mss_averager (
 );
 
   // Read stage
+  logic        out_of_reset;
   logic        bus_open;
   logic        bus_served;
   logic        bus_grant;
@@ -67,6 +69,8 @@ module mss_averager (
   logic [31:0] write_sum;
   logic [31:0] written_once;
   logic [31:0] written_twice;
+  logic        answer;
+  logic [31:0] answer_rdata;
 
   // ---------------------------------------------------------------------------
   // Bus grant
@@ -75,8 +79,19 @@ module mss_averager (
   // passes the stages like an update, so the forwarding orders it against
   // the updates of its sum. A read adds zero to the newest sum. A write
   // takes its data as the base and is written back on port 0.
+  // The bridge keeps a request across the vector reset, so the grant also
+  // needs a register that the reset clears. The grant then only falls at
+  // the assertion, and rises on the first edge after the release.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_of_reset <= 1'b0;
+    end else begin
+      out_of_reset <= 1'b1;
+    end
+  end
+
   assign bus_open        = bus_req && !bus_served;
-  assign bus_grant       = bus_open && !cap_write;
+  assign bus_grant       = bus_open && !cap_write && out_of_reset;
   assign bus_read_grant  = bus_grant && !bus_write;
   assign bus_write_grant = bus_grant && bus_write;
 
@@ -108,7 +123,7 @@ module mss_averager (
   assign access_source[2] = (access_read && !hit_writeback && !hit_written && hit_writing) || bus_write_grant;
   assign access_source[3] = access_read && !hit_writeback && !hit_written && !hit_writing;
 
-  assign p1_select = access_source[3];
+  assign p1_select = access_source[3] && out_of_reset;
   assign p1_addr   = access_addr;
 
   // ---------------------------------------------------------------------------
@@ -173,8 +188,25 @@ module mss_averager (
   assign p0_addr   = write_addr;
   assign p0_wdata  = write_sum;
 
-  assign bus_ack   = write_bus && bus_req;
-  assign bus_rdata = write_sum;
+  // Answer to the bridge from registers that the vector reset does not
+  // clear, so the bridge never samples a level that the assertion changes
+  // between edges. The bridge confirms the answer against its reset level.
+  always_ff @(posedge clk or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      answer <= 1'b0;
+    end else begin
+      answer <= write_bus && bus_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_bus) begin
+      answer_rdata <= write_sum;
+    end
+  end
+
+  assign bus_ack   = answer;
+  assign bus_rdata = answer_rdata;
 
   // ---------------------------------------------------------------------------
   // Forwarding and order checks

@@ -85,10 +85,22 @@ module mss_bus_bridge (
   logic        buffer_serving;
   logic        buffer_finish;
   logic        withdraw;
+  logic        buffer_acked;
+  logic [2:0]  confirm;
+  logic        confirming;
+  logic        overtaken;
+  logic        confirmed;
+  logic        recheck;
+  logic        verifying;
+  logic        verify_done;
+  logic        verify_miss;
+  logic        raise_capture;
+  logic        raise_wave;
   logic [2:0]  status_confirm;
   logic        status_finish;
   logic        answer;
   logic        copy_write;
+  logic        copy_capture;
   logic [8:0]  copy_addr;
   logic [31:0] copy_wdata;
 
@@ -204,16 +216,34 @@ module mss_bus_bridge (
   // disturbed it is seen by then and the answer is ERROR. A buffer access that
   // the reset level overtakes is withdrawn if it is a read and kept until the
   // buffer takes it if it is a write, which is answered OKAY at once.
+  //
+  // A buffer's answer is a register that the vector reset does not clear,
+  // but an assertion just before the edge that loads it can stop the port
+  // access and still let it load. The reset level rises within three edges
+  // of that, so each answer is confirmed for three cycles. A read that the
+  // level overtakes in that time is withdrawn. A write may or may not have
+  // been made, so once the vector domain is out of reset its word is read
+  // back, and written again only when it differs.
   assign buffer_busy   = cap_bus_req || wave_bus_req;
+  assign buffer_acked  = (cap_bus_req && cap_bus_ack) || (wave_bus_req && wave_bus_ack);
+  assign confirming    = confirm != 3'd0;
+  assign overtaken     = confirming && vec_resetting;
+  assign confirmed     = confirm[2] && !vec_resetting;
+  assign recheck       = overtaken && copy_write;
+  assign verify_done   = confirmed && verifying;
+  assign verify_miss   = verify_done && (vec_rdata != copy_wdata);
+  assign raise_capture = copy_capture && (recheck || verify_miss);
+  assign raise_wave    = !copy_capture && (recheck || verify_miss);
   assign pending       = request_sync != acknowledge;
-  assign take          = pending && !buffer_serving && (status_confirm == 3'd0) && (vec_resetting || !buffer_busy);
+  assign take          = pending && !buffer_serving && (status_confirm == 3'd0) && !confirming &&
+                         (vec_resetting || !buffer_busy);
   assign drop          = take && vec_resetting;
   assign status_access = take && !vec_resetting && held_status;
   assign issue         = take && !vec_resetting && !held_status;
 
   assign status_finish = status_confirm[2];
-  assign buffer_finish = buffer_serving && (!buffer_busy || vec_resetting);
-  assign withdraw      = buffer_finish && buffer_busy && !copy_write;
+  assign buffer_finish = buffer_serving && ((buffer_busy && vec_resetting) || overtaken || confirmed);
+  assign withdraw      = buffer_finish && !copy_write && (buffer_busy || overtaken);
   assign answer        = drop || status_finish || buffer_finish;
 
   assign answer_error_next = drop || (status_finish && vec_resetting) || withdraw;
@@ -223,6 +253,8 @@ module mss_bus_bridge (
       acknowledge    <= 1'b0;
       answer_error   <= 1'b0;
       status_confirm <= 3'd0;
+      confirm        <= 3'd0;
+      verifying      <= 1'b0;
       buffer_serving <= 1'b0;
       cap_bus_req    <= 1'b0;
       wave_bus_req   <= 1'b0;
@@ -232,9 +264,11 @@ module mss_bus_bridge (
         answer_error <= answer_error_next;
       end
       status_confirm <= {status_confirm[1:0], status_access};
+      confirm        <= overtaken ? 3'd0 : {confirm[1:0], buffer_acked};
+      verifying      <= recheck || (verifying && !verify_done);
       buffer_serving <= issue || (buffer_serving && !buffer_finish);
-      cap_bus_req    <= (issue && held_capture) || (cap_bus_req && !cap_bus_ack && !withdraw);
-      wave_bus_req   <= (issue && !held_capture) || (wave_bus_req && !wave_bus_ack && !withdraw);
+      cap_bus_req    <= (issue && held_capture) || raise_capture || (cap_bus_req && !cap_bus_ack && !withdraw);
+      wave_bus_req   <= (issue && !held_capture) || raise_wave || (wave_bus_req && !wave_bus_ack && !withdraw);
     end
   end
 
@@ -243,6 +277,7 @@ module mss_bus_bridge (
   always_ff @(posedge clk_vec) begin
     if (issue) begin
       copy_write   <= held_write;
+      copy_capture <= held_capture;
       copy_addr    <= held_addr;
       copy_wdata   <= held_wdata;
     end
@@ -264,10 +299,10 @@ module mss_bus_bridge (
   assign status_write   = held_write;
   assign status_addr    = held_addr[2:0];
   assign status_wdata   = held_wdata;
-  assign cap_bus_write  = copy_write;
+  assign cap_bus_write  = copy_write && !verifying;
   assign cap_bus_addr   = copy_addr;
   assign cap_bus_wdata  = copy_wdata;
-  assign wave_bus_write = copy_write;
+  assign wave_bus_write = copy_write && !verifying;
   assign wave_bus_addr  = copy_addr;
   assign wave_bus_wdata = copy_wdata;
 

@@ -9,6 +9,7 @@ module mss_capture_path (
   input  logic        clk_vec,
   input  logic        rst_vec_n,
   input  logic        rst_smp_vec_n,
+  input  logic        rst_link_vec_n,
 
   // Sample domain
   input  logic        clk_smp,
@@ -42,7 +43,6 @@ module mss_capture_path (
 );
 
   logic        fifo_write_rst_n;
-  logic        vec_link_rst_n;
   logic        word_write;
   logic [32:0] word_data;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -67,7 +67,6 @@ module mss_capture_path (
   // Capture FIFO resets
   // ---------------------------------------------------------------------------
   assign fifo_write_rst_n = rst_smp_n && rst_vec_smp_n;
-  assign vec_link_rst_n   = rst_vec_n && rst_smp_vec_n;
 
   // ---------------------------------------------------------------------------
   // Sample side
@@ -87,25 +86,25 @@ module mss_capture_path (
   // Capture FIFO
   // ---------------------------------------------------------------------------
   // The vector clock is the faster, so the FIFO never fills and a full
-  // write half needs no handling. The read half is cleared by the
-  // synchronized sample reset level.
+  // write half needs no handling. A sample reset only stops the write
+  // pointer, so the read half never sees it jump. The read half goes on
+  // reading, and the trigger path ignores the words while the synchronized
+  // sample reset level is high.
   mss_async_fifo #(
     .WIDTH      (33),
     .ADDR_WIDTH (4),
-    .WR_CLEAR   (1'b0),
-    .RD_CLEAR   (1'b1)
+    .WR_HOLD    (1'b1)
   ) u_fifo (
     .wr_clk        (clk_smp),
-    .wr_rst_n      (fifo_write_rst_n),
+    .wr_rst_n      (rst_vec_smp_n),
     .wr_clear      (1'b0),
-    .wr_sent_rst_n (fifo_write_rst_n),
+    .wr_sent_rst_n (rst_vec_smp_n),
     .wr_en         (word_write),
     .wr_data       (word_data),
     .wr_full       (fifo_full),
     .rd_clk        (clk_vec),
     .rd_rst_n      (rst_vec_n),
-    .rd_clear      (smp_reset_active),
-    .rd_sent_rst_n (vec_link_rst_n),
+    .rd_hold_n     (1'b1),
     .rd_en         (smp_word_valid),
     .rd_data       (fifo_word),
     .rd_valid      (smp_word_valid)
@@ -148,6 +147,7 @@ module mss_capture_path (
   mss_averager u_averager (
     .clk            (clk_vec),
     .rst_n          (rst_vec_n),
+    .rst_link_n     (rst_link_vec_n),
     .cap_write      (cap_write),
     .cap_addr       (cap_addr),
     .cap_first_pass (cap_first_pass),

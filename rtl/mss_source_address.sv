@@ -5,6 +5,7 @@
 module mss_source_address (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_link_n,
   input  logic        abort,
 
   // Burst
@@ -119,6 +120,7 @@ module mss_source_address (
   logic        bus_busy;
   logic        bus_same_word;
   logic        bus_go;
+  logic        out_of_reset;
 
   // ---------------------------------------------------------------------------
   // Pipeline flow
@@ -271,7 +273,7 @@ module mss_source_address (
   // ---------------------------------------------------------------------------
   // Port 1 reads the word of point i + 1 whenever it changes. An odd first
   // point also needs the word below it, which port 0 reads in the same cycle.
-  assign p1_select  = front_move && front_new_word;
+  assign p1_select  = front_move && front_new_word && out_of_reset;
   assign p1_addr    = front_address[25:17];
   assign start_read = front_move && front_first && front_odd;
 
@@ -294,9 +296,20 @@ module mss_source_address (
   // ---------------------------------------------------------------------------
   // A bus write to the word that port 1 reads in this cycle waits one cycle,
   // so the burst reads the old word and the ports never meet on one word.
+  // The bridge keeps a request across the vector reset, so the start also
+  // needs a register that the reset clears. Port 0 is then only deselected
+  // at the assertion and selected again after the release.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_of_reset <= 1'b0;
+    end else begin
+      out_of_reset <= 1'b1;
+    end
+  end
+
   assign bus_busy      = bus_read_pending || bus_ack;
   assign bus_same_word = p1_select && (bus_addr == p1_addr);
-  assign bus_go        = bus_req && !bus_busy && !start_read && !(bus_write && bus_same_word);
+  assign bus_go        = bus_req && !bus_busy && !start_read && !(bus_write && bus_same_word) && out_of_reset;
 
   assign p0_select = start_read || bus_go;
   assign p0_write  = bus_go && bus_write;
@@ -305,10 +318,19 @@ module mss_source_address (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bus_read_pending <= 1'b0;
-      bus_ack          <= 1'b0;
     end else begin
       bus_read_pending <= bus_go && !bus_write;
-      bus_ack          <= (bus_go && bus_write) || bus_read_pending;
+    end
+  end
+
+  // The answer to the bridge comes from a register that the vector reset
+  // does not clear, so the bridge never samples a level that the assertion
+  // changes between edges. The bridge confirms it against its reset level.
+  always_ff @(posedge clk or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      bus_ack <= 1'b0;
+    end else begin
+      bus_ack <= (bus_go && bus_write) || bus_read_pending;
     end
   end
 

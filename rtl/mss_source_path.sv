@@ -9,6 +9,7 @@ module mss_source_path (
   input  logic        clk_vec,
   input  logic        rst_vec_n,
   input  logic        rst_smp_vec_n,
+  input  logic        rst_link_vec_n,
   input  logic        smp_reset_active,
   input  logic        src_start,
   input  logic [15:0] src_start_index,
@@ -68,7 +69,9 @@ module mss_source_path (
   // ---------------------------------------------------------------------------
   // The vector half takes the sample reset only as the synchronized level, so
   // it and its readers change on one clk_vec edge. Only the pointer sent to
-  // the sample domain and the clear toggle take the reset copy at once.
+  // the sample domain and the clear toggle take the reset copy at once. The
+  // read pointer takes only the vector reset's copy, because a sample reset
+  // must hold it until the vector half has cleared.
   assign vec_link_rst_n = rst_vec_n && rst_smp_vec_n;
   assign smp_side_rst_n = rst_smp_n && rst_vec_smp_n;
 
@@ -81,6 +84,7 @@ module mss_source_path (
   mss_source_address u_address (
     .clk             (clk_vec),
     .rst_n           (rst_vec_n),
+    .rst_link_n      (rst_link_vec_n),
     .abort           (smp_reset_active),
     .src_start       (src_start),
     .src_start_index (src_start_index),
@@ -145,10 +149,9 @@ module mss_source_path (
   // Source FIFO
   // ---------------------------------------------------------------------------
   mss_async_fifo #(
-    .WIDTH      (32),
-    .ADDR_WIDTH (4),
-    .WR_CLEAR   (1'b1),
-    .RD_CLEAR   (1'b0)
+    .WIDTH        (32),
+    .ADDR_WIDTH   (4),
+    .RD_HANDSHAKE (1'b1)
   ) u_fifo (
     .wr_clk        (clk_vec),
     .wr_rst_n      (rst_vec_n),
@@ -158,9 +161,8 @@ module mss_source_path (
     .wr_data       ({fifo_index, point}),
     .wr_full       (fifo_full),
     .rd_clk        (clk_smp),
-    .rd_rst_n      (smp_side_rst_n),
-    .rd_clear      (1'b0),
-    .rd_sent_rst_n (smp_side_rst_n),
+    .rd_rst_n      (rst_vec_smp_n),
+    .rd_hold_n     (rst_smp_n),
     .rd_en         (fifo_read),
     .rd_data       (fifo_data),
     .rd_valid      (fifo_valid)
