@@ -58,8 +58,9 @@ rst_vec_n   Every vector-domain register returns to its reset value: the queue i
             stay accessible. The buffers keep their contents. A record that the reset stops leaves its sums
             partly updated. The sample index keeps counting.
 rst_smp_n   The sample index restarts at 0. The capture and source FIFOs are cleared, ADC samples are
-            dropped and the DAC outputs the idle code with ``cnv_dac_valid`` low until the FIFO halves
-            are out of reset. In the vector domain the queue is emptied (each entry counted in
+            dropped and the DAC outputs the idle code with ``cnv_dac_valid`` low until the sample domain
+            is out of reset and the source FIFO's two halves have cleared each other, a few cycles of
+            each clock after the assertion. In the vector domain the queue is emptied (each entry counted in
             DROP_COUNT), a running capture or burst stops, the channel becomes unaligned and FLAGS.SMP_RESET
             is set. Triggers are then dropped (FLAGS.UNALIGNED_DROP) until the next accepted ALIGN.
 rst_ahb_n   The configuration registers return to their reset values. A status or buffer access in progress
@@ -251,7 +252,8 @@ A capture or source event sampled at edge ``E`` with edge offset ``F`` gets the 
 
 Its target index is ``S = ceil(POS)``, that is ``POS[47:32]`` plus one when ``POS[31:0]`` is not zero, modulo
 2^16. The residual logged when it fires is ``R = (S * 2^32 - POS) mod 2^32``. Index comparisons are made modulo
-2^16: index ``i`` is at or after ``S`` when ``(i - S) mod 2^16`` is below 32,768.
+2^16: index ``i`` is at or after ``S`` when ``(i - S) mod 2^16`` is below 32,768. Only the end of the previous
+source burst is placed by its exact distance instead (section 3.5).
 
 A trigger is dropped and counted in DROP_COUNT when the channel is not aligned (FLAGS.UNALIGNED_DROP) or when
 the eight-entry queue is full at the time it would be written (FLAGS.QUEUE_DROP). Otherwise it is queued with
@@ -288,12 +290,16 @@ A source trigger taken from the queue starts a burst of ``N = SRC_LEN + 1`` word
 with the index ``B``, the latest of:
 
 - the target index ``S``,
-- the index after the last word of the previous burst, while the newest index read from the capture FIFO is
-  not at or after it (section 3.3),
-- the newest index read from the capture FIFO plus ``SRC_MIN_LEAD`` (14).
+- the end of the previous burst, which is the index after its last word, while it is kept,
+- the floor, which is the newest index read from the capture FIFO plus ``SRC_MIN_LEAD`` (14).
 
-The end of the previous burst is also forgotten at a reset of either domain, and an ALIGN keeps it. The trigger
-fires when the source path takes it. It is late when ``B`` is not ``S``. Its start index ``B``,
+The candidates are ordered by their distance beyond the floor. The target is placed by the modulo rule of
+section 3.3, so it lies from 32,767 samples before to 32,768 samples after the floor. The end of the previous
+burst is placed at its exact distance, which can exceed 32,767 samples. From the start of the burst the end is
+kept as that distance, and every new index read from the capture FIFO reduces it by one. It is forgotten once
+the newest index reaches it and at a reset of either domain. An ALIGN keeps it.
+
+The trigger fires when the source path takes it. It is late when ``B`` is not ``S``. Its start index ``B``,
 residual and kind are logged as for a capture, and ``vec_done`` follows the write of the first word (section
 2.1). When a capture and a source trigger fire in the same cycle, the capture is logged first. The source path
 takes at most one source trigger every two vector cycles, so sourcing every sample needs bursts of at least two

@@ -97,22 +97,28 @@ module mss_coincidence
   logic [3:0]             flushed;
 
   // Source start index
-  logic [15:0]            prev_next;
-  logic                   prev_valid;
+  logic [15:0]            target_offset;
+  logic [15:0]            target_step;
+  logic                   target_halfway;
+  logic                   target_at_floor;
+  logic                   target_before_floor;
+  logic [17:0]            target_distance;
+  logic [17:0]            target_start_offset;
   // verilator lint_off UNUSEDSIGNAL
-  // Only the sign of each difference is used
-  logic [15:0]            prev_after_target;
-  logic [15:0]            floor_after_target;
-  logic [15:0]            prev_after_floor;
-  logic [15:0]            prev_after_newest;
+  // Only the sign of the difference is used
+  logic [17:0]            target_after_prev;
   // verilator lint_on UNUSEDSIGNAL
-  logic                   prev_reached;
+  logic [15:0]            prev_next;
   logic [15:0]            prev_next_sum;
-  logic                   prev_later;
-  logic                   floor_later;
+  logic [16:0]            prev_beyond;
+  logic [16:0]            prev_step;
+  logic                   prev_kept;
   logic                   choose_prev;
   logic                   choose_floor;
   logic [15:0]            start_index;
+  logic [17:0]            start_offset;
+  logic [17:0]            src_offset;
+  logic [17:0]            end_distance;
   logic [31:0]            src_residual;
   logic                   src_late;
   logic                   src_log;
@@ -296,37 +302,34 @@ module mss_coincidence
   // ===========================================================================
   // Source start index B
   // ===========================================================================
-  // Each candidate is compared with S by the sign of its modulo difference.
-  // Two candidates that both lie after S differ by less than 2^15, so the
-  // sign of their own difference orders them.
-  mss_prefix_adder #(.WIDTH (16)) u_prev_after_target (
-    .a         (prev_next),
-    .b         (~head_target),
-    .carry_in  (1'b1),
-    .sum       (prev_after_target),
-    .carry_out ()
-  );
-
-  mss_prefix_adder #(.WIDTH (16)) u_floor_after_target (
-    .a         (source_floor),
-    .b         (~head_target),
-    .carry_in  (1'b1),
-    .sum       (floor_after_target),
-    .carry_out ()
-  );
-
-  mss_prefix_adder #(.WIDTH (16)) u_prev_after_floor (
-    .a         (prev_next),
+  // Candidates are placed by their distance beyond the floor. The target is
+  // taken modulo 2^16, from 32,767 samples before to 32,768 after the floor,
+  // but the kept end can lie further out, so its distance is held exactly.
+  mss_prefix_adder #(.WIDTH (16)) u_target_offset (
+    .a         (head_target),
     .b         (~source_floor),
     .carry_in  (1'b1),
-    .sum       (prev_after_floor),
+    .sum       (target_offset),
     .carry_out ()
   );
 
-  assign prev_later   = prev_valid && !prev_after_target[15] && (prev_next != head_target);
-  assign floor_later  = index_known && !floor_after_target[15] && (source_floor != head_target);
-  assign choose_prev  = prev_later && (!floor_later || !prev_after_floor[15]);
-  assign choose_floor = floor_later && !choose_prev;
+  // An offset of exactly 2^15 lies after the floor. The sign is decided by a
+  // compare beside the adder rather than by a wider add.
+  assign target_halfway      = (head_target == {~source_floor[15], source_floor[14:0]});
+  assign target_before_floor = target_offset[15] && !target_halfway;
+  assign target_distance     = {{2{target_before_floor}}, target_offset};
+
+  mss_prefix_adder #(.WIDTH (18)) u_target_after_prev (
+    .a         (target_distance),
+    .b         (~{1'b0, prev_beyond}),
+    .carry_in  (1'b1),
+    .sum       (target_after_prev),
+    .carry_out ()
+  );
+
+  assign prev_kept    = (prev_beyond != 17'd0);
+  assign choose_prev  = prev_kept && target_after_prev[17];
+  assign choose_floor = index_known && target_before_floor && !choose_prev;
 
   always_comb begin
     if (choose_prev) begin
@@ -335,6 +338,31 @@ module mss_coincidence
       start_index = source_floor;
     end else begin
       start_index = head_target;
+    end
+  end
+
+  // Offset of B from the floor after this edge
+  // A word read in the take cycle moves the floor one sample on, so every
+  // candidate is taken one nearer. The target is offset by a second adder
+  // to keep that step off the compare.
+  mss_prefix_adder #(.WIDTH (16)) u_target_step (
+    .a         (head_target),
+    .b         (~source_floor),
+    .carry_in  (!smp_word_valid),
+    .sum       (target_step),
+    .carry_out ()
+  );
+
+  assign target_at_floor     = (head_target == source_floor);
+  assign target_start_offset = {{2{target_before_floor || (target_at_floor && smp_word_valid)}}, target_step};
+
+  always_comb begin
+    if (choose_prev) begin
+      start_offset = {1'b0, prev_step};
+    end else if (choose_floor) begin
+      start_offset = {18{smp_word_valid}};
+    end else begin
+      start_offset = target_start_offset;
     end
   end
 
@@ -352,11 +380,15 @@ module mss_coincidence
   always_ff @(posedge clk) begin
     if (take_source) begin
       src_start_index <= start_index;
+      src_offset      <= start_offset;
       src_residual    <= head_residual;
-      src_late        <= prev_later || floor_later;
+      src_late        <= choose_prev || choose_floor;
     end
   end
 
+  // ===========================================================================
+  // End of the previous burst
+  // ===========================================================================
   // Index after the burst, B + SRC_LEN + 1
   mss_prefix_adder #(.WIDTH (16)) u_prev_next (
     .a         (src_start_index),
@@ -372,29 +404,38 @@ module mss_coincidence
     end
   end
 
-  // The end is forgotten once the newest index reaches it. The compare takes
-  // the registered newest index plus one, to keep it off the FIFO read data,
-  // and the cycle that this costs changes no stamp, because the floor then
-  // lies beyond the end.
-  mss_prefix_adder #(.WIDTH (16)) u_prev_after_newest (
-    .a         (prev_next),
-    .b         (~align_next_index),
-    .carry_in  (1'b1),
-    .sum       (prev_after_newest),
+  // Its distance beyond the floor after this edge
+  mss_prefix_adder #(.WIDTH (18)) u_end_distance (
+    .a         (src_offset),
+    .b         ({2'b0, cfg_src_len}),
+    .carry_in  (!smp_word_valid),
+    .sum       (end_distance),
     .carry_out ()
   );
 
-  assign prev_reached = prev_after_newest[15];
+  mss_prefix_adder #(.WIDTH (17)) u_prev_step (
+    .a         (prev_beyond),
+    .b         ({17{smp_word_valid}}),
+    .carry_in  (1'b0),
+    .sum       (prev_step),
+    .carry_out ()
+  );
 
+  // The distance falls by one with every word read and the end is forgotten
+  // at zero, where the floor has reached it. A take waits until all but the
+  // last few words of the burst before it are in the source FIFO, so the end
+  // then lies at most 32,768 samples plus the FIFO and pipeline depth beyond
+  // the floor. A burst adds at most 65,536, which keeps every distance below
+  // 2^17.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      prev_valid <= 1'b0;
+      prev_beyond <= '0;
     end else if (smp_reset_active) begin
-      prev_valid <= 1'b0;
+      prev_beyond <= '0;
     end else if (src_start) begin
-      prev_valid <= 1'b1;
-    end else if (prev_reached) begin
-      prev_valid <= 1'b0;
+      prev_beyond <= end_distance[17] ? 17'd0 : end_distance[16:0];
+    end else if (prev_kept) begin
+      prev_beyond <= prev_step;
     end
   end
 
