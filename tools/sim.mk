@@ -121,11 +121,13 @@ sim-xprop-selftest:
 # Bench runs with the handshake assertions bound in
 # ----------------------------------------------------------------------------
 # The sign-off's bench runs keep out of the design's hierarchy, so the bound
-# assertions run here, once for every run that the design file lists. A run
-# passes only on a clean exit and the bench's PASS line.
-BENCH_DIR   := $(CHECKS_DIR)/bench_checks
-BENCH_FILES := $(RTL_FILES) tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv tb/models/sky130_fd_sc_hd__sdlclkp_1.sv \
-               model/mss_model_pkg.sv tb/tonale_mss_checks.sv tb/tonale_mss_tb.sv
+# assertions run here, once for every run that the design file lists, and the
+# race runs, whose probe is in the bind file, only here. A run passes only on
+# a clean exit and the bench's PASS line.
+BENCH_DIR        := $(CHECKS_DIR)/bench_checks
+BENCH_CHECK_RUNS := tests/bench_checks/runs.txt
+BENCH_FILES      := $(RTL_FILES) tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv tb/models/sky130_fd_sc_hd__sdlclkp_1.sv \
+                    model/mss_model_pkg.sv tb/tonale_mss_checks.sv tb/tonale_mss_tb.sv
 
 sim-bench-checks:
 	rm -rf $(BENCH_DIR)
@@ -133,6 +135,8 @@ sim-bench-checks:
 	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
 	  > $(BENCH_DIR)/runs.txt
 	@test $$(wc -l < $(BENCH_DIR)/runs.txt) -gt 0 || { echo "sim-bench-checks: FAIL no runs listed"; exit 1; }
+	@test -s $(BENCH_CHECK_RUNS) || { echo "sim-bench-checks: FAIL no runs in $(BENCH_CHECK_RUNS)"; exit 1; }
+	cat $(BENCH_CHECK_RUNS) >> $(BENCH_DIR)/runs.txt
 	@failed=0; run=0; while read -r arguments; do \
 	  run=$$((run + 1)); log=$(BENCH_DIR)/run_$$run.log; \
 	  timeout $(SIM_TIMEOUT) $(SIMULATOR) sim --top tonale_mss_tb --timescale 1ns/1ps --threads 1 --build-threads \
