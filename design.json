@@ -87,6 +87,7 @@
       "+test=wrap",
       "+test=meet",
       "+test=late",
+      "+test=far_end",
       "+test=reset",
       "+test=scan_mode"
     ]

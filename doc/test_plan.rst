@@ -82,6 +82,14 @@ Each run of the bench is selected by its plusargs. The runs are listed below.
        the ALIGN during a burst, the second burst starts at the first one's start plus 300 with LATE,
        ``cnv_dac_valid`` is high for all 600 words, which match the model, DAC_LATE stays clear and SRC_COUNT
        rises by two. The words more than 24,576 samples ahead wait with the DAC idle and DAC_LATE clear
+   * - ``+test=far_end``
+     - two zero-offset bursts at unit step after an ALIGN, the second with its target inside the first. With
+       ``LEAD`` 20,000 and SRC_LEN 14,999 (channels 0 to 2) the second follows 90 samples later, so the end of
+       the first lies about 35,000 samples beyond the floor when it is taken. With ``LEAD`` 32,760 and SRC_LEN
+       15 (channels 3 and 4) the second follows 3 samples later
+     - the second burst is stamped at the first one's target plus SRC_LEN + 1 with LATE, ``cnv_dac_valid`` is
+       high for every word of both bursts from the first target on (30,000 or 32), every point matches the
+       model, FLAGS reads 0x04 (LATE, no DAC_LATE) and SRC_COUNT rises by two
    * - ``+test=reset``
      - each reset alone in mid-traffic: the vector reset with a waveform write pending, the sample reset with
        four triggers queued, the fabric reset after a finished write, the sample reset with the sample clock
@@ -93,6 +101,14 @@ Each run of the bench is selected by its plusargs. The runs are listed below.
        flags, first transfer in the first cycle after the fabric reset, ALIGN rejected while the index is
        unknown. For the swept writes, the word read back after the reset is the old one after ERROR and
        the new one after OKAY, and the writes that break this are counted
+   * - ``+test=reset_bus``, also run at the end of ``+test=reset``
+     - on every channel, a read and a write of a capture sum and of a waveform word, each met by ``rst_vec_n``
+       0.3 ns before and 0.3, 3.0 and 6.0 ns after every ``clk_vec`` edge from the accepting edge to two
+       cycles past the end of the transfer, and released four vector cycles later. The reads take nine
+       neighbouring words in turn and the writes keep to the middle one
+     - a read answered OKAY returns the model's word. After a write the word reads the new value after OKAY
+       and the old one after ERROR. At the end the nine words of each buffer match the model. The SRAM
+       reset assertions (section 2) and the read use assertion watch every access
    * - ``+test=scan_mode``
      - ``scan_mode`` high with functional clocks, then low with every reset port high
      - registers and the shadow copy work with the raw resets, and leaving test mode changes no register and
@@ -156,16 +172,71 @@ Assertions watch internal interfaces that the ports cannot show. They are listed
        ``smp_reset_active`` is low. The readers of the half are guarded by ``smp_reset_active`` and reset by
        the vector reset alone, so a clear outside both would reach them in mid-cycle. The ``reset`` run
        asserts ``rst_smp_n`` twice with ``clk_vec`` running
+   * - SRAM reset, select edge, single write
+     - bind file, into every channel, on the ports of the capture and waveform SRAM wrappers
+     - a port select is high at a ``clk_vec`` edge while the channel's vector reset is asserted, a select rises
+       other than on a ``clk_vec`` edge, or a word written on port 0 is written again within 32 edges with
+       the vector reset asserted in between. Each select enables its port's clock gate, so a select in reset
+       makes an access that no unit asked for, and one that rises between edges can open the gate in
+       mid-cycle. The ``reset`` run holds bus accesses across the vector reset
 
 The sign-off's design check admits no bench file that reaches inside the design, so the bind file is not part
 of the bench list and the sign-off does not run it. The make target ``sim-bench-checks``, which CI runs,
-compiles it with the bench in the simulator for every run of the bench list, and a run passes when the
-simulator ends without an error and the bench prints its PASS line. The assertions in the RTL act only where the
+compiles it with the bench in the simulator for every run of the bench list and for the race runs below, and a
+run passes when the simulator ends without an error and the bench prints its PASS line. The assertions in the RTL act only where the
 simulator evaluates concurrent assertions.
 
 Each new assertion was seen to fail on a copy of the RTL that carried the fault it targets (section 3). The
 ALIGN window was seen to fail on a copy whose ``I`` was taken one sample low. Every 10 ns run that sends an
 ALIGN (eight runs) failed on it, while the former window of -10 to +3 samples passed all eleven runs.
+
+The SRAM reset assertions were seen to fail on the RTL of commit ec28476, where a buffer access that the
+bridge holds across the vector reset selects its port in every cycle of the reset. In the ``reset_bus`` run
+the capture buffer's port 1 reads a kept sum read, and the waveform buffer's port 0 writes a kept write, in
+every cycle of the reset, and both selects rise at the assertion itself. The ``reset`` run's swept writes to
+waveform word 211 of channel 4 fail on it as well. The port checks of the ``reset_bus`` run were seen to fail
+on copies of that RTL whose bridge answers a withdrawn read or a dropped access with OKAY, and the final
+check of the nine words on a copy that writes a kept waveform word one address off during the reset.
+
+2.1 Race runs
+-------------
+
+Two reset races at the crossings cannot show in a zero-delay simulation, because each needs one register or
+synchronizer to see an asynchronous assertion one edge before another. The race runs emulate that legal
+outcome with forces that a probe in the bind file makes, so they run only in ``sim-bench-checks``. They are
+listed in ``tests/bench_checks/runs.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Run
+     - Stimulus
+     - Checked
+   * - ``+test=smp_reset_race``, also with ``+smp_ns=40.0``
+     - records of 256 words back to back and 256-point bursts with words waiting in the source FIFO on every
+       channel. ``rst_smp_n`` is asserted at 12 phases of the ``clk_vec`` cycle, each once for 6 to 9.3 and
+       once for 0.15 to 0.81 sample periods, while every channel's ``smp_reset_active`` is held one
+       ``clk_vec`` edge late. ``+no_emulation`` leaves the level as it is
+     - inside a record every word taken follows the one before by one index and one address, and from the
+       assertion to the next ALIGN only words sampled before the assertion are taken. The DAC output is idle
+       from the assertion to the first burst after the new ALIGN, and that burst plays every point at its
+       stamp
+   * - ``+test=vec_reset_race``
+     - on every channel a write and a read of a capture sum and of a waveform word, with ``rst_vec_n`` asserted
+       from one cycle before to one cycle after the unit's port-0 edge in steps of 0.5 ns (writes) and 1.0 ns
+       (reads), shifted 0.1 ns a channel, and released four cycles later. Where the bridge's acknowledge was
+       high or the port access was due just before the assertion, the acknowledge is held at 1 over the next
+       ``clk_vec`` edge
+     - a write answered OKAY reads back its data, a write answered ERROR leaves the old word, and a read
+       answered OKAY returns the right word. The SRAM reset assertions of the bind file watch every access
+
+On the RTL of commit ec28476 the ``smp_reset_race`` run failed with "channel 0 record word 71 has index
+13186, taken after word 70 with index 13201", a word of the previous lap, and the ``vec_reset_race`` run with
+91 of 548 accesses broken, all of them capture-sum writes met 0 to 9 ns before the port edge and answered OKAY
+without being written. Without the emulation the runs' own checks pass on that RTL as well, and only the SRAM
+reset assertions fail in ``vec_reset_race``. The source FIFO's checks of
+``smp_reset_race`` found no stale DAC word on that RTL, so only the capture check catches it there.
 
 3. Mutants left
 ===============

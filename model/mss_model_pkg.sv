@@ -158,10 +158,6 @@ package mss_model_pkg;
     return difference < 16'd32768;
   endfunction
 
-  function automatic logic [15:0] latest_index(logic [15:0] a, logic [15:0] b);
-    return at_or_after(b, a) ? b : a;
-  endfunction
-
   function automatic logic [15:0] saturate16(longint value);
     if (value > 32767) return 16'h7fff;
     if (value < -32768) return 16'h8000;
@@ -255,8 +251,13 @@ package mss_model_pkg;
     // Trigger timing
     longint      align_edge;
     logic [47:0] align_phase_value;
+
+    // Newest index read and the end of the previous burst, which is kept as
+    // its exact distance ahead of that index
+    bit          newest_known;
+    logic [15:0] newest_last;
     bit          prev_valid;
-    logic [15:0] prev_next;
+    longint      prev_ahead;
 
     function new();
       for (int r = 0; r < CFG_COUNT; r++) begin
@@ -265,6 +266,7 @@ package mss_model_pkg;
       end
       for (int j = 0; j < 1024; j++) point_known[j] = 0;
       for (int a = 0; a < 512; a++) sum_known[a] = 0;
+      newest_known = 0;
       vec_reset();
     endfunction
 
@@ -291,8 +293,9 @@ package mss_model_pkg;
 
     // Flushed entries count as drops
     function void smp_reset(int flushed);
-      aligned    = 0;
-      prev_valid = 0;
+      aligned      = 0;
+      prev_valid   = 0;
+      newest_known = 0;
       flags[FLAG_SMP_RESET] = 1;
       count_drops(flushed);
     endfunction
@@ -418,24 +421,45 @@ package mss_model_pkg;
       if (t.late) flags[FLAG_LATE] = 1;
     endfunction
 
-    // The end of the previous burst is kept only while it lies ahead of the
-    // newest index. Calls must come at least every 32,768 samples, or an old
-    // end would look ahead again under the modular comparison.
+    // The newest index moves forward by its modulo difference, so calls must
+    // come at least every 32,767 samples. An index that is not after the last
+    // one leaves the reference where it is.
     function void newest_index(logic [15:0] newest);
-      if (prev_valid && at_or_after(newest, prev_next)) prev_valid = 0;
+      int step;
+      if (!newest_known) begin
+        newest_known = 1;
+        newest_last  = newest;
+        return;
+      end
+      step = int'($signed(16'(newest - newest_last)));
+      if (step <= 0) return;
+      newest_last = newest;
+      if (prev_valid) begin
+        prev_ahead = prev_ahead - longint'(step);
+        if (prev_ahead <= 0) prev_valid = 0;
+      end
     endfunction
 
-    // Source stamping rule; newest_valid says whether the FIFO bound is known
+    // Source stamping rule, in samples beyond the floor (newest index plus
+    // SRC_MIN_LEAD). The target lies within 32,767 samples before or 32,768
+    // after the floor, as the modular rule of section 3.3 places it, and the
+    // kept end at its exact distance. newest_valid
+    // says whether the floor at the take is known. Without it the floor is
+    // no candidate and the last known index only places the target.
     function trigger_t fire_source(trigger_t t, bit newest_valid, logic [15:0] newest);
-      logic [15:0] b;
+      logic [15:0] floor_index;
+      longint      latest;
       if (newest_valid) newest_index(newest);
-      b = t.target;
-      if (prev_valid) b = latest_index(b, prev_next);
-      if (newest_valid) b = latest_index(b, newest + 16'(MODEL_SRC_MIN_LEAD));
-      t.start    = b;
-      t.late     = (b != t.target);
+      if (!newest_known) newest_index(t.target - 16'(MODEL_SRC_MIN_LEAD));
+      floor_index = newest_last + 16'(MODEL_SRC_MIN_LEAD);
+      latest      = longint'(16'(t.target - floor_index));
+      if (latest > 32768) latest = latest - 65536;
+      if (prev_valid && prev_ahead - MODEL_SRC_MIN_LEAD > latest) latest = prev_ahead - MODEL_SRC_MIN_LEAD;
+      if (newest_valid && latest < 0) latest = 0;
+      t.start    = floor_index + 16'(latest);
+      t.late     = (t.start != t.target);
       prev_valid = 1;
-      prev_next  = b + 16'(source_length());
+      prev_ahead = latest + MODEL_SRC_MIN_LEAD + longint'(source_length());
       log_fire(t);
       return t;
     endfunction
