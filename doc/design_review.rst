@@ -578,8 +578,70 @@ passes on the RTL that carries the fix.
      - medium
      - The vector halves are cleared on ``clk_vec`` edges by ``smp_reset_active`` and send the sample
        domain a pointer copy cleared at once. The handshakes take the reset that is asserted only while both
-       domains are in reset. Design Plan section 2.2 lists the reset crossings. The bridge's vector half
-       still samples the buffers' acknowledges from logic that ``rst_vec_n`` resets, so an assertion within
-       the setup window of that edge can leave the write answered OKAY and not made; this stays open.
+       domains are in reset. Design Plan section 2.2 lists the reset crossings. The acknowledges that the
+       bridge's vector half sampled from logic that ``rst_vec_n`` resets were left by this fix and are
+       finding PR-04.
      - Bound check on the FIFO halves in ``sim-bench-checks`` (``reset``), and the sign-off's crossings
        check.
+
+4. Faults left by the port-fault repairs
+========================================
+
+PR-01 to PR-05 were found on the RTL and layout that repaired P12-01 to P12-06 (commit ec28476, run 41), by
+driving the ports against the Interface Specification, by reading the RTL and by comparing the layout's
+figures with release 1.2's. Each RTL case has a bench run that failed on that RTL and passes on the RTL that
+carries the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-01
+     - A burst whose end lay 32,768 or more samples ahead was forgotten in the cycle after its take, because
+       the end was compared as a 16-bit index, and the next burst was stamped inside it. With ``LEAD`` 20,000
+       and SRC_LEN 14,999 a second burst 90 samples later was stamped ten samples before the first one's end
+       and all its 15,000 words were dropped at the DAC side.
+     - high
+     - The end is kept as its exact distance beyond the floor and ordered against the target and the floor on
+       that line (Interface Specification section 3.5).
+     - ``far_end`` (both cases of the finding, second burst at the first one's end with LATE, every word
+       played, DAC_LATE clear).
+   * - PR-02
+     - A bus access that the bridge kept across the vector reset selected its buffer's port in every cycle of
+       the reset, because the units granted it from registers that the reset clears, and the select rose at
+       the asynchronous assertion. A kept capture-sum read was read three cycles running, and a kept waveform
+       write was written twelve times and more.
+     - high
+     - The grants and port selects of the averager and the source address unit also need a register that the
+       vector reset clears (Design Plan section 2.2).
+     - ``reset`` with ``reset_bus`` at its end, and the SRAM reset assertions of ``sim-bench-checks``.
+   * - PR-03
+     - A sample reset cleared the capture FIFO's write pointer at once, and the pointer could reach the
+       vector domain one edge before ``smp_reset_active``, so a record took a word of the previous lap (index
+       44,886 after 44,901). The source FIFO's read pointer had the same form.
+     - high
+     - The sample halves' pointers are held, never cleared, by the sample reset, and the source FIFO's halves
+       clear each other by a handshake of synchronized levels (Design Plan section 2.2).
+     - ``smp_reset_race`` at 100 and 25 MHz, with the level held one edge late.
+   * - PR-04
+     - The bridge sampled the buffers' acknowledges from logic that ``rst_vec_n`` clears between edges, so an
+       assertion in the setup window of the write edge could stop the write and still let the bridge answer
+       OKAY.
+     - high
+     - The answers come from registers of the link reset, and the bridge confirms each for three cycles
+       against its reset level. An overtaken write is read back after the release and written again only
+       when the word differs, and an overtaken read is withdrawn (Design Plan section 2.2).
+     - ``vec_reset_race``, with the acknowledge held at 1 over the edge after the assertion.
+   * - PR-05
+     - The layout of run 41 drew 222.31 mW at the bench workload against the target of 220 mW, its slow
+       timing model's ``clk_vec`` insertion lay 0.156 ns from the flat block's mean against 0.150 ns, and its
+       ``clk_vec`` skew was 0.762 ns at ss and 0.296 ns at ff, worse than release 1.2's 0.571 and 0.242 ns.
+     - medium
+     - See the run records of the new layout.
+     - The new layout's sign-off.
+

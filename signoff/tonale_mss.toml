@@ -80,8 +80,10 @@ from   = ["g_channel[*].u_channel.u_capture.u_fifo.wr_gray", "g_channel[*].u_cha
           "g_channel[*].u_channel.u_bus.u_bridge.request", "g_channel[*].u_channel.u_bus.u_bridge.acknowledge",
           "g_channel[*].u_channel.u_bus.u_shadow.request", "g_channel[*].u_channel.u_bus.u_shadow.acknowledge",
           "g_channel[*].u_channel.u_source.u_dac.late", "g_channel[*].u_channel.u_source.u_dac.clear_toggle",
-          "g_channel[*].u_channel.u_source.u_fifo.wr_gray_sent", "g_channel[*].u_channel.u_capture.u_fifo.rd_gray_sent"]
-reason = "Gray pointers of the sample halves of the capture and source FIFOs and the pointer copies that the vector halves send, the toggles of the bus bridge and the shadow copy, and the DAC late flag with its clear toggle, each into a two-stage synchronizer"
+          "g_channel[*].u_channel.u_source.u_fifo.wr_gray_sent", "g_channel[*].u_channel.u_capture.u_fifo.rd_gray",
+          "g_channel[*].u_channel.u_source.u_fifo.g_handshake.clearing",
+          "g_channel[*].u_channel.u_source.u_fifo.g_handshake.read_stale"]
+reason = "Gray pointers of the sample halves of the capture and source FIFOs and the pointers that the vector halves send, the source FIFO's clear and stale levels, the toggles of the bus bridge and the shadow copy, and the DAC late flag with its clear toggle, each into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
