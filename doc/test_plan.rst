@@ -358,3 +358,33 @@ survivors                      11, 13, 21, 24, 95,   11, 13, 24, 95
 
 The figures are the sign-off command's mutant check on the bench of commit 3e05af8 (before) and of commit
 6736d43 (after), with the same RTL.
+
+The draw on the RTL that repairs PR-01 to PR-04 left four survivors. 11, 13 and 96 are the mutants answered
+above as 11, 13 and 95, drawn again on the same lines. The new one is answered in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 22
+     - source path, reset of the DAC side stuck high
+     - ``reset`` run, the sample reset with bursts playing. The source FIFO's read half now holds the DAC
+       idle by its own clear, so without the reset the outputs still go idle, but only at the next
+       ``clk_smp`` edge. The run checks that every channel that was playing shows the idle code 0.2 ns after
+       the assertion.
+
+The table below gives the check's result on this draw before and after that check.
+
+============================== ===================== =================
+Mutants caught                 before                after
+============================== ===================== =================
+all modules                    27 of 30              28 of 30
+control logic                  19 of 20              19 of 20
+survivors                      11, 13, 22, 96        11, 13, 96
+============================== ===================== =================
+
+The figures are the sign-off command's mutant check on the bench of commit 00b15c9 (before) and of the
+commit that adds the check (after), with the same RTL.
