@@ -41,9 +41,12 @@ proc repair_limits {slew_margin cap_margin} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 }
 
-# Clock trees with no copies of clock-network gates, and no tree padded to
-# meet another
+# Clock trees with no copies of clock-network gates, no tree padded to meet
+# another, and no skew put in for the data paths. With little setup slack at
+# the tree's input that mode split leaves on purpose (914 clk_vec leaves
+# against 735 on one placement), and the flow's own balance evened the
+# arrivals out again.
 proc build_clock_trees {root_buffer buffers max_skew max_slew spacing} {
   clock_tree_synthesis -root_buf $root_buffer -buf_list $buffers -max_skew $max_skew -max_slew $max_slew \
-    -distance_between_buffers $spacing -no_gate_clones -no_tree_balance
+    -distance_between_buffers $spacing -no_gate_clones -no_tree_balance -no_timing
 }
