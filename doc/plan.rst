@@ -145,8 +145,11 @@ each synchronizer passes its raw reset port.
 Every clock is distributed the same way. Its pin drives a trunk to the die centre, the centre drives a tap at
 each of the four inner gaps between the macro columns, in the band between the SRAM rows, and each tap drives
 the roots of the registers of its part of the gap: the band on either side of the gap, or the strip of the
-gap north or south of the band. The tree builder builds the tree below each root. The clock gates of a part
-hang on roots of their own and drive their registers themselves. Delay cells ahead of the early branches
+gap north or south of the band. Registers in the strips between the outer macro columns and the core edge
+form parts of their own, whose roots stand among them and whose taps reach them along the band, since the
+nearest gap lies across an SRAM. The tree builder builds the tree below each root, without the mode that
+skews leaves for the data paths. The clock gates of a part hang on roots of their own and drive their
+registers themselves. Delay cells ahead of the early branches
 then bring the branches of all three clocks to one mean arrival, and the leaf buffers are sized to trim what
 is left.
 

@@ -133,6 +133,8 @@ foreach inst [$block getInsts] {
   }
 }
 set columns [lsort -unique -integer -index 0 $columns]
+set columns_low [lindex $columns 0 0]
+set columns_high [lindex $columns end 1]
 set taps [list]
 for {set i 1} {$i < [llength $columns]} {incr i} {
   lappend taps [expr {([lindex $columns $i-1 1] + [lindex $columns $i 0]) / 2}]
@@ -257,6 +259,13 @@ foreach clock $distributed_clocks {
       set part south
     } else {
       set part band
+    }
+    # The strips between the outer macro columns and the core edge have no
+    # tap of their own, and the nearest tap lies across an SRAM. Their sinks
+    # get a part of their own, whose root stands among them and whose tap
+    # net reaches them along the band.
+    if {$part ne "band" && ($sink_x < $columns_low || $sink_x > $columns_high)} {
+      set part ${part}_outer
     }
     set group [expr {[string match $clock_gate_pattern [[[$iterm getInst] getMaster] getName]] ? "gates" : "registers"}]
     dict lappend regions [list [nearest_tap $sink_x] $part $group] [list $iterm $sink_x $sink_y]
@@ -528,11 +537,17 @@ dict for {group flops} $spare_groups {
   set others [lmap iterm [$net getITerms] {
     expr {[$iterm isInputSignal] && ![string match $spare_prefix* [[$iterm getInst] getName]] ? $iterm : [continue]}
   }]
-  if {[llength $others] == 0} {
+  # Spare flops that a region root drives itself, as in the outer strips,
+  # get leaves too: a delay cell that the balance puts ahead of the root's
+  # direct registers would drive them all over the strip.
+  set on_root [expr {[lsearch -exact $distribution_cells [$driver getName]] >= 0}]
+  if {[llength $others] == 0 && !$on_root} {
     continue
   }
   set leaf ""
-  if {[is_leaf $driver]} {
+  if {$on_root} {
+    set leaf $driver
+  } elseif {[is_leaf $driver]} {
     set leaf $driver
   } else {
     set nearest ""
@@ -562,7 +577,7 @@ dict for {group flops} $spare_groups {
   if {$leaf eq ""} {
     error "cts: no leaf below the driver of the spare flops of $group"
   }
-  set feed [[$leaf findITerm A] getNet]
+  set feed [expr {$on_root ? $net : [[$leaf findITerm A] getNet]}]
   set name clock_leaf_[string range $group [string length $spare_prefix] end]
   set buffer [odb::dbInst_create $block [$db findMaster $spare_leaf_buffer] $name]
   set net [odb::dbNet_create $block ${name}_net]
