@@ -208,11 +208,11 @@ two buffers below the centre. The Liberty and tree columns above are
 those of run 19, before this split.
 
 The levels below a root follow from its register count. A leaf ``clkbuf_16`` that keeps the builder's
-transition of 0.17 ns drives about 0.09 pF, some 20 to 25 registers with their wire, and each level above the
+transition of 0.20 ns at ss drives about 0.11 pF, some 25 registers with their wire, and each level above the
 leaves fans out eight to ten ways. ``clk_vec`` has 13,953 rising-edge registers and 65 clock gates, ``clk_smp``
 3,209 registers, and ``clk_ahb`` 2,103 registers, 839 of them behind 97 clock gates. The parts hold from 13
 registers (``clk_ahb``, north of gap 3) to 3,117 (``clk_vec``, band at gap 0, where the vector input
-registers lie). A root of 1,000 registers needs 50 leaves and two levels above them. One of 3,000 needs a
+registers lie). A root of 1,000 registers needs 40 leaves and two levels above them. One of 3,000 needs a
 third, so parts over 1,000 registers are halved across their longer side until they fit. The builder puts a
 first buffer of its own beside each root, which drives nothing else, so the root takes over its loads and
 that stage goes as well.

@@ -144,7 +144,11 @@ set placed_util_max  0.68
 set clock_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root         sky130_fd_sc_hd__clkbuf_16
 set clock_max_skew     0.15
-set clock_max_slew     0.17
+# Transition at ss that sets the builder's leaf size. At 0.17 ns a leaf held
+# about 19 registers and the trees drew 52.7 mW at the bench workload (run 43).
+# At 0.20 ns a leaf holds about 25, and the clock pins stay within their tt
+# limit after the routed repair.
+set clock_max_slew     0.20
 set tree_spacing       600.0
 
 # Distribution to the regions
