@@ -642,6 +642,10 @@ carries the fix.
        timing model's ``clk_vec`` insertion lay 0.156 ns from the flat block's mean against 0.150 ns, and its
        ``clk_vec`` skew was 0.762 ns at ss and 0.296 ns at ff, worse than release 1.2's 0.571 and 0.242 ns.
      - medium
-     - See the run records of the new layout.
-     - The new layout's sign-off.
+     - The tree builder runs without its data-path mode, which had split leaves on that placement (914
+       ``clk_vec`` leaves against 735). The strips beside the outer macro columns get tree parts of their
+       own, so their registers no longer hang on leaves fed across an SRAM. The builder's transition is 0.20
+       ns at ss, which makes leaves of about 25 registers (Design Plan section 2.4).
+     - Runs 46 and 47: 216.18 mW, the slow model's ``clk_vec`` insertion 0.011 ns from the flat mean, and
+       ``clk_vec`` skew of 0.366 and 0.152 ns (still over the plan's 0.30 and 0.15 ns, pending).
 

@@ -8,14 +8,14 @@ channels and ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros inside. The vector
 the converter interface on the east edge, the AHB-Lite subordinate on the north edge and the scan ports on
 the south edge. What the ports do is given in the Tonale-MSS Interface Specification, and the block's own
 floorplan, clocking and budgets in the Tonale-MSS Design Plan. These notes give what the chip must provide
-and respect around the block. They describe release 1.2, which adds spare cells to the base (section 8)
-and keeps the clock distribution of release 1.1 (Design Plan, section 2.4) and the frozen RTL, outline and
-pins of release 1.0. Figures come from run 33, the release run of 1.2: ``make signoff`` with ``--record``
-in a clean clone of commit 56ff6c2 with an empty ``build/``, which gave SIGNOFF PASS. A figure that run 33
-did not measure names the run that did. Where a figure changed, the section ends with what changed for the
-chip from release 1.1, whose figures came from run 24. Notes of what changed from release 1.0 (runs 17 and
-18) are kept where they still apply. Section 8 gives the spare cells, with figures from run 26, the first
-whole sign-off of release 1.2.
+and respect around the block.
+
+The notes describe the RTL and layout of commit a888412. The outline, the pins and their order are those of
+release 1.0, and the base layers carry spare cells placed by the rules of release 1.2 (section 8). Layout
+figures come from run 44, which built that commit, and from run 46, ``make signoff`` with ``--record`` on the
+same commit, whose final DEF is identical to that of run 44. Sign-off figures come from run 47, the sign-off
+command on run 46's layout with the bench of commit 147ec12. Section 8 also describes the base of release
+1.2, on which metal-only changes are made, and names the runs of that base where it gives their figures.
 
 1. Ports
 ========
@@ -68,6 +68,11 @@ chip driver weaker than that, or a larger load, eats into the budgets above. Pin
 pin order file in ``constraints/``. The as-placed file of the hand-off is the one that the chip should read,
 and the view check of section 7 compares the two.
 
+Status and buffer accesses on the AHB-Lite port take 2 to 16 wait states at the nominal clock rates
+(Interface Specification, section 2.3). The bridge confirms each buffer answer for three vector cycles
+(section 3), which adds a few vector cycles to every buffer access. Both bounds hold with that
+confirmation, and the testbench checks them.
+
 1.2 Budgets inside the block
 ----------------------------
 
@@ -83,27 +88,20 @@ AHB-Lite       20.0 - 10.0 - 0.27 ns
 ============== =========================
 
 The worst port slacks of the flat block under the hand-off constraints (section 7.1), in functional mode,
-are given below (run 33, ``make port-slack``). The report names the worst port of each bound only.
+are given below (run 46, ``make port-slack``). The report names the worst port of each bound only.
 
 =============== ================================== ==================================
 Port, bound     ss_100C_1v60                       ff_n40C_1v95
 =============== ================================== ==================================
-input, setup    +0.461 ns (``vec_event[75]``)      +2.078 ns (``vec_event[75]``)
-input, hold     +0.586 ns (``vec_event[27]``)      +0.150 ns (``vec_event[29]``)
-output, setup   -0.033 ns (``cnv_dac_data[11]``)   +2.114 ns (``vec_done[2]``)
-output, hold    +0.974 ns (``cnv_dac_data[78]``)   +0.276 ns (``cnv_dac_valid[4]``)
+input, setup    +0.369 ns (``vec_event[7]``)       +2.010 ns (``vec_event[7]``)
+input, hold     +0.820 ns (``cnv_adc_data[77]``)   +0.253 ns (``vec_event[2]``)
+output, setup   +0.110 ns (``cnv_dac_data[23]``)   +2.152 ns (``vec_done[3]``)
+output, hold    +0.974 ns (``vec_busy[0]``)        +0.289 ns (``vec_done[4]``)
 =============== ================================== ==================================
 
-Every figure is positive except the output setup at ss, which is a miss. Channel 0's ``cnv_dac_data[11]``
-misses its budget by 0.033 ns, so the chip has 3.967 ns rather than 4.0 ns outside the block for that
-output at ss. The sign-off, which counts from the late arrival at the reference register (section 7.1),
-gives the same output +0.124 ns. In shift mode the setup figures are larger and the input hold figures are
-those of functional mode. The output hold figures of shift mode are those of ``scan_out[4]``, +0.831 ns at
-ss and +0.236 ns at ff.
-
-Change from release 1.1: the worst output at ss was ``cnv_dac_data[24]`` with +0.038 ns (run 24). The other
-figures of release 1.1 were +0.714, +0.584 and +0.707 ns at ss and +2.159, +0.156, +2.175 and +0.189 ns at
-ff, in the order of the table.
+Every figure is positive. The sign-off, which counts from the late arrival at the reference register
+(section 7.1), gives the same output ``cnv_dac_data[23]`` +0.270 ns at ss. In shift mode the setup figures
+are larger and the hold figures are those of functional mode.
 
 2. Clocks
 =========
@@ -114,29 +112,25 @@ ff, in the order of the table.
 The three clocks are mutually asynchronous in functional mode. Each enters on the edge of its interface and
 is buffered inside the block in two trunk stages to the die centre and from there to the regions, with no
 buffer shared between the clocks (Design Plan, section 2.4). The chip delivers each clock to the pin only.
-The insertion delays and skews at the block's rising-edge registers are given below, as the project's clock
-check reads them on the routed layout (run 33, with the ``buf_4`` driver on each clock pin).
+The insertion delays and skews at the block's rising-edge registers are given below, as the final stage of
+run 44 reads them on the routed layout with the ``buf_4`` driver on each clock pin.
 
 ======== ============ ================= ============ ================= ============
 Clock    Period       Mean insertion,   Skew, ss     Mean insertion,   Skew, ff
-                                ss                      ff
+                      ss                             ff
 ======== ============ ================= ============ ================= ============
-clk_vec  9.09 ns      3.342 ns          0.571 ns     1.247 ns          0.242 ns
-clk_smp  10.0 ns      3.295 ns          0.307 ns     1.225 ns          0.115 ns
-clk_ahb  20.0 ns      3.212 ns          0.367 ns     1.179 ns          0.124 ns
+clk_vec  9.09 ns      3.442 ns          0.365 ns     1.282 ns          0.152 ns
+clk_smp  10.0 ns      3.359 ns          0.237 ns     1.245 ns          0.119 ns
+clk_ahb  20.0 ns      3.312 ns          0.241 ns     1.212 ns          0.107 ns
 ======== ============ ================= ============ ================= ============
 
-The design plan holds each tree to 0.30 ns of skew at ss and 0.15 ns at ff. On run 33, ``clk_vec`` misses
-both, by 0.271 and 0.092 ns, and ``clk_smp`` and ``clk_ahb`` miss at ss, by 0.007 and 0.067 ns. These four
-misses are listed as pending in the project. The latest ``clk_ahb`` register at ss is a configuration
-register of channel 4, at 3.426 ns. The mean insertions of ``clk_smp`` and ``clk_ahb`` lie 0.047 and
-0.130 ns from that of ``clk_vec`` at ss and 0.022 and 0.068 ns at ff, within the plan's 0.15 ns. Every
-register clock pin has at most 150 ps of transition at tt, the worst 134.9 ps (sign-off clock check of
-run 33).
-
-Change from release 1.1: the mean insertion fell from 3.50 to 3.55 ns to 3.21 to 3.34 ns at ss, and from
-1.28 to 1.31 ns to 1.18 to 1.25 ns at ff. The skews of ``clk_vec`` and ``clk_smp`` grew and those of
-``clk_ahb`` fell (release 1.1, run 24: 0.505, 0.178 and 0.446 ns at ss, 0.178, 0.106 and 0.155 ns at ff).
+The design plan holds each tree to 0.30 ns of skew at ss and 0.15 ns at ff. ``clk_vec`` misses both, by 0.065
+and 0.002 ns, and both misses are listed as pending in the project. ``clk_smp`` and ``clk_ahb`` meet both. On
+run 44 the latest ``clk_vec`` register at ss is a shadow configuration register of channel 1, at 3.613 ns, and
+the latest ``clk_ahb`` register a configuration register of channel 4, at 3.442 ns. The mean insertions of
+``clk_smp`` and ``clk_ahb`` lie 0.083 and 0.130 ns from that of ``clk_vec`` at ss and 0.037 and 0.070 ns at
+ff, within the plan's 0.15 ns. Every register clock pin has at most 150 ps of transition at tt, the worst
+128.1 ps (sign-off clock check of run 47).
 
 2.2 What the chip must do
 -------------------------
@@ -145,59 +139,70 @@ Every port budget counts from the mean arrival of its clock at the block's regis
 pin. The sequencer's launch and capture registers for the vector bus must therefore be clocked so that the
 chip's ``clk_vec`` reaches them at the same time as it reaches the block's registers on average, which means
 that the chip's tree must treat the block's ``clk_vec`` pin as a sink with the insertion of the table above
-(3.342 ns at ss, 1.247 ns at ff). The same holds for ``clk_smp`` towards the converter interface cells and for
+(3.442 ns at ss, 1.282 ns at ff). The same holds for ``clk_smp`` towards the converter interface cells and for
 ``clk_ahb`` towards the fabric. An error in that balance comes off the 5.9 ns, 4.0 ns or 10 ns outside the
-block one for one. The timing models carry the same insertion (section 7.2).
-
-Change from release 1.1: a chip tree balanced to release 1.1 must be balanced again. It must now deliver
-each clock pin 0.20 to 0.29 ns later relative to its own registers at ss than for release 1.1 (3.538 to
-3.342 ns for ``clk_vec``, run 24 to run 33) and 0.07 to 0.10 ns later at ff (1.314 to 1.247 ns), and the
-difference between the corners that the chip's tree has to absorb for ``clk_vec`` falls from 2.22 to
-2.10 ns.
+block one for one. The chip's tree has to absorb the difference of 2.16 ns between the corners for
+``clk_vec``. The timing models carry the same insertion (section 7.2).
 
 In scan shift the tester drives all three clock pins from one 25 MHz clock, and scan chains cross between
 the domains. The block's trees are balanced to each other for this (section 2.1), and every crossing of the
 chains has a lockup flop (section 5). The shift hold check with one clock pin lagging the others by 0.5 ns
-passes on all seven crossings, with a worst hold slack of 19.711 ns (run 33), since each lockup flop
-gives the crossing half a shift period. The chip must deliver the shift clock to the three pins within
-0.5 ns of each other, the skew that has been checked for shift.
+passes on all seven crossings, with a worst hold slack of 19.686 ns (run 46), since each lockup flop gives
+the crossing half a shift period. The chip must deliver the shift clock to the three pins within 0.5 ns of
+each other, the skew that has been checked for shift.
 
-The scan flops' hold checks carry no scan-enable condition, so the shift mode also times the 3,359
-register-to-register paths that cross between the domains outside the chains. They hold with +0.055 ns at
-ff_n40C_1v95 when the three pins are together, the worst into synchronizer first stages, and with one pin
-0.5 ns late 1,697 of them miss, by up to 0.445 ns (``make crossing-hold`` on the final layout of run 33;
-release 1.1: +0.046 ns, 1,571 misses up to 0.454 ns). While ``scan_en`` is high the scan flops do not take
-these paths, but a capture cycle that pulses more than one domain on one tester edge does. For such capture
-cycles the chip must deliver the three pins within 0.055 ns of each other at ff (release 1.1: 0.046 ns), or
-the test program must capture one domain at a time, or mask the captures of every crossing endpoint. This
-applied to release 1.0 as well, whose notes gave 0.5 ns without it.
+The scan flops' hold checks carry no scan-enable condition, so the shift mode also times the
+register-to-register paths that cross between the domains outside the chains. While ``scan_en`` is high the
+scan flops do not take these paths, but a capture cycle that pulses more than one domain on one tester edge
+does. The crossing hold check (``make crossing-hold``) on the final layout of run 46 found 3,039 such paths,
+which held with +0.132 ns at ff_n40C_1v95 when the three pins were together, the worst into a synchronizer's
+first stage, and with one pin 0.5 ns late 1,621 of them missed, by up to 0.368 ns. For such capture cycles the
+chip must deliver the three pins within 0.132 ns of each other at ff, or the test program must capture one
+domain at a time, or mask the captures of every crossing endpoint.
 
 3. Resets
 =========
 
 All resets are active low and act asynchronously. ``rst_vec_n`` and ``rst_smp_n`` can be asserted and
-released at any time, since each is released through a two-stage synchronizer in its domain, and the block
-brings each to its synchronizers within 4.5 ns. ``rst_ahb_n`` must be released synchronously to
-``clk_ahb``, from a fabric register, within the 10 ns AHB-Lite input budget, because the block times it for
-recovery and removal and takes the first transfer in the first cycle after the release. The table below
-gives what a reset of one domain alone does, as the interface specification defines it.
+released at any time. Each is released through a two-stage synchronizer and one distribution register in its
+domain, so every channel leaves reset on the same edge, three edges after the edge that first samples the pin
+high. The block brings each to its synchronizers within 4.5 ns. ``rst_ahb_n`` must be released synchronously
+to ``clk_ahb``, from a fabric register, within the 10 ns AHB-Lite input budget, because the block times it
+for recovery and removal and takes the first transfer in the first cycle after the release. The table below
+gives what a reset of one domain alone does, as the Interface Specification (section 1.2) defines it.
 
 =========== =============================================================================================
 Reset alone Effect seen at the ports
 =========== =============================================================================================
-rst_vec_n   The queue empties and captures and bursts stop. ``vec_busy`` is high from the assertion until
-            every channel is out of reset with its configuration loaded. A pending status or buffer access
-            gets ERROR without effect or OKAY with its effect (a buffer write already taken is written),
-            and later ones get ERROR until the vector domain sees the release. Configuration registers stay
-            accessible and the buffers keep their contents.
-rst_smp_n   The sample index restarts at 0, ADC samples are dropped and the DAC outputs the idle code with
-            ``cnv_dac_valid`` low until the FIFO halves leave reset. Queued triggers are dropped and counted,
-            and triggers are dropped until the next accepted ALIGN.
+rst_vec_n   The queue empties, captures and bursts stop, and the capture and source FIFOs are cleared.
+            ``vec_busy`` is high from the assertion until every channel is out of reset with its shadow
+            configuration loaded. A status or buffer access pending at the assertion gets ERROR without
+            effect or OKAY with its effect. A buffer write that the vector domain has already taken gets
+            OKAY and is written by the time the vector domain leaves reset, unless ``rst_ahb_n`` is also
+            asserted before then. Every later status or buffer access gets ERROR without effect until the
+            fifth ``clk_vec`` edge after the edge that first samples the release. Configuration registers
+            stay accessible and the buffers keep their contents.
+rst_smp_n   The sample index restarts at 0, the capture and source FIFOs are cleared and ADC samples are
+            dropped. From the assertion the DAC outputs the idle code with ``cnv_dac_valid`` low, until the
+            sample domain is out of reset and the two halves of the source FIFO have cleared each other,
+            which takes a few cycles of each clock after the assertion. Queued triggers are dropped and
+            counted, and triggers are dropped until the next accepted ALIGN.
 rst_ahb_n   The configuration returns to its reset values, which the channels then take. While the reset
             is low, ``ahb_hreadyout`` is high, ``ahb_hresp`` low and ``ahb_hrdata`` zero, and no transfer
             is accepted. It may be asserted at any moment, and an access that it cuts is completed or
             dropped inside the block.
 =========== =============================================================================================
+
+The crossings behind these outcomes are closed by their structure, not by timing (Design Plan, section 2.2).
+A sample reset stops the FIFO pointers of the sample halves but never clears them, so no pointer that the
+reset moved can reach the vector domain ahead of the reset's synchronized level. The two halves of the source
+FIFO then clear each other by a handshake of synchronized levels, which depends neither on the clock ratio
+nor on the length of the reset. The averager
+and the source address unit grant bus accesses and select SRAM ports only out of vector reset, so no buffer
+port is selected while ``rst_vec_n`` is low. The bridge confirms each buffer answer for three vector cycles
+against its own reset level. A read that the vector reset overtakes in that time is withdrawn with ERROR. A
+write that it overtakes is read back once the vector domain is out of reset and written again only when the
+word differs, so every write is made once.
 
 In scan mode (``scan_mode`` high) each reset pin reaches its registers directly, around its synchronizer.
 
@@ -209,35 +214,30 @@ In scan mode (``scan_mode`` high) each reset pin reaches its registers directly,
 
 The block has one supply, ``VPWR``, and one ground, ``VGND``, which also serve the SRAMs. Its grid has met1
 rails, met4 straps and met5 straps 5 um wide at a 100 um pitch, with narrower met5 straps on the SRAM rings.
-The supply pins are the ends of the met5 straps on the west and east die edges, 5.0 um deep, about 44 pin
-shapes a net on each of the two edges. The chip's core ring or grid joins them there, on met5, from both
-sides.
+The supply pins are the ends of the met5 straps on the west and east die edges, 5.0 um deep, 44 pin shapes a
+net on each of the two edges. The chip's core ring or grid joins them there, on met5, from both sides.
 
 4.2 IR drop and power
 ---------------------
 
-The table below gives the block's own static IR drop from the sign-off's IR check on run 33, at the typical
+The table below gives the block's own static IR drop from the sign-off's IR check on run 47, at the typical
 corner, with ideal supplies at every met5 pin shape, against the specification's 2% per rail.
 
 ====== ================== ==================== ============
 Rail   Drop               Limit                Run
 ====== ================== ==================== ============
-VPWR   0.86% (15.5 mV)    2%                   33
-VGND   0.85% (15.3 mV)    2%                   33
+VPWR   0.86% (15.5 mV)    2%                   46
+VGND   0.85% (15.2 mV)    2%                   46
 ====== ================== ==================== ============
 
 In a hierarchy the limit is shared between the levels, since their drops add. The chip's grid, from its
-supply to the block's pins, must stay within the remainder, 1.14% a rail with run 33's figures, at the worst
-of the pins.
+supply to the block's pins, must stay within the remainder, 1.14% a rail with these figures, at the worst of
+the pins.
 
-The block draws an estimated 218.88 mW at the workload of the testbench (run 33, tt_025C_1v80, all three
+The block draws an estimated 216.18 mW at the workload of the testbench (run 47, tt_025C_1v80, all three
 clocks at their nominal rates, activity from a run without cell delays, so glitch power is left out), of
-which 52.20 mW is in the clock network. The figure is an estimate, because the SRAMs have a typical-only
+which 48.26 mW is in the clock network. The figure is an estimate, because the SRAMs have a typical-only
 Liberty, whose power the sign-off takes with 4 mW a macro added, and the IR drop rests on the same figures.
-
-Change from release 1.1: 213.26 mW with 47.74 mW in the clock network, and 0.83% and 0.82% of drop
-(run 24). The clocked spare flops and their leaves (section 8.4) are part of that growth, which was not split
-further.
 
 5. Scan
 =======
@@ -245,34 +245,50 @@ further.
 The block has full scan in 16 chains, each from ``scan_in[k]`` to ``scan_out[k]`` on the south edge. Shift
 runs at 25 MHz with ``scan_mode`` and ``scan_en`` high. ``scan_mode`` is static during test and routes each
 reset pin around its synchronizer. ``scan_en`` also opens every clock gate. Chains cross between clock domains
-through lockup flops (``sky130_fd_sc_hd__dfrtn_1``, falling-edge flops), seven in all. The chains hold
-19,265 scan flops and the seven lockup flops, and no spare flop (section 8.5). Their lengths are given below
-(run 33, lockup flops included, the same as on releases 1.0 and 1.1). The project's scan shift simulation
-passes 128 bits through each chain of the final netlist of run 33.
+through lockup flops (``sky130_fd_sc_hd__dfrtn_1``, falling-edge flops), seven in all. The chains hold all
+19,877 registers of the block as scan flops, the seven lockup flops and no spare flop (section 8.5). The
+project's scan shift simulation passes 128 bits through each chain of the final netlist of run 46. The table
+below gives each chain's length, lockup flops included, and its domains in shift order (run 44).
 
-============ ================ ================
-Chains       Flops            Lockup flops
-============ ================ ================
-0, 2, 3      1205 each        1 each
-1, 4         1206 each        2 each
-5 to 14      1204 each        none
-15           1205             none
-============ ================ ================
+============================ ================ ================ ================================
+Chains                       Flops            Lockup flops     Domains from ``scan_in``
+============================ ================ ================ ================================
+0                            1243             1                clk_ahb
+1                            1244             2                clk_ahb, then clk_smp
+2                            1243             1                clk_smp
+3                            1244             1                clk_smp
+4                            1244             2                clk_smp, then clk_vec
+5, 7, 8, 10, 11, 13, 14      1242 each        none             clk_vec
+6, 9, 12, 15                 1243 each        none             clk_vec
+============================ ================ ================ ================================
+
+The shift constraints time ``scan_in`` against ``clk_vec``, so a chain that begins in another domain starts
+with a lockup flop on ``clk_vec``. The lockup flops stand at the positions below, counted from ``scan_in``
+with the first flop of the chain at position 0 (run 44).
+
+=============== ====== ========= ========== ========================
+Lockup flop     Chain  Position  Clock      Crossing
+=============== ====== ========= ========== ========================
+scan_lockup_0   0      0         clk_vec    scan_in to clk_ahb
+scan_lockup_1   1      0         clk_vec    scan_in to clk_ahb
+scan_lockup_2   1      894       clk_ahb    clk_ahb to clk_smp
+scan_lockup_3   2      0         clk_vec    scan_in to clk_smp
+scan_lockup_4   3      0         clk_vec    scan_in to clk_smp
+scan_lockup_5   4      0         clk_vec    scan_in to clk_smp
+scan_lockup_6   4      346       clk_smp    clk_smp to clk_vec
+=============== ====== ========= ========== ========================
 
 The tester changes every input up to 10 ns after a shift clock edge and strobes every output 10 ns before the
 next edge, and the shift constraints of the hand-off hold the block to that.
 
 ``scan_en`` is held constant in both modes, so neither mode times it, but the tester must let it settle after
-the last shift edge before the capture edge. From the south pin it reaches the 19,265 scan flops and the 168
-clock gates through 6 to 19 levels of buffers, and the scan-enable pins of the 190 spare flops are tied low.
-At ss_100C_1v60 its worst arrival is 9.244 ns after the pin changes, 23.1% of the 40 ns shift period, and
-every scan-enable pin settles at least 19.555 ns before its bound, the capture edge less the flop's setup
-and the 0.27 ns uncertainty for a change 10 ns after the shift edge (run 33 layout, own scan-enable check).
-The tester may therefore change ``scan_en`` up to about 29 ns after a shift edge reaches the registers and
-still capture on the next one.
-
-Change from release 1.1: 162 clock gates, 8 to 19 levels, 8.541 ns and 20.342 ns (run 24). The tree stage
-of release 1.2 copies clock gates whose registers lie on both sides of an SRAM.
+the last shift edge before the capture edge. From the south pin it reaches the 19,877 scan flops and the 164
+clock gates through 9 to 29 levels of buffers, and the scan-enable pins of the 190 spare flops are tied low.
+At ss_100C_1v60 its worst arrival is 12.643 ns after the pin changes, 31.6% of the 40 ns shift period, and
+every scan-enable pin settles at least 16.320 ns before its bound, the capture edge less the flop's setup
+and the 0.27 ns uncertainty for a change 10 ns after the shift edge (run 46, own scan-enable check). The
+tester may therefore change ``scan_en`` up to about 26 ns after a shift edge reaches the registers and still
+capture on the next one.
 
 6. Layout at the top
 ====================
@@ -283,7 +299,7 @@ No chip wire may cross the block on any of these layers. Every signal pin lies o
 30 um from a corner, on met3 on the west and east edges and met2 on the north and south edges, and the chip
 reaches it from outside the outline on the pin's own layer. The SRAMs lie inside the block with their own
 5 um halo, so the chip has no keep-out of its own inside the outline. Outside the outline the chip must leave
-room for the wires into the pins, which the table below counts by edge (run 33, as in releases 1.0 and 1.1).
+room for the wires into the pins, which the table below counts by edge (final DEF of run 44).
 
 ====== ====== ======================================================
 Edge   Layer  Signal pins
@@ -323,19 +339,16 @@ budget, midway between the early and the late arrival at the register nearest th
 register only stands for the chip's clock, which the chip balances to the mean and derates in its own tree,
 so the block's 5% derate stays off it. The sign-off takes that register's late arrival for a ``-max`` bound
 and its early arrival for a ``-min`` bound, so under the hand-off constraints an output's setup reads half
-the early-to-late spread worse than in the sign-off (0.157 ns at ``cnv_dac_data[11]`` at ss) and an input's
-hold as much better. The insertions of run 33 are listed below.
+the early-to-late spread worse than in the sign-off (0.160 ns for a ``clk_smp`` output at ss) and an input's
+hold as much better. The insertions of run 44 are listed below.
 
 ======== ============================ ============================
 Clock    ss_100C_1v60, early / late   ff_n40C_1v95, early / late
 ======== ============================ ============================
-clk_vec  3.024 / 3.343 ns             1.128 / 1.246 ns
-clk_smp  2.981 / 3.295 ns             1.108 / 1.225 ns
-clk_ahb  2.907 / 3.213 ns             1.067 / 1.179 ns
+clk_vec  3.114 / 3.442 ns             1.160 / 1.282 ns
+clk_smp  3.043 / 3.363 ns             1.126 / 1.245 ns
+clk_ahb  2.997 / 3.312 ns             1.096 / 1.212 ns
 ======== ============================ ============================
-
-Change from release 1.0: the constraints of 1.0 took the late insertion for inputs' ``-max`` and outputs'
-``-min`` and the early one for the other bounds (5.63 to 6.33 ns at ss).
 
 The timing models are written one corner a session, from constraints without driving cells. They hold the
 block's 5% OCV derates in their setup and hold arcs, but not in their clock-to-output arcs and clock tree
@@ -343,22 +356,19 @@ paths, which the chip's own derates must scale as those of any cell. Each model'
 actual drive.
 
 The model writer's earliest and latest clock tree paths span every clocked pin, the clock gates included,
-which the 1.1 trees clock up to 0.7 ns before their registers on purpose. Written as they came, the
-``clk_vec`` model of run 21 carried an insertion 0.239 ns below its registers' mean at ss. The views script
-therefore moves the earliest and latest clock tree path of each clock onto its earliest and latest
-rising-edge register arrival (0.474 ns for the earliest path of ``clk_vec`` at ss, 0.189 ns at ff, and
-0.000 ns elsewhere on run 33), so that a chip tree that balances the pin to the model's insertion
-balances it to the registers. This is new in release 1.1.
+which the trees clock ahead of their registers on purpose. The views script therefore moves the earliest and
+latest clock tree path of each clock onto its earliest and latest rising-edge register arrival (0.533 ns for
+the earliest path of ``clk_vec`` at ss, 0.221 ns at ff, and 0.000 ns elsewhere on run 44), so that a chip
+tree that balances the pin to the model's insertion balances it to the registers.
 
 The model writer places every clock-to-output table of a clocked output off the timer's own arrival by an
 amount that is the same at every point of the table and grows with the clock insertion ahead of the
-launching register. At ss the late tables lie 2 to 14 ps above and the early ones up to 1 ps below. A bare
-chain of clock buffers shows the same behaviour (0 ps behind one buffer, 2.1 ps behind ten and 7.4 ps behind
-forty), so the layout is not the cause. The views script therefore moves each such table onto the timer's
-arrival at its first point (zero clock transition, no load beyond the pin) and stops unless the moved table
-also meets the timer's arrival at its far corner within 2 ps. The 64 tables of ``scan_out`` are left as
-written, because only a path exception bounds those outputs and the timer reports their arrival without the
-clock insertion.
+launching register. A bare chain of clock buffers shows the same behaviour (0 ps behind one buffer, 2.1 ps
+behind ten and 7.4 ps behind forty), so the layout is not the cause. The views script therefore moves each
+such table onto the timer's arrival at its first point (zero clock transition, no load beyond the pin) and
+stops unless the moved table also meets the timer's arrival at its far corner within 2 ps. The 64 tables of
+``scan_out`` are left as written, because only a path exception bounds those outputs and the timer reports
+their arrival without the clock insertion.
 
 7.2 Checks of the views
 -----------------------
@@ -377,7 +387,7 @@ and latest clock tree paths under the late derate, and it must lie within half t
 mean register arrival (0.15 ns at ss and 0.075 ns at ff), because the mean of a tree that meets its target
 can never lie further than that from the middle of its extremes.
 
-The results on run 33 are given below, with the shift hold check of section 2.2.
+The results on the views of run 44 are given below, with the shift hold check of section 2.2 on run 46.
 
 =================== ================================================================= =========
 Check               Result                                                            Verdict
@@ -385,25 +395,19 @@ Check               Result                                                      
 abstract            2714.460 x 1811.520 um as the die, 399 of 399 pins on the edge,   pass
                     layer and position of the pin order, met1 to met4 closed with
                     no area open away from the pins
-model, ss           698 arcs compared, worst 7.4 ps off (``ahb_hrdata[6]`` setup),    pass
-                    insertion 0.006 to 0.067 ns off
-model, ff           698 arcs compared, worst 3.2 ps off (``ahb_hrdata[4]`` setup),    pass
-                    insertion 0.011 to 0.013 ns off
+model, ss           698 arcs compared, worst 8.2 ps off (``ahb_hrdata[10]`` setup),   pass
+                    insertion 0.010 to 0.026 ns off
+model, ff           698 arcs compared, worst 3.1 ps off (``ahb_hreadyout`` setup),    pass
+                    insertion 0.007 to 0.020 ns off
 pin order           399 ports on the committed edges, layers and order                pass
-shift hold          7 crossings, worst hold slack 19.711 ns with 0.5 ns between the   pass
+shift hold          7 crossings, worst hold slack 19.686 ns with 0.5 ns between the   pass
                     clock pins
 =================== ================================================================= =========
 
-The clock-to-output tables are moved as described in section 7.1, by up to 10.4 ps at ss and 3.9 ps at ff
-on run 33, and each moved table meets the timer's arrival at its far corner. Before that move the ss model
-of release 1.0 missed the tolerance on twelve late arcs of ``ahb_hrdata`` and ``ahb_hresp`` by up to
-12.4 ps, with the model later than flat timing. The remaining differences come mostly from linear
-interpolation between a late table's load points (4.7 fF and 326 fF) at the 10 fF probe load, which put the
-release 1.0 ss model 8.2 ps on the optimistic side at ``ahb_hrdata[28]``; a top that loads these outputs far
-from a load point should allow for that error.
-
-Change from release 1.0: the ss model now passes its check, and the models' clock tree paths follow the
-registers (section 7.1).
+The clock-to-output tables are moved as described in section 7.1, 516 tables by up to 9.2 ps at ss and
+3.4 ps at ff on run 44, and each moved table meets the timer's arrival at its far corner. The remaining
+differences come mostly from linear interpolation between a late table's load points at the 10 fF probe
+load. A top that loads these outputs far from a load point should allow for that error.
 
 7.3 Estimates
 -------------
@@ -421,10 +425,11 @@ common fixes need, and a finer lattice of single buffers, each with a diode besi
 signal from a base net close to where that net runs. The spare cells carry no function. Their inputs are tied
 to tie cells and their outputs are left open. They are placed and fixed before global placement, so no later
 stage moves, sizes or buffers them. Spare instance names begin with ``spare_``, followed by ``gNNN_`` in group
-NNN and ``lNNN_`` at lattice site NNN. The figures of this section come from the final layout of run 26, the
-first whole sign-off of 1.2, built in a clean clone, and the counts, area and reach among them from the
-project's spare report on that layout. Figures marked as planned follow from the floorplan and the flow's
-rules.
+NNN and ``lNNN_`` at lattice site NNN. Sections 8.1 to 8.9 describe the base of release 1.2, on which a
+metal-only change is made. Their figures come from the final layout of run 26, the first whole sign-off of
+1.2, built in a clean clone, and the counts, area and reach among them from the project's spare report on
+that layout. Figures marked as planned follow from the floorplan and the flow's rules. The layout that these
+notes describe places its spare cells by the same rules, and section 8.10 gives its own figures.
 
 8.1 Spare groups
 ----------------
@@ -577,8 +582,9 @@ before its clock pins reach the specification's 150 ps at tt.
 
 The spare flops stay off the 16 chains. Their SCE and SCD are tied low, the scan stitching leaves out the
 instances with the ``spare_`` prefix, and the chain coverage check fails if one stands on a chain. The chains
-of run 26 have the lengths and lockup flops of section 5, with no spare flop on them (scan stitching stage). A
-fix that puts a spare flop on a chain writes its own chain order, which the test program must then follow.
+of run 26 hold 19,265 scan flops and seven lockup flops, 1,204 to 1,206 a chain, with no spare flop on them
+(scan stitching stage). The chains of this layout are given in section 5. A fix that puts a spare flop on a
+chain writes its own chain order, which the test program must then follow.
 
 8.6 Fixes
 ---------
@@ -668,3 +674,41 @@ within 0.010 ns of flat timing, pin order); under the hand-off constraints its w
 ``cnv_dac_data[11]``, misses by 0.033 ns at ss (release 1.1: +0.038 ns), and its worst input keeps +0.150 ns
 of hold at ff. Setup at ss is +0.124 ns and hold at ff +0.039 ns in the sign-off (release 1.1: +0.115 and
 +0.046 ns).
+
+8.10 Spare cells of this layout
+-------------------------------
+
+The layout of run 44 holds the 95 groups and 571 lattice sites of sections 8.1 and 8.3, 2,663 spare cells in
+all (final DEF of run 44). The spare report of run 46 gives the spare cells 1.74% of the standard-cell area,
+against the target of 0.5 to 2%, and finds every point of the rows within 148.7 um of the centre of a complete
+group and within 49.1 um of the buffer of a complete lattice site, at the points that sections 8.1 and 8.3
+give. After the first placement 79 groups took ``clk_vec``, 9 took ``clk_smp`` and 7 took ``clk_ahb`` (section
+8.2), so the 190 spare flops are 158 on ``clk_vec``, 18 on ``clk_smp`` and 14 on ``clk_ahb``. Every group off
+``clk_vec`` lies in the middle band. These groups are listed in the table below with the lower-left corner of
+their reset flop on the die.
+
+=============== ======= ======================== ======== ========
+Group           Domain  Region                   x (um)   y (um)
+=============== ======= ======================== ======== ========
+``spare_g024``  clk_smp band, south row          403.4    764.3
+``spare_g028``  clk_smp band, south row          1038.2   764.3
+``spare_g031``  clk_smp band, south row          1512.5   764.3
+``spare_g033``  clk_smp band, south row          1838.6   764.3
+``spare_g041``  clk_smp band, middle row         397.4    897.6
+``spare_g044``  clk_ahb band, middle row         886.4    897.6
+``spare_g045``  clk_smp band, middle row         1032.2   897.6
+``spare_g047``  clk_ahb band, middle row         1355.6   897.6
+``spare_g048``  clk_smp band, middle row         1521.2   897.6
+``spare_g050``  clk_smp band, middle row         1829.4   897.6
+``spare_g059``  clk_ahb band, north row          569.0    1030.9
+``spare_g061``  clk_ahb band, north row          878.1    1030.9
+``spare_g064``  clk_ahb band, north row          1349.6   1030.9
+``spare_g066``  clk_ahb band, north row          1673.0   1030.9
+``spare_g069``  clk_ahb band, north row          2146.4   1030.9
+``spare_g071``  clk_smp band, north row          2453.6   1030.9
+=============== ======= ======================== ======== ========
+
+Every group's flops hang on a leaf buffer of their own beside them, 95 leaves in all, of which 80 are
+``clkbuf_4`` and 15 ``clkbuf_8``, since the tree stage also gives a leaf to spare flops that a root drives
+directly. On these leaves the worst clock-pin transition is 0.0477 ns at tt, against the limit of 0.120 ns
+(final stage of run 44). No spare flop stands on a scan chain (section 5).

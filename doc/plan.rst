@@ -326,9 +326,9 @@ again, and the difference between the corners that the chip's tree has to absorb
 
 ``scan_en`` is held constant in both modes and neither mode times it, but the tester must let it settle
 after the last shift edge before the capture edge. Its distribution runs from the south pin at 1088.13 um to
-19,265 scan flops through up to 21 levels of buffers. The tester changes it up to a quarter of the 40 ns shift
-period after a shift edge at the block's mean clock arrival, and each scan-enable pin must settle by the
-next edge less its setup and the 0.27 ns uncertainty, which leaves about 29 ns. The worst arrival at
+19,877 scan flops through up to 29 levels of buffers (run 46). The tester changes it up to a quarter of the 40
+ns shift period after a shift edge at the block's mean clock arrival, and each scan-enable pin must settle by
+the next edge less its setup and the 0.27 ns uncertainty, which leaves about 29 ns. The worst arrival at
 ss_100C_1v60 is checked against that bound on every routed layout, and the integration notes give the
 figure.
 

@@ -335,6 +335,24 @@ estimated with ideal clocks at placement, extracted after routing.
      - 0
      - 0 (router and sign-off)
      - 1,342,010 (standard cells, spares included)
+   * - `42_reset_crossings <42_reset_crossings.rst>`_ (runs 42 to 45)
+     - the RTL with the repairs of PR-01 to PR-04, 99,551 cells; run 42 a clean clone of ea45055 (run 41's flow), run 43 of 25471c3, runs 44 and 45 the builder transition at 0.20 and 0.22 ns from run 43's tree stage
+     - final stage, and ``signoff run --only power`` on runs 42 to 44 (219.03, 221.02 and 216.18 mW)
+     - +0.128 (42), +0.203 (43), +0.183 (44), +0.175 (45), final stage
+     - 0
+     - +0.045 (42), +0.091 (43), +0.099 (44), +0.088 (45)
+     - 0
+     - 0 (router); clock pins over at tt 2, 0, 0, 0
+     - not read
+   * - `42_reset_crossings <42_reset_crossings.rst>`_ (runs 46 and 47)
+     - the same RTL, clean clone of a888412; run 47 the sign-off command alone on run 46's layout after 9cbea88 (bench and pending list only)
+     - run 46 whole sign-off with --record: 28 passed, gatesim failed on the bench's monitor; own checks status 1 on utilization (now pending). Run 47: SIGNOFF PASS, 29 passed, record written
+     - +0.184 (sign-off)
+     - 0
+     - +0.099
+     - 0
+     - 0 (router and sign-off)
+     - 1,365,234 (standard cells, spares included)
 
 Placement slack in runs 01 and 03 was estimated from one routing layer's wire
 values, which run 06 found to give about half the capacitance of the kit's
