@@ -129,7 +129,8 @@ Of the own checks of run 46 all passed but the floorplan check:
 
 The final layout holds 1,365,234 um2 of standard cells against 1,342,010 on run 41, in the outline fixed at
 RTL freeze, so it fills 0.691 of the core less the macros against the flow's ceiling of 0.680 (run 41:
-0.679). The placed layout reads 0.663, and the final layout routed with no router, DRC or antenna violation.
+0.679). The placed layout reads 0.663 (CI on commit 147ec12, whose placement is run 46's), and the final
+layout routed with no router, DRC or antenna violation.
 The miss stands as a row of the pending list (commit 9cbea88), with which the check reads "0 miss(es), 1
 pending".
 

@@ -376,8 +376,8 @@ section 3) are such changes. With them synthesis gives 97,018 cells (19,597 regi
 standard cells, run 36). The outline stays fixed, and the floorplan check of run 36 read 0.668 of the core
 less the macros after placement, within its bounds of 0.555 to 0.680. The repairs of PR-01 to PR-04 (Design Review Record,
 section 4) are such changes too. With them synthesis gives 99,551 cells (19,877 registers), and the floorplan
-check of run 46 read 0.663 after placement and 0.691 on the final layout, over the flow's ceiling of 0.680
-(pending).
+check read 0.663 after placement (CI on commit 147ec12, whose placement is run 46's) and 0.691 on the final
+layout of run 46, over the flow's ceiling of 0.680 (pending).
 
 ================================ ================================
 Figure                           Value
