@@ -386,5 +386,5 @@ control logic                  19 of 20              19 of 20
 survivors                      11, 13, 22, 96        11, 13, 96
 ============================== ===================== =================
 
-The figures are the sign-off command's mutant check on the bench of commit 00b15c9 (before) and of the
-commit that adds the check (after), with the same RTL.
+The figures are the sign-off command's mutant check on the bench of commit 00b15c9 (before) and of commit
+57a8585, which adds the check (after), with the same RTL.
