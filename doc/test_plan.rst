@@ -95,12 +95,17 @@ Each run of the bench is selected by its plusargs. The runs are listed below.
        four triggers queued, the fabric reset after a finished write, the sample reset with the sample clock
        stopped. Then, with the channels idle, a write to address 0x934C (channel 4, waveform word 211) and one
        to a capture sum of channel 1, each met by ``rst_vec_n`` at 25 moments spread evenly from 55 to 105 ns
-       after the accepting edge and released four vector cycles later
+       after the accepting edge and released four vector cycles later. Last, after the ``reset_bus`` sequence,
+       capture sum 456 and waveform word 456 of every channel are written, ``rst_vec_n`` is asserted within
+       one vector cycle of the OKAY and held low for one, two and three vector cycles, and the same word is
+       written again with new data from the next ``clk_ahb`` edge after the release, repeated after ERROR in
+       eight attempts at most
      - ERROR and no effect for the pending write, status and buffer ERROR in reset, events in reset ignored,
        a trigger in the first cycle after busy falls, ALIGN indices of all channels within one, drop count and
        flags, first transfer in the first cycle after the fabric reset, ALIGN rejected while the index is
        unknown. For the swept writes, the word read back after the reset is the old one after ERROR and
-       the new one after OKAY, and the writes that break this are counted
+       the new one after OKAY, and the writes that break this are counted. Every rewrite ends in OKAY and the
+       word then reads its new data (``FIGURE reset_rewrites`` counts the rewrites and the ERROR retries)
    * - ``+test=reset_bus``, also run at the end of ``+test=reset``
      - on every channel, a read and a write of a capture sum and of a waveform word, each met by ``rst_vec_n``
        0.3 ns before and 0.3, 3.0 and 6.0 ns after every ``clk_vec`` edge from the accepting edge to two
@@ -176,9 +181,11 @@ Assertions watch internal interfaces that the ports cannot show. They are listed
      - bind file, into every channel, on the ports of the capture and waveform SRAM wrappers
      - a port select is high at a ``clk_vec`` edge while the channel's vector reset is asserted, a select rises
        other than on a ``clk_vec`` edge, or a word written on port 0 is written again within 32 edges with
-       the vector reset asserted in between. Each select enables its port's clock gate, so a select in reset
-       makes an access that no unit asked for, and one that rises between edges can open the gate in
-       mid-cycle. The ``reset`` run holds bus accesses across the vector reset
+       the vector reset asserted in between and no new bus write of that word handed by the bridge to the
+       vector domain for that buffer since the first write. A write that the bridge keeps across the reset
+       must land once, while a new transfer after the reset is served. Each select enables its port's clock
+       gate, so a select in reset makes an access that no unit asked for, and one that rises between edges
+       can open the gate in mid-cycle. The ``reset`` run holds bus accesses across the vector reset
 
 The sign-off's design check admits no bench file that reaches inside the design, so the bind file is not part
 of the bench list and the sign-off does not run it. The make target ``sim-bench-checks``, which CI runs,
@@ -197,6 +204,8 @@ every cycle of the reset, and both selects rise at the assertion itself. The ``r
 waveform word 211 of channel 4 fail on it as well. The port checks of the ``reset_bus`` run were seen to fail
 on copies of that RTL whose bridge answers a withdrawn read or a dropped access with OKAY, and the final
 check of the nine words on a copy that writes a kept waveform word one address off during the reset.
+The single-write rule was seen to fail in the ``vec_reset_race`` run on the copy of the bridge in
+``tests/cases/bridge_rewrite_always``, which writes every overtaken write again after the release.
 
 2.1 Race runs
 -------------
