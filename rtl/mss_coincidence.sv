@@ -98,16 +98,10 @@ module mss_coincidence
 
   // Source start index
   logic [15:0]            target_offset;
-  logic [15:0]            target_step;
   logic                   target_halfway;
-  logic                   target_at_floor;
   logic                   target_before_floor;
   logic [17:0]            target_distance;
   logic [17:0]            target_start_offset;
-  // verilator lint_off UNUSEDSIGNAL
-  // Only the sign of the difference is used
-  logic [17:0]            target_after_prev;
-  // verilator lint_on UNUSEDSIGNAL
   logic [15:0]            prev_next;
   logic [15:0]            prev_next_sum;
   logic [16:0]            prev_beyond;
@@ -305,30 +299,17 @@ module mss_coincidence
   // Candidates are placed by their distance beyond the floor. The target is
   // taken modulo 2^16, from 32,767 samples before to 32,768 after the floor,
   // but the kept end can lie further out, so its distance is held exactly.
-  mss_prefix_adder #(.WIDTH (16)) u_target_offset (
-    .a         (head_target),
-    .b         (~source_floor),
-    .carry_in  (1'b1),
-    .sum       (target_offset),
-    .carry_out ()
-  );
+  assign target_offset = head_target - source_floor;
 
-  // An offset of exactly 2^15 lies after the floor. The sign is decided by a
-  // compare beside the adder rather than by a wider add.
-  assign target_halfway      = (head_target == {~source_floor[15], source_floor[14:0]});
+  // An offset of exactly 2^15 lies after the floor.
+  assign target_halfway      = (target_offset == 16'h8000);
   assign target_before_floor = target_offset[15] && !target_halfway;
   assign target_distance     = {{2{target_before_floor}}, target_offset};
 
-  mss_prefix_adder #(.WIDTH (18)) u_target_after_prev (
-    .a         (target_distance),
-    .b         (~{1'b0, prev_beyond}),
-    .carry_in  (1'b1),
-    .sum       (target_after_prev),
-    .carry_out ()
-  );
-
+  // A target before the floor lies before every kept end, and an end 65,536
+  // or more beyond the floor lies after every target.
   assign prev_kept    = (prev_beyond != 17'd0);
-  assign choose_prev  = prev_kept && target_after_prev[17];
+  assign choose_prev  = prev_kept && (target_before_floor || prev_beyond[16] || (target_offset < prev_beyond[15:0]));
   assign choose_floor = index_known && target_before_floor && !choose_prev;
 
   always_comb begin
@@ -341,20 +322,10 @@ module mss_coincidence
     end
   end
 
-  // Offset of B from the floor after this edge
-  // A word read in the take cycle moves the floor one sample on, so every
-  // candidate is taken one nearer. The target is offset by a second adder
-  // to keep that step off the compare.
-  mss_prefix_adder #(.WIDTH (16)) u_target_step (
-    .a         (head_target),
-    .b         (~source_floor),
-    .carry_in  (!smp_word_valid),
-    .sum       (target_step),
-    .carry_out ()
-  );
-
-  assign target_at_floor     = (head_target == source_floor);
-  assign target_start_offset = {{2{target_before_floor || (target_at_floor && smp_word_valid)}}, target_step};
+  // Offset of B from the floor after this edge. A word read in the take
+  // cycle moves the floor one sample on, so every candidate is taken one
+  // nearer.
+  assign target_start_offset = target_distance - {17'd0, smp_word_valid};
 
   always_comb begin
     if (choose_prev) begin
@@ -405,21 +376,9 @@ module mss_coincidence
   end
 
   // Its distance beyond the floor after this edge
-  mss_prefix_adder #(.WIDTH (18)) u_end_distance (
-    .a         (src_offset),
-    .b         ({2'b0, cfg_src_len}),
-    .carry_in  (!smp_word_valid),
-    .sum       (end_distance),
-    .carry_out ()
-  );
+  assign end_distance = src_offset + {2'b0, cfg_src_len} + {17'd0, !smp_word_valid};
 
-  mss_prefix_adder #(.WIDTH (17)) u_prev_step (
-    .a         (prev_beyond),
-    .b         ({17{smp_word_valid}}),
-    .carry_in  (1'b0),
-    .sum       (prev_step),
-    .carry_out ()
-  );
+  assign prev_step = prev_beyond - {16'd0, smp_word_valid};
 
   // The distance falls by one with every word read and the end is forgotten
   // at zero, where the floor has reached it. A take waits until all but the
