@@ -24,11 +24,14 @@ proc wiring_faults {} {
 
 # Repair rounds on extracted parasitics of the routed layout. Each round
 # repairs, routes the nets that it touched and extracts again, and a round
-# that loses is taken back.
+# that loses is taken back. Hold repair keeps to the margin given: without
+# -hold_missed_only it also pads ends that already meet it (run 46: 2,091
+# buffers at 1,259 ends, all at 0.054 ns or more against 0.05 ns).
 proc repair_routed {rounds setup_margin hold_margin rules slew_margin cap_margin args} {
   repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules] \
-    -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin -case_ports] {*}$args
+    -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin -case_ports] \
+    -hold_args [list -hold_missed_only] {*}$args
 }
 
 # Rounds for slew and load, with no hold repair
