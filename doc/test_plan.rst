@@ -105,7 +105,8 @@ Each run of the bench is selected by its plusargs. The runs are listed below.
        flags, first transfer in the first cycle after the fabric reset, ALIGN rejected while the index is
        unknown. For the swept writes, the word read back after the reset is the old one after ERROR and
        the new one after OKAY, and the writes that break this are counted. Every rewrite ends in OKAY and the
-       word then reads its new data (``FIGURE reset_rewrites`` counts the rewrites and the ERROR retries)
+       word then reads its new data (``FIGURE reset_rewrites`` counts the rewrites and
+       ``FIGURE reset_rewrite_error_retries`` the ERROR retries)
    * - ``+test=reset_bus``, also run at the end of ``+test=reset``
      - on every channel, a read and a write of a capture sum and of a waveform word, each met by ``rst_vec_n``
        0.3 ns before and 0.3, 3.0 and 6.0 ns after every ``clk_vec`` edge from the accepting edge to two
