@@ -649,3 +649,39 @@ carries the fix.
      - Runs 46 and 47: 216.18 mW, the slow model's ``clk_vec`` insertion 0.011 ns from the flat mean, and
        ``clk_vec`` skew of 0.366 and 0.152 ns (still over the plan's 0.30 and 0.15 ns, pending).
 
+
+5. Faults left by the reset-crossing repairs
+============================================
+
+RX-01 and RX-02 were found on the RTL, bench and layout of the reset-crossing repairs (commit 5672ef6, run
+46), by driving the ports against the Interface Specification and by the final floorplan check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RX-01
+     - A buffer word written, then ``rst_vec_n`` pulsed low for one to three vector cycles within a cycle of
+       the OKAY, then the same word written again at once with new data stopped the run: the bound SRAM
+       check flagged the second port-0 write as a write kept across the reset that landed twice. The RTL
+       served both writes and the word read the new data.
+     - medium
+     - The check counts the writes that the bridge hands to the vector domain and flags a second write of a
+       word only when no new hand-off of that word came after the first.
+     - ``reset`` (rewrite of capture sum 456 and waveform word 456 of every channel after resets of one,
+       two and three cycles) with the bound checks of ``sim-bench-checks``, and the case copy of the bridge
+       ``tests/cases/bridge_rewrite_always``, on which ``vec_reset_race`` fails the check.
+   * - RX-02
+     - The final layout of run 46 filled 0.691 of the core less the macros against the flow's ceiling of
+       0.680: the coincidence unit of the repairs synthesized to 40,938 against 32,914 um2 a channel.
+       Routed hold repair also padded 1,259 ends that met its margin with 2,091 buffers.
+     - medium
+     - The coincidence unit computes the source start with one subtraction, a decrement and a 16-bit compare
+       in place of five adder copies, and the routed hold repair keeps to its margin.
+     - Final floorplan check of run 48 (0.676) and of the record run 53. Open: on these layouts the routed
+       repair leaves slew misses (run record of runs 48 to 53).

@@ -121,7 +121,7 @@ both the flag low and the read pointer at zero. No step depends on the clock rat
 
 The buffers' answers to the bridge had the other race. An assertion of ``rst_vec_n`` just before the edge
 that writes a bus word can stop the port access while a register of another reset still takes the answer.
-The averager and the source address unit now give their answers from registers of the link reset, so the
+The averager and the source address unit give their answers from registers of the link reset, so the
 bridge never samples a level that the assertion changes between edges, and the grants and port selects also
 need a register that ``rst_vec_n`` clears, so no port is selected during the reset and no select rises between
 edges. The answer register can still load the answer of a stopped access, since its input falls at the

@@ -353,6 +353,27 @@ estimated with ideal clocks at placement, extracted after routing.
      - 0
      - 0 (router and sign-off)
      - 1,365,234 (standard cells, spares included)
+   * - `48_final_utilization <48_final_utilization.rst>`_ (runs 48 to 52)
+     - the coincidence unit trimmed, 98,497 cells (run 48); run 49 with the averager's answer word register
+       taken out, run 50 also synthesized for 7.0 ns, run 51 for 7.0 ns with the averager's sums at 6.0 ns,
+       run 52 run 48 with the DAC output nets weighted
+     - final stage (48, 51), route gate (50: -0.719 ns), placement (49, 52)
+     - +0.495 (48, final stage), +0.037 (51, routed repair stage)
+     - 0
+     - +0.061 (48), +0.060 (51)
+     - 0
+     - 0 (router); slew pins 190 (48), 165 (51)
+     - 1,335,470 (48); final fill 0.676 (48) and 0.671 (51), placed fill 0.654, 0.660, 0.649, 0.650, 0.665
+   * - `48_final_utilization <48_final_utilization.rst>`_ (run 53)
+     - the same RTL as run 48, clean clone of d524358
+     - whole sign-off with --record: SIGNOFF FAIL, 27 passed, bench (a FIGURE line, mended in 8e765be) and
+       electrical (209 slew pins, 1 capacitance pin) failed; own checks status 1 (route, clocks, views)
+     - +0.495 (sign-off)
+     - 0
+     - +0.061
+     - 0
+     - 0 (router and sign-off)
+     - 1,335,470 (standard cells, spares included)
 
 Placement slack in runs 01 and 03 was estimated from one routing layer's wire
 values, which run 06 found to give about half the capacitance of the kit's
@@ -377,7 +398,9 @@ standard cells, run 36). The outline stays fixed, and the floorplan check of run
 less the macros after placement, within its bounds of 0.555 to 0.680. The repairs of PR-01 to PR-04 (Design Review Record,
 section 4) are such changes too. With them synthesis gives 99,551 cells (19,877 registers), and the floorplan
 check read 0.663 after placement (CI on commit 147ec12, whose placement is run 46's) and 0.691 on the final
-layout of run 46, over the flow's ceiling of 0.680 (pending).
+layout of run 46, over the flow's ceiling of 0.680. The coincidence unit trimmed in commit 37a8730 gives
+98,497 cells (1,004,387 um2, run 48), and the floorplan check read 0.654 after placement and 0.676 on the
+final layout of runs 48 and 53.
 
 ================================ ================================
 Figure                           Value
