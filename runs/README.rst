@@ -367,7 +367,8 @@ estimated with ideal clocks at placement, extracted after routing.
    * - `48_final_utilization <48_final_utilization.rst>`_ (run 53)
      - the same RTL as run 48, clean clone of d524358
      - whole sign-off with --record: SIGNOFF FAIL, 27 passed, bench (a FIGURE line, mended in 8e765be) and
-       electrical (209 slew pins, 1 capacitance pin) failed; own checks status 1 (route, clocks, views)
+       electrical (209 slew pins, 1 capacitance pin, 2 ports without a buffer) failed; own checks status 1
+       (route, clocks, views)
      - +0.495 (sign-off)
      - 0
      - +0.061
